@@ -1,0 +1,98 @@
+# Etching-ACD implementation flow
+#
+# A stage runs again only when the content of its inputs changes: each
+# stage has a stamp holding the hashes of its inputs, which is rewritten
+# only when they differ.
+
+FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT ?= $(abspath $(FLOW)/..)
+BUILD ?= $(ROOT)/build/flow
+DESIGN_JSON ?= $(ROOT)/design.json
+SDC ?= $(ROOT)/constraints/func.sdc
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+space := $(subst ,, )
+PICTURE_LEFS := $(subst $(space),:,$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,1P_512x32 1P_256x32 2P_512x32 2P_256x32,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef))
+
+# Design sources and the main clock's period from the design description
+design_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON)))
+DESIGN_TOP := $(call design_field,d["top"])
+RTL_FILES := $(addprefix $(ROOT)/,$(call design_field," ".join(d["files"])))
+CLOCK_PERIOD_NS := $(call design_field,d.get("clocks", [{}])[0].get("period_ns", 8.51) if d.get("clocks") else 8.51)
+
+export FLOW BUILD ROOT DESIGN_JSON DESIGN_TOP CLOCK_PERIOD_NS
+export SDC := $(subst $(space),:,$(strip $(SDC)))
+export TMPDIR := /tmp
+
+COMMON := $(FLOW)/lib/stage.tcl $(FLOW)/etching_acd/setup.tcl $(subst :, ,$(SDC))
+INPUTS_synth := $(FLOW)/synth.tcl $(DESIGN_JSON) $(RTL_FILES)
+INPUTS_floorplan := $(FLOW)/etching_acd/floorplan.tcl $(COMMON)
+INPUTS_pdn := $(FLOW)/etching_acd/pdn.tcl $(COMMON)
+INPUTS_place := $(FLOW)/etching_acd/place.tcl $(FLOW)/lib/checks.tcl $(FLOW)/lib/picture.py $(COMMON)
+
+# Each stage also hashes the output of the stage before it
+PREVIOUS_floorplan := synth
+PREVIOUS_pdn := floorplan
+PREVIOUS_place := pdn
+OUTPUT_synth := $(BUILD)/synth.v
+OUTPUT_floorplan := $(BUILD)/floorplan.odb
+OUTPUT_pdn := $(BUILD)/pdn.odb
+OUTPUT_place := $(BUILD)/place.odb
+
+STAGES := synth floorplan pdn place
+STAMPS := $(BUILD)/stamps
+
+.PHONY: all $(STAGES) clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+$(foreach stage,$(STAGES),$(eval $(stage): $(STAMPS)/$(stage).done))
+
+# Stamps of input content
+$(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha: $(INPUTS_$(stage)) \
+  $(if $(PREVIOUS_$(stage)),$(STAMPS)/$(PREVIOUS_$(stage)).done) FORCE))
+$(STAMPS)/%.sha:
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE %.done,$^) $(if $(PREVIOUS_$*),$(OUTPUT_$(PREVIOUS_$*))) | cut -d' ' -f1; \
+	   echo "top=$(DESIGN_TOP) period=$(CLOCK_PERIOD_NS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
+# Run one stage, timed, with its log
+define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	$(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds s, exit $$status" >> $(BUILD)/reports/times.txt; \
+	grep '^FLOW' $(BUILD)/logs/$(1).log | sed 's/^FLOW/flow:/'; \
+	echo "flow: $(1) took $$seconds s, exit $$status"; \
+	exit $$status
+endef
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	$(call run_stage,synth,$(YOSYS) -c $(FLOW)/synth.tcl)
+	@touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
+	$(call run_stage,floorplan,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/floorplan.tcl)
+	@touch $@
+
+$(STAMPS)/pdn.done: $(STAMPS)/pdn.sha
+	$(call run_stage,pdn,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/pdn.tcl)
+	@touch $@
+
+# The placement ends with the checks and fails when one does
+$(STAMPS)/place.done: $(STAMPS)/place.sha
+	$(call run_stage,place,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/place.tcl)
+	$(call run_stage,picture,$(KLAYOUT) -zz -r $(FLOW)/lib/picture.py -rd def=$(BUILD)/place.def \
+	  -rd lefs=$(PICTURE_LEFS) -rd out=$(BUILD)/place.png)
+	@touch $@
+
+clean:
+	rm -rf $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v $(BUILD)/place.png

@@ -1,0 +1,178 @@
+// Decision word formatter and output FIFO
+
+module output_formatter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        dp_en,
+  input  logic        dp_clear,
+
+  input  logic        word_valid,
+  input  logic        word_dbit,
+  input  logic [5:0]  word_dsoft,
+  input  logic        word_nbit,
+  input  logic [5:0]  word_nsoft,
+  input  logic        desired_lock,
+  input  logic        neighbor_lock,
+
+  input  logic        replay_busy,
+  input  logic [15:0] replay_words,
+  input  logic        signature_mode,
+  output logic [31:0] misr_signature,
+  output logic        misr_done,
+
+  output logic        dec_valid,
+  output logic [15:0] dec_data,
+  input  logic        dec_ready,
+  output logic        fifo_full,
+
+  input  logic        drop_clear,
+  input  logic        extra_clear,
+  output logic        overflow,
+  output logic [15:0] drop_count,
+  output logic [15:0] extra_count
+);
+
+  localparam int DEPTH = 32;
+
+  logic gclk;
+  logic [15:0] word;
+  logic produced;
+  logic arm;
+  logic fold;
+  logic last_fold;
+  logic armed;
+  logic [15:0] fold_count;
+
+  logic offered;
+  logic push;
+  logic drop;
+  logic extra;
+  logic pop;
+  logic refill;
+  logic from_store;
+  logic bypass;
+  logic store_push;
+  logic [15:0] store [DEPTH];
+  logic [4:0] write_ptr;
+  logic [4:0] read_ptr;
+  logic [5:0] store_count;
+  logic [5:0] store_count_next;
+  logic valid_next;
+
+  // build the word
+  assign word = {desired_lock, neighbor_lock, word_dbit, word_dsoft, word_nbit, word_nsoft};
+
+  // The word of a clearing cycle comes from the state before the clear.
+  assign produced = word_valid && !dp_clear;
+
+  // gate the producing side with dp_en
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (dp_en),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // The clear that starts a replay arms the MISR. The clear that ends it comes
+  // with misr_done set and leaves the signature alone.
+  assign arm = dp_clear && replay_busy && !misr_done;
+  assign fold = armed && produced;
+  assign last_fold = fold && fold_count + 16'd1 == replay_words;
+
+  misr32 u_misr (
+    .clk       (gclk),
+    .rst_n     (rst_n),
+    .seed      (arm),
+    .fold      (fold),
+    .word      (word),
+    .signature (misr_signature)
+  );
+
+  // count folded words
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      misr_done <= 1'b0;
+      fold_count <= '0;
+    end else if (arm) begin
+      armed <= replay_words != 16'd0;
+      misr_done <= replay_words == 16'd0;
+      fold_count <= '0;
+    end else if (dp_clear) begin
+      armed <= 1'b0;
+      misr_done <= 1'b0;
+    end else if (fold) begin
+      armed <= !last_fold;
+      misr_done <= last_fold;
+      fold_count <= fold_count + 16'd1;
+    end
+  end
+
+  // offer the word to the FIFO
+  assign offered = dp_en && produced && !signature_mode;
+  assign push = offered && !fifo_full;
+  assign drop = offered && fifo_full;
+  assign extra = dp_en && produced && word_dsoft == 6'd0;
+
+  // The output register is the FIFO head and refills in the cycle it is taken.
+  assign pop = dec_valid && dec_ready;
+  assign refill = pop || !dec_valid;
+  assign from_store = refill && store_count != 6'd0;
+  assign bypass = refill && store_count == 6'd0 && push;
+  assign store_push = push && !bypass;
+  assign store_count_next = store_count + {5'd0, store_push} - {5'd0, from_store};
+  assign valid_next = dec_valid && !refill || from_store || bypass;
+
+  // write the store
+  always_ff @(posedge clk) begin
+    if (store_push) begin
+      store[write_ptr] <= word;
+    end
+  end
+
+  // move the pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      store_count <= '0;
+      fifo_full <= 1'b0;
+      dec_valid <= 1'b0;
+      dec_data <= '0;
+    end else begin
+      write_ptr <= write_ptr + {4'd0, store_push};
+      read_ptr <= read_ptr + {4'd0, from_store};
+      store_count <= store_count_next;
+      fifo_full <= valid_next && store_count_next == 6'(DEPTH);
+      dec_valid <= valid_next;
+      if (from_store) begin
+        dec_data <= store[read_ptr];
+      end else if (bypass) begin
+        dec_data <= word;
+      end
+    end
+  end
+
+  // count drops and extra words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+      drop_count <= '0;
+      extra_count <= '0;
+    end else begin
+      overflow <= drop;
+      if (drop_clear) begin
+        drop_count <= {15'd0, drop};
+      end else if (drop && drop_count != 16'hFFFF) begin
+        drop_count <= drop_count + 16'd1;
+      end
+      if (extra_clear) begin
+        extra_count <= {15'd0, extra};
+      end else if (extra && extra_count != 16'hFFFF) begin
+        extra_count <= extra_count + 16'd1;
+      end
+    end
+  end
+
+endmodule

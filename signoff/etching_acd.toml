@@ -1,0 +1,95 @@
+# Etching-ACD sign-off, base revision
+
+include = "signoff/etching_acd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets that the specification leaves to the block
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# CLK reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that rst_n resets every CLK flop directly, and the tester holds it high while it shifts"
+
+# Register access bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.request", "u_cdc_bridge.echo"]
+reason = "the HCLK request flag and the echoed CLK state reach CLK through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.done", "u_cdc_bridge.armed"]
+reason = "the acknowledge and the synchronized copy of the CLK reset state reach HCLK through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_addr", "u_cdc_bridge.held_write", "u_cdc_bridge.held_wdata"]
+reason = "the held access stays unchanged from the request until the acknowledge, and the CLK side captures it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.reply_error", "u_cdc_bridge.reply_rdata"]
+reason = "the held reply stays unchanged until the next request, and the HCLK side loads it only on the synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are inserted and stitched after synthesis"
