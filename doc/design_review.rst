@@ -141,4 +141,4 @@ A second review found six more cases, which are fixed in the design as follows.
      - high
      - The slave is reset directly by ``hresetn``, which the top releases synchronously to
        ``hclk``.
-     - bench run ``ahb``, first access after ``hresetn``
+     - bench runs ``ahb`` and ``resets``, first access after ``hresetn``

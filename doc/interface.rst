@@ -298,11 +298,11 @@ Resets
 
 The outcome of an access that meets either reset, and the first access after each reset ends,
 are given in *Control and registers*, section *Resets*. After ``rst_n`` rises, an access ends
-with ERROR and no effect until the HCLK side sees the CLK domain ready again, so an access in the
-first ``hclk`` cycle after the release always ends with ERROR. After
-``hresetn`` rises the slave takes an address phase in the first ``hclk`` cycle, because it is
-reset directly and not through a synchronizer. A write in flight at an ``hresetn`` takes effect
-once with its own address and data, because the bridge's held flops have no reset and its
+with ERROR and no effect until the HCLK side sees the CLK domain ready again, so an access in
+the first ``hclk`` cycle after the release always ends with ERROR. After ``hresetn`` rises the
+slave takes an address phase in the first ``hclk`` cycle, because it is reset directly and not
+through a synchronizer. A write in flight at an ``hresetn`` takes effect once with its own
+address and data, or not at all, because the bridge's held flops have no reset and its
 acknowledge synchronizer resets to busy. A sample in the first cycle after the CLK reset ends is
 dropped, because ``CTRL.RUN`` is 0, and ``dec_valid`` stays 0 until a word is produced.
 

@@ -267,28 +267,28 @@ macros write on port A and read on port B.
 .. list-table:: Memories
    :header-rows: 1
 
-   * - Instances
+   * - Wrapper instances
      - Kit macro
      - Size (um)
      - Function
      - Access
-   * - 8, record banks 0 to 7
+   * - ``u_sample_buffer.g_bank[0:7].u_sram``, record banks 0 to 7
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 416.64 x 191.34
-     - sample record, banked by address bits [11:9]
+     - sample record, bank selected by address bits [11:9]
      - one write a cycle while recording, one read a cycle in a replay, software access when
        both are stopped
-   * - 2, survivor store
+   * - ``u_detector.u_survivor_low``, ``u_detector.u_survivor_high``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - 702.83 x 136.97
      - survivor choices and step records, 256 steps of 64 bits with both macros side by side
      - one write a step, traceback reads of 32 steps in blocks, one a cycle
-   * - 1, phase table
+   * - ``u_canceller.u_table.u_sram``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 416.64 x 118.78
      - phase to I/Q, 16-bit cosine and sine
-     - one read a cycle, written by software while the canceller is off
-   * - 2, delay line
+     - one read a cycle while the canceller is on, written by software while it is off
+   * - ``u_canceller.u_delay.g_macro[0:1].u_sram``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 685.49 x 219.77
      - delay-aligned samples, 1,024 deep, address bit 9 selects the macro
@@ -425,9 +425,8 @@ The north channel holds the record's logic and the south channel the delay line 
 traceback. Their cells are held to half the channel area during global placement, so that band
 logic does not fill them, and the cap is lifted before legalization. The order in the band
 follows the loops, so the neighbor tracker, canceller and desired tracker are neighbors, and the
-detector sits beside the traceback's end of the south channel and the formatter. The phase
-table is 416.64 um wide in its 420 um, and the stacks leave 2.32 um (north) and 3.26 um (south)
-of their planned 455 um and 430 um.
+detector sits beside the traceback's end of the south channel and the formatter. The phase table
+is 416.64 um wide and stands 5 um clear of the stack above it.
 
 No region may exceed 70% standard-cell density at the first placement (DR-07). If one does, the
 floorplan is redesigned (channel widths, the split between band and corners) and the outline

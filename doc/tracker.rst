@@ -47,7 +47,7 @@ section II), evaluated with the SOQPSK-TG frequency pulse and modulation index
 Here :math:`q(t)` is the integral of the frequency pulse :math:`g(t)`, normalized to 1/2, and
 :math:`L = 8`. The frequency pulse is the SOQPSK-TG spectral raised cosine with
 :math:`\rho = 0.7`, :math:`B = 1.25`, :math:`T_1 = 1.5` and :math:`T_2 = 0.5`, truncated to 8
-bits. The pulse :math:`p(t)` is :math:`c_0` centred on its peak and scaled to
+bits. The pulse :math:`p(t)` is :math:`c_0` centered on its peak and scaled to
 :math:`p(0) = 1`, so the amplitude :math:`A` is the peak of one isolated pulse in sample units.
 Its values at 0.5, 1.0 and 1.5 bits from the peak are 0.790, 0.341 and 0.025. Against a true
 SOQPSK-TG waveform with the same pseudo-symbols, this pulse has a normalized correlation of
@@ -206,7 +206,7 @@ update their state. Decisions are at least 4 cycles apart, so a loop's state nev
 between a step and its use. The phase, timing and lock terms belong to the previous
 epoch k-1, because they need the decisions on both sides of it. With
 :math:`\hat s = 2 d - 1` for decision d and :math:`c = \lfloor A_{ref}/2 \rfloor +
-\lfloor A_{ref}/16 \rfloor` (the intersymbol interference of the two neighbouring epochs on the
+\lfloor A_{ref}/16 \rfloor` (the intersymbol interference of the two neighboring epochs on the
 orthogonal axis, 0.555 of the peak):
 
 .. list-table:: Error detectors
@@ -426,6 +426,8 @@ Registers
 Each instance has a block of 8 words: the desired tracker at 0x040 and the neighbor tracker at
 0x060, with the same layout. The configuration fields reach the tracker as ports named
 ``cfg_`` and the field name in lower case. Unused bits read as 0, and offset 0x1C is reserved.
+The reset words from offset 0x00 to 0x18 are 0x00000000, 0x0080C462, 0x00410200, 0x00001000,
+0x06A42867, 0x00800100 and 0x0000000F.
 
 .. list-table:: Tracker configuration registers
    :header-rows: 1
@@ -532,3 +534,85 @@ Each instance has a block of 8 words: the desired tracker at 0x040 and the neigh
      - LOOP_ENABLE
      - 0xF
      - [0] carrier, [1] timing, [2] gain, [3] amplitude loop; a disabled loop holds its state
+
+Verification
+------------
+
+The unit test ``tests/unit/tracker/run.py`` generates signals with ``model/channel.py``, steps
+the model (``model/tracker.py``) through them and writes the stimulus and the model's outputs
+for every clock cycle. A Verilator testbench drives the RTL with the same stimulus and compares
+all outputs in every cycle, including cycles with ``dp_en`` = 0 (about 6%, with random
+samples and decisions on the inputs), a ``dp_clear`` after 1,500 datapath cycles, about 1% of
+dropped decisions and about 1% of decisions in wrong cycles. The desired cases answer each
+epoch with its own ``slice_bit`` after ``DECISION_LATENCY`` cycles. Run it with ``python3
+tests/unit/tracker/run.py``, which ends with the count of passed and failed checks.
+
+After the clear the test skips 3,000 epochs for acquisition and then counts the slicer's bit
+errors against the transmitted bits, over the bit offset and sign that fit best (the carrier
+phase is ambiguous by multiples of 90 degrees, which shifts the epochs or inverts the bits).
+The limit is the error rate of an ideal detector at 1 dB less Eb/N0. The intersymbol
+interference of epochs k-2 and k+2 (0.065 of the peak each) alone raises the ideal rate to
+3.5e-4 at 8 dB and 3.1e-3 at 6 dB. Neighbor cases carry the other signal as adjacent-channel
+interference (a 29.2 Mbit/s signal unless the table says otherwise) at the same amplitude,
+0.6 times the sum of both bit rates away in frequency.
+Every signal has an amplitude of 5,000, and the initial carrier frequency is off by the
+stated amount.
+
+.. list-table:: Unit test cases and results
+   :header-rows: 1
+
+   * - Case
+     - Signal
+     - Eb/N0
+     - Slicer BER
+     - ``amplitude``
+   * - ``desired_29M2``
+     - 29.2 Mbit/s +50 ppm, carrier 80 kHz off, no interferer
+     - 6 dB
+     - 3.7e-3
+     - 4,974
+   * - ``neighbor_0x25``
+     - 7.3 Mbit/s -30 ppm (16.1 samples per bit), 40 kHz off
+     - 8 dB
+     - 2.8e-4
+     - 5,039
+   * - ``neighbor_0x5``
+     - 14.6 Mbit/s +20 ppm, 40 kHz off
+     - 8 dB
+     - 5.0e-4
+     - 4,950
+   * - ``neighbor_0x98``
+     - 28.6 Mbit/s -50 ppm, 40 kHz off
+     - 8 dB
+     - 3.4e-4
+     - 4,808
+   * - ``neighbor_23sps``
+     - 5.0 Mbit/s +30 ppm (23.5 samples per bit), 20 kHz off, 10 Mbit/s interferer
+     - 8 dB
+     - 6.3e-4
+     - 4,869
+   * - ``neighbor_2x``
+     - 20 Mbit/s +40 ppm, twice a 10 Mbit/s interferer, 40 kHz off
+     - 8 dB
+     - 2.5e-4
+     - 4,786
+   * - ``latency_8``, ``latency_1``
+     - desired instance with ``DECISION_LATENCY`` 8 and 1
+     - 8 dB
+     - 4.0e-4, 4.7e-4
+     - 4,955, 5,004
+   * - ``noise_only``
+     - noise without a signal: ``lock`` must stay 0
+     -
+     -
+     -
+   * - ``clamp``
+     - ``HALF_PERIOD`` of 1.5 samples: epochs must stay 4 cycles apart
+     -
+     -
+     -
+
+In every case the model and the RTL agree in every cycle, epochs are at least 4 datapath cycles
+apart, ``lock`` holds after acquisition, and ``carrier_freq`` settles within one LSB of the
+signal's carrier. A model with one changed rule (the soft value limited to 62) fails the
+comparison.

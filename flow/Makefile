@@ -1,8 +1,4 @@
 # Etching-ACD implementation flow
-#
-# A stage runs again only when the content of its inputs changes: each
-# stage has a stamp holding the hashes of its inputs, which is rewritten
-# only when they differ.
 
 FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT ?= $(abspath $(FLOW)/..)
@@ -53,7 +49,9 @@ STAMPS := $(BUILD)/stamps
 all: place
 $(foreach stage,$(STAGES),$(eval $(stage): $(STAMPS)/$(stage).done))
 
-# Stamps of input content
+# Stamps of input content. A stamp is rewritten only when the hashes of
+# its inputs differ, so a stage runs again on new content, never on a
+# new date alone.
 $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha: $(INPUTS_$(stage)) \
   $(if $(PREVIOUS_$(stage)),$(STAMPS)/$(PREVIOUS_$(stage)).done) FORCE))
 $(STAMPS)/%.sha:

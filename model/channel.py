@@ -78,7 +78,7 @@ def principal_pulse_table():
 
     Laurent's main pulse c0(t) = prod_{i=0}^{L-1} psi(t + iT) with
     psi(t) = sin(2 pi h q(t)) / sin(pi h) on [0, LT] and psi(t) = psi(2LT - t)
-    on [LT, 2LT], here with h = 1/2 and L = 8, centred and scaled to c0 = 1
+    on [LT, 2LT], here with h = 1/2 and L = 8, centered and scaled to c0 = 1
     at its peak.
     """
     q = phase_pulse_table()
@@ -135,7 +135,7 @@ class Signal:
 
     bit_rate is nominal in bit/s and ppm the timing offset on it. delay puts
     the peak of pulse k at (k + delay) bits after sample 0. carrier is the
-    offset from the band centre in Hz, phase the carrier phase at sample 0 in
+    offset from the band center in Hz, phase the carrier phase at sample 0 in
     radians, amplitude the pulse peak in sample units.
     """
 

@@ -63,7 +63,7 @@ class EtchingAcd:
     are loaded directly, as the memory window would load them.
     """
 
-    def __init__(self, num_states=8):
+    def __init__(self, num_states=4):
         self.num_states = num_states
         self.buffer = sample_buffer.SampleBuffer()
         self.neighbor = tracker.Tracker(own_slicer=True)

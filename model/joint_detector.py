@@ -290,8 +290,8 @@ class JointDetector:
 
     def _soft_value(self, gap, shift):
         scaled = mask(gap, self.metric_width) >> shift
-        if scaled > 62:
-            return 62
+        if scaled > 63:
+            return 63
         if scaled == 0:
             return 1
         return scaled

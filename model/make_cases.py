@@ -227,7 +227,7 @@ def write_readme(folder, entries, num_states):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--num-states", type=int, default=8)
+    parser.add_argument("--num-states", type=int, default=4)
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
     names = args.cases or list(CASES)

@@ -5,7 +5,7 @@ import sys
 
 DECISION_LATENCY = 6
 
-# Matched-filter taps, outer to centre (matched_filter_taps() in channel.py)
+# Matched-filter taps, outer to center (matched_filter_taps() in channel.py)
 MF_TAPS = (5, 19, 31)
 
 SINE_PEAK = 127
@@ -82,6 +82,16 @@ def register_words(config):
             word |= (config[name] & ((1 << width) - 1)) << low
         words[offset] = word
     return words
+
+
+def config_from_words(words):
+    """Config dict from register offset -> 32-bit word (missing words keep reset values)."""
+    config = dict(CONFIG_DEFAULTS)
+    for offset, fields in REGISTER_FIELDS.items():
+        if offset in words:
+            for name, low, width in fields:
+                config[name] = (words[offset] >> low) & ((1 << width) - 1)
+    return config
 
 
 def wrap(value, bits):
@@ -280,10 +290,11 @@ class Tracker:
         for key, value in inputs.items():
             if key.startswith("cfg_"):
                 c[key] = value
-        x_i = wrap(inputs.get("sample_i", 0), 16)
-        x_q = wrap(inputs.get("sample_q", 0), 16)
-        decision_valid = inputs.get("decision_valid", 0) & 1
-        decision_bit = inputs.get("decision_bit", 0) & 1
+        inputs = dict(INPUT_DEFAULTS, **inputs)
+        x_i = wrap(inputs["sample_i"], 16)
+        x_q = wrap(inputs["sample_q"], 16)
+        decision_valid = inputs["decision_valid"] & 1
+        decision_bit = inputs["decision_bit"] & 1
         enable = c["cfg_loop_enable"]
         carrier_en = enable & 1
         timing_en = (enable >> 1) & 1

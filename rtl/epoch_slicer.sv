@@ -111,7 +111,7 @@ module epoch_slicer (
     endcase
   end
 
-  // Limit the soft_value value to 1 ... 63
+  // Limit the soft value to 1 ... 63
   assign magnitude = axis[11] ? 11'(-axis) : axis[10:0];
   assign soft_full = magnitude >> cfg_soft_shift;
 

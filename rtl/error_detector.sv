@@ -29,7 +29,7 @@ module error_detector (
   logic [12:0] corrected_magnitude;
   logic [11:0] prev_magnitude;
 
-  // Remove the interference of the two neighbouring epochs
+  // Remove the interference of the two neighboring epochs
   assign isi = {1'b0, cfg_amp_ref[10:1]} + {5'b00000, cfg_amp_ref[10:4]};
 
   always_comb begin

@@ -1,7 +1,7 @@
 // Etching-ACD top level
 
 module etching_acd #(
-  parameter int NUM_STATES = 8
+  parameter int NUM_STATES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -141,7 +141,7 @@ module etching_acd #(
   logic [3:0] desired_lock_shift;
   logic [3:0] desired_loop_enable;
   logic [3:0] desired_phase_shift;
-  logic [3:0] desired_rate_shift;
+  logic [2:0] desired_rate_shift;
   logic [2:0] desired_soft_shift;
   logic [3:0] desired_timing_shift;
   logic [11:0] desired_value;
@@ -188,7 +188,7 @@ module etching_acd #(
   logic neighbor_parity;
   logic [15:0] neighbor_phase;
   logic [3:0] neighbor_phase_shift;
-  logic [3:0] neighbor_rate_shift;
+  logic [2:0] neighbor_rate_shift;
   logic [5:0] neighbor_soft;
   logic [2:0] neighbor_soft_shift;
   logic [3:0] neighbor_timing_shift;

@@ -15,7 +15,7 @@ module matched_filter (
   // Taps from matched_filter_taps() in model/channel.py, outer pair first
   localparam logic signed [5:0] TAP_OUTER = 6'sd5;
   localparam logic signed [5:0] TAP_INNER = 6'sd19;
-  localparam logic signed [5:0] TAP_CENTRE = 6'sd31;
+  localparam logic signed [5:0] TAP_CENTER = 6'sd31;
 
   logic signed [16:0] win_i [6];
   logic signed [16:0] win_q [6];
@@ -25,7 +25,7 @@ module matched_filter (
   logic pair_valid;
   logic signed [17:0] pair_outer;
   logic signed [17:0] pair_inner;
-  logic signed [17:0] pair_centre;
+  logic signed [17:0] pair_center;
   logic tap_valid;
   logic signed [20:0] tap_a;
   logic signed [22:0] tap_b;
@@ -62,7 +62,7 @@ module matched_filter (
       pair_valid <= 1'b0;
       pair_outer <= '0;
       pair_inner <= '0;
-      pair_centre <= '0;
+      pair_center <= '0;
       tap_valid <= 1'b0;
       tap_a <= '0;
       tap_b <= '0;
@@ -80,7 +80,7 @@ module matched_filter (
       pair_valid <= 1'b0;
       pair_outer <= '0;
       pair_inner <= '0;
-      pair_centre <= '0;
+      pair_center <= '0;
       tap_valid <= 1'b0;
       tap_a <= '0;
       tap_b <= '0;
@@ -105,13 +105,13 @@ module matched_filter (
       if (mf_start || mf_start_d1) begin
         pair_outer <= 18'(first[0]) + 18'(last[0]);
         pair_inner <= 18'(first[1]) + 18'(last[1]);
-        pair_centre <= 18'(first[2]) + 18'(last[2]);
+        pair_center <= 18'(first[2]) + 18'(last[2]);
       end
       tap_valid <= pair_valid;
       if (pair_valid) begin
         tap_a <= pair_outer * TAP_OUTER;
         tap_b <= pair_inner * TAP_INNER;
-        tap_c <= pair_centre * TAP_CENTRE;
+        tap_c <= pair_center * TAP_CENTER;
       end
       sum_valid <= tap_valid;
       if (tap_valid)

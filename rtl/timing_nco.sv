@@ -64,7 +64,7 @@ module timing_nco (
       remain <= remain_next;
       half <= half_next;
       period <= period_next;
-      // Decode the edge of the next cycle's sample ahead
+      // Decode the next cycle's strobe ahead, to keep the decode off the multiplier path
       strobe <= remain_next[27:22] == 6'd0;
       epoch_strobe <= remain_next[27:22] == 6'd0 && !half_next;
       mu <= remain_next[21:16];

@@ -17,7 +17,7 @@ module tracker_regs (
   output logic [3:0]  phase_shift,
   output logic [3:0]  freq_shift,
   output logic [3:0]  timing_shift,
-  output logic [3:0]  rate_shift,
+  output logic [2:0]  rate_shift,
   output logic [3:0]  agc_shift,
   output logic [3:0]  amp_shift,
   output logic [3:0]  lock_shift,
@@ -38,7 +38,7 @@ module tracker_regs (
       phase_shift <= 4'd7;
       freq_shift <= 4'd6;
       timing_shift <= 4'd8;
-      rate_shift <= 4'd8;
+      rate_shift <= 3'd2;
       agc_shift <= 4'd4;
       amp_shift <= 4'd10;
       lock_shift <= 4'd6;
@@ -65,7 +65,7 @@ module tracker_regs (
           phase_shift <= wdata[3:0];
           freq_shift <= wdata[7:4];
           timing_shift <= wdata[11:8];
-          rate_shift <= wdata[15:12];
+          rate_shift <= wdata[14:12];
           agc_shift <= wdata[19:16];
           amp_shift <= wdata[23:20];
           lock_shift <= wdata[27:24];
@@ -90,7 +90,7 @@ module tracker_regs (
       3'd1: read_value = {4'd0, half_period};
       3'd2: read_value = {9'd0, soft_shift, 1'b0, int_shift, 5'd0, amp_ref};
       3'd3: read_value = {16'd0, agc_gain};
-      3'd4: read_value = {4'd0, lock_shift, amp_shift, agc_shift, rate_shift, timing_shift, freq_shift, phase_shift};
+      3'd4: read_value = {4'd0, lock_shift, amp_shift, agc_shift, 1'b0, rate_shift, timing_shift, freq_shift, phase_shift};
       3'd5: read_value = {5'd0, lock_off, 5'd0, lock_on};
       3'd6: read_value = {28'd0, loop_enable};
       default: read_value = 32'd0;

@@ -20,6 +20,7 @@ TOP_SIGNAL_LAYER = "Metal5"
 UNUSED_LAYER = "TopMetal2"
 SCAN_CHAINS = 8
 HCLK_CHAIN = 7
+FIRST_STAGE = r"_sync\.meta\b"
 
 # port groups by plan edge
 PORT_EDGES = [
@@ -421,7 +422,7 @@ def loads_through_repeaters(net):
             continue
         visited.add(current.getId())
         for term in current.getBTerms():
-            if term.getIoType() == "OUTPUT":
+            if term.getIoType() == "OUTPUT" and term.getName().startswith("scan_out"):
                 found.append(term)
         for iterm in current.getITerms():
             if not iterm.isInputSignal():
@@ -447,7 +448,7 @@ def clock_root(inst):
         if source is None:
             return None
         cell = source.getInst()
-        if cell.getMaster().findMTerm("CLK") is not None and not cell.getMaster().isSequential():
+        if cell.getMaster().findMTerm("GCLK") is not None:
             iterm = cell.findITerm("CLK")
         elif is_repeater(cell):
             iterm = next(i for i in cell.getITerms() if i.isInputSignal())
@@ -480,6 +481,7 @@ def check_chains(block):
         clocks = set()
         loads = loads_through_repeaters(term.getNet()) if term.getNet() is not None else []
         end = None
+        last = None
         while True:
             if len(loads) != 1:
                 problems.append(f"{len(loads)} scan loads after {length} flops")
@@ -493,6 +495,7 @@ def check_chains(block):
                 problems.append(f"{inst.getName()} twice")
                 break
             on_chain.add(inst.getName())
+            last = inst.getName()
             length += 1
             clocks.add(clock_root(inst))
             loads = []
@@ -501,6 +504,8 @@ def check_chains(block):
                     loads += loads_through_repeaters(output.getNet())
         if end != f"scan_out[{index}]":
             problems.append(f"ends at {end or 'nothing'}")
+        if last is not None and re.search(FIRST_STAGE, last):
+            problems.append(f"ends on the synchronizer stage {last}")
         wanted = "hclk" if index == HCLK_CHAIN else "clk"
         if clocks != {wanted}:
             problems.append(f"clocked by {' '.join(sorted(str(c) for c in clocks))}, plan {wanted}")

@@ -87,6 +87,12 @@ scheme = "qualified"
 from = ["u_cdc_bridge.reply_error", "u_cdc_bridge.reply_rdata"]
 reason = "the held reply stays unchanged until the next request, and the HCLK side loads it only on the synchronized acknowledge"
 
+# Unused AHB-Lite inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "the slave takes every beat of a burst as a single transfer and ignores the protection signals, as AHB-Lite allows"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1243,8 +1243,8 @@ module etching_acd_tb;
 
     // random samples up to the case's address, then the case's own, with gaps
     junk = replay_addr;
-    u_ahb.write_ok(REG_CTRL, ctrl_setting | CTRL_RECORD);
     u_source.noise = 0;
+    u_ahb.write_ok(REG_CTRL, ctrl_setting | CTRL_RECORD);
     for (int i = 0; i < junk; i++)
       u_source.samples[sample_count + i] = $urandom();
     u_source.start(sample_count, junk, 20);

@@ -20,8 +20,9 @@ if {$plain_flops > 0} {
   error "$plain_flops flops have no scan twin"
 }
 
-# Tie the test pins until the chains are stitched, so that no scan input
-# floats: the test enable on scan_en, the scan input on the flop's own output
+# Hold the test pins until the chains are stitched, so that no scan input
+# floats. The test enable goes to scan_en and the scan input to the flop's
+# own output.
 set scan_enable [$block findNet scan_en]
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -63,8 +64,8 @@ if {$aspect < 1.45 || $aspect > 1.55} {
 
 # Tracks on the cells' own grid, counted from the core origin, so that
 # every pin lies on a track
-set x_offset [expr {fmod($core_x0, $site_width)}]
-set y_offset [expr {fmod($core_y0, 0.42)}]
+set x_offset [expr {(round($core_x0 * $dbu) % round(0.48 * $dbu)) / double($dbu)}]
+set y_offset [expr {(round($core_y0 * $dbu) % round(0.42 * $dbu)) / double($dbu)}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset $x_offset -x_pitch 0.48 -y_offset $y_offset -y_pitch 0.42
 }

@@ -9,7 +9,7 @@ set build $::env(BUILD)
 
 # Global placement at a target density of 60%, below the 70% that no plan
 # region may exceed
-global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+global_placement -density 0.60 -timing_driven
 
 # Lift the channel caps, which the legalizer would take as hard blockages
 foreach blockage [[ord::get_db_block] getBlockages] {

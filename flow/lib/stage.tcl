@@ -49,12 +49,13 @@ proc save_stage {stage} {
 proc write_stage_report {stage args} {
   set build $::env(BUILD)
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set cell_area 0.0
   set macro_area 0.0
   set cell_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {![$master isFiller]} {
@@ -63,7 +64,7 @@ proc write_stage_report {stage args} {
     }
   }
   set core [$block getCoreArea]
-  set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
   set report [open $build/reports/$stage.txt w]
   puts $report "Stage $stage"

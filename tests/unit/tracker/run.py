@@ -43,6 +43,12 @@ CASES = [
     {"name": "clamp", "own": False, "rate": DESIRED_RATE, "ppm": 0.0,
      "carrier": 0.0, "guess": 0.0, "ebn0": 12.0, "cycles": 40000, "other": None,
      "half_period": 1.5},
+    {"name": "latency_8", "own": False, "rate": DESIRED_RATE, "ppm": 50.0,
+     "carrier": 60e3, "guess": 0.0, "ebn0": 8.0, "cycles": 80000, "other": None,
+     "latency": 8},
+    {"name": "latency_1", "own": False, "rate": 0.5 * DESIRED_RATE, "ppm": -50.0,
+     "carrier": -60e3, "guess": 0.0, "ebn0": 8.0, "cycles": 120000, "other": None,
+     "latency": 1},
 ]
 
 AMPLITUDE = 5000.0
@@ -59,19 +65,21 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def build(own, folder, jobs):
-    """Compile the testbench for one OWN_SLICER value."""
-    target = folder / ("obj_own%d" % own)
+def build(own, latency, folder, jobs):
+    """Compile the testbench for one OWN_SLICER and DECISION_LATENCY."""
+    target = folder / ("obj_own%d_latency%d" % (own, latency))
     sources = [str(ROOT / "rtl" / name) for name in RTL]
     sources += [str(HERE / "sg13g2_slgcp_1.sv"), str(HERE / "tracker_tb.sv")]
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal",
                "--top-module", "tracker_tb", "-GOWN_SLICER=%d" % own,
+               "-GDECISION_LATENCY=%d" % latency,
                "--Mdir", str(target), "-o", "tracker_tb"] + sources
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-3000:])
         print(result.stderr[-3000:])
-        raise SystemExit("FAIL: verilator build (OWN_SLICER=%d)" % own)
+        raise SystemExit("FAIL: verilator build (OWN_SLICER=%d, DECISION_LATENCY=%d)"
+                         % (own, latency))
     return target / "tracker_tb"
 
 
@@ -106,7 +114,8 @@ def run_model(case, folder, seed):
     config = model.suggested_config(case["rate"], carrier + case["guess"], AMPLITUDE)
     if "half_period" in case:
         config["cfg_half_period"] = int(case["half_period"] * model.ONE)
-    tracker = model.Tracker(config, own_slicer=case["own"])
+    latency = case.get("latency", model.DECISION_LATENCY)
+    tracker = model.Tracker(config, own_slicer=case["own"], decision_latency=latency)
 
     cycles = case["cycles"]
     datapath_cycles = int(cycles * 0.93)
@@ -141,7 +150,7 @@ def run_model(case, folder, seed):
                 inputs["decision_valid"] = 1
                 inputs["decision_bit"] = rnd.getrandbits(1)
             if out["epoch"]:
-                answers[datapath + model.DECISION_LATENCY] = out["slice_bit"]
+                answers[datapath + latency] = out["slice_bit"]
         if out["epoch"]:
             epochs.append((datapath, signed(out["mf_value"], 12), out["lock"],
                            out["amplitude"], signed(out["carrier_freq"], 16)))
@@ -263,14 +272,15 @@ def main():
         if args.only and args.only not in case["name"]:
             continue
         own = int(case["own"])
-        if own not in binaries:
-            print("building testbench, OWN_SLICER=%d" % own)
-            binaries[own] = build(own, folder, args.jobs)
+        latency = case.get("latency", model.DECISION_LATENCY)
+        if (own, latency) not in binaries:
+            print("building testbench, OWN_SLICER=%d, DECISION_LATENCY=%d" % (own, latency))
+            binaries[(own, latency)] = build(own, latency, folder, args.jobs)
         print("case %s: model" % case["name"])
         case_folder = folder / case["name"]
         record = run_model(case, case_folder, 11 + case_number)
         print("case %s: rtl, %d cycles" % (case["name"], case["cycles"]))
-        cycles, mismatches = run_rtl(binaries[own], case_folder)
+        cycles, mismatches = run_rtl(binaries[(own, latency)], case_folder)
         ok = mismatches == 0 and cycles == case["cycles"]
         print("%s: %s bit-exact over %d cycles (%d mismatches)"
               % ("PASS" if ok else "FAIL", case["name"], cycles, mismatches))

@@ -3,6 +3,7 @@
 module tracker_tb;
 
   parameter int OWN_SLICER = 0;
+  parameter int DECISION_LATENCY = 6;
   localparam int DEPTH = 400000;
 
   logic clk;
@@ -52,7 +53,7 @@ module tracker_tb;
 
   tracker #(
     .OWN_SLICER       (OWN_SLICER),
-    .DECISION_LATENCY (6)
+    .DECISION_LATENCY (DECISION_LATENCY)
   ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
