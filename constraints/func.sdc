@@ -83,15 +83,15 @@ set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk] -to $to_hclk_syn
 set_false_path -hold -from [get_clocks clk] -to $to_hclk_synchronizers
 
 # Bound the held address, data and direction to one CLK period. The CLK side
-# captures them two CLK edges after the request reaches its synchronizer, and
-# they stay unchanged until the acknowledge returns.
+# captures them at least two CLK periods after the request reaches its
+# synchronizer, and they stay unchanged until the acknowledge returns.
 set_max_delay -ignore_clock_latency 8.51 -from $held_access -to [get_clocks clk]
 # Drop the hold check of the held access, which is stable whenever it is captured.
 set_false_path -hold -from $held_access -to [get_clocks clk]
 
-# Bound the held reply to one CLK period. The HCLK side loads it two HCLK
-# edges after the acknowledge reaches its synchronizer, and it stays unchanged
-# until the next request.
+# Bound the held reply to one CLK period. The HCLK side loads it at least two
+# HCLK periods after the acknowledge reaches its synchronizer, and it stays
+# unchanged until the next request.
 set_max_delay -ignore_clock_latency 8.51 -from $held_reply -to [get_clocks hclk]
 # Drop the hold check of the held reply, which is stable whenever it is loaded.
 set_false_path -hold -from $held_reply -to [get_clocks hclk]

@@ -52,8 +52,8 @@ set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
 
 # Resets
 # Bound rst_n to half a shift period. With the synchronizer bypassed it
-# resets every CLK flop directly, and the tester changes it only while the
-# clocks are stopped.
+# resets every CLK flop directly, so the test program must change it only
+# while the clocks are stopped.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
 # Drop the hold check of rst_n, since the clocks are stopped whenever it changes.
 set_false_path -hold -from [get_ports rst_n]

@@ -80,6 +80,11 @@ CLK reset. An ``hresetn`` alone changes no register.
      - RO
      - 0x0000_0000
      - record write pointer
+   * - 0x02C
+     - ``NEIGHBOR_DROP``
+     - RO, write clears
+     - 0x0000_0000
+     - neighbor bits that the detector dropped
    * - 0x040 to 0x058
      - desired tracker
      - RW
@@ -252,6 +257,13 @@ clears.
      - RO
      - 0
      - record address of the next recorded sample
+   * - ``NEIGHBOR_DROP``
+     - 15:0
+     - count
+     - RO, write clears
+     - 0
+     - neighbor bits dropped since the last clear because their step held more than three
+       neighbor epochs, stops at 0xFFFF
    * - ``MEM_ADDR``
      - 12
      - select
@@ -305,10 +317,10 @@ buffer*.
      - ``agc_gain``
      - 0x1000
    * - 0x10
-     - 3:0, 7:4, 11:8, 15:12, 19:16, 23:20, 27:24
+     - 3:0, 7:4, 11:8, 14:12, 19:16, 23:20, 27:24
      - ``phase_shift``, ``freq_shift``, ``timing_shift``, ``rate_shift``, ``agc_shift``,
        ``amp_shift``, ``lock_shift``
-     - 7, 6, 8, 8, 4, 10, 6
+     - 7, 6, 8, 2, 4, 10, 6
    * - 0x14
      - 10:0, 26:16
      - ``lock_on``, ``lock_off``
@@ -480,7 +492,8 @@ Concurrent requests
      - Outcome
    * - A hardware event and a W1C write to the same ``STATUS`` bit in one cycle
      - The event wins and the bit stays set.
-   * - A counted word and a write to ``DROP_COUNT`` or ``EXTRA_COUNT`` in one cycle
+   * - A counted event and a write to ``DROP_COUNT``, ``EXTRA_COUNT`` or ``NEIGHBOR_DROP`` in one
+       cycle
      - The count restarts at 1.
    * - ``REPLAY_CMD.START`` while a replay is busy
      - Ignored, including ``SIGNATURE``. ``STATUS.REPLAY_BUSY`` shows when you may start.
@@ -560,6 +573,12 @@ is not used. The FIFO side runs in every ``clk`` cycle.
 
 A word with a desired soft value of 0 is an extra word and is counted in ``EXTRA_COUNT``, in
 every mode.
+
+The detector raises ``nbr_dropped`` for one datapath cycle for each neighbor bit that it drops,
+and the formatter counts it in ``NEIGHBOR_DROP`` in every mode. It counts only in datapath
+cycles, because the flag holds while ``dp_en`` is 0, and it counts in a ``dp_clear`` cycle too,
+unlike a word, because that bit was lost before the clear. A drop therefore reaches the count
+one datapath cycle after its strobe. Within the supported rate ratio the count stays 0.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -650,14 +669,19 @@ in the CLK domain.
      - formatter
      - sample buffer
      - registers: the FIFO holds 33 words, the MISR has folded ``REPLAY_WORDS`` words
-   * - ``misr_signature``, ``drop_count``, ``extra_count``, ``overflow``
+   * - ``misr_signature``, ``drop_count``, ``extra_count``, ``nbr_drop_count``, ``overflow``
      - formatter
      - register block
-     - ``MISR``, ``DROP_COUNT``, ``EXTRA_COUNT``, the pulse that sets ``STATUS.OVERFLOW``
-   * - ``drop_clear``, ``extra_clear``
+     - ``MISR``, ``DROP_COUNT``, ``EXTRA_COUNT``, ``NEIGHBOR_DROP``, the pulse that sets
+       ``STATUS.OVERFLOW``
+   * - ``drop_clear``, ``extra_clear``, ``nbr_drop_clear``
      - register block
      - formatter
-     - one-cycle pulses on a write to ``DROP_COUNT`` or ``EXTRA_COUNT``
+     - one-cycle pulses on a write to ``DROP_COUNT``, ``EXTRA_COUNT`` or ``NEIGHBOR_DROP``
+   * - ``nbr_dropped``
+     - detector
+     - formatter
+     - register, 1 for one datapath cycle for each dropped neighbor bit
    * - ``desired_lock``, ``neighbor_lock``
      - trackers
      - formatter, register block
@@ -681,7 +705,8 @@ sample buffer decides ``dp_en``, every datapath unit reads the others' registere
 then advances, and a ``dp_clear`` cycle clears them instead. Register writes and memory loads
 take effect at once, because the datapath does not depend on when the bridge delivers them.
 ``model/make_cases.py`` runs the model on channel signals and writes the testbench cases into
-``tests/cases/``, with a README that lists them.
+``tests/cases/``, with a README that lists them. The top model's ``neighbor_drop`` gives
+``NEIGHBOR_DROP`` at the end of a run, which each case's ``meta.hex`` carries.
 
 Wrappers
 --------

@@ -61,9 +61,9 @@ neighbor strobes k sets the step type:
 * k = 1: the neighbor field shifts by one bit, the newest bit being hypothesized. Each state
   has four predecessors.
 * k of 2 or more: the neighbor field shifts by one bit as for k = 1, with the newest neighbor
-  bit of the step hypothesized. The older bits of the step are taken from the neighbor slicer,
-  are used in the branch metric and leave as extra words, but never enter the state. Only the
-  matched-filter value of the newest strobe is used, the others are discarded.
+  bit of the step hypothesized. The one or two bits before it are taken from the neighbor
+  slicer, are used in the branch metric and leave as extra words, but never enter the state.
+  Only the matched-filter value of the newest strobe is used, the others are discarded.
 
 The predecessor of state s under candidate c is formed by shifting s back. The candidate index
 c has two bits, the desired bit that leaves (c0) and the neighbor bit that leaves (c1). With
@@ -72,10 +72,15 @@ two candidates of each state take part, the pair with one fixed c1 whose predece
 neighbor field. That c1 is the state's n0 with 4 and 8 states. With 16 states it is n0 when n0
 equals n1, and 0 otherwise. The traceback ignores c1 in such steps.
 
-The unit keeps the two slicer bits just before the newest strobe of a step, so a step keeps at
-most two extra words. More than three neighbor strobes in one step occur only above the
-supported neighbor-to-desired rate ratio of 2, and then the earlier strobes are dropped without
-a word.
+The unit keeps only the newest three strobes of a step, so a step has at most two extra words.
+Every strobe of the step still leaves the delay FIFO, so no later value is paired with the
+wrong step. A strobe that arrives when three are already held pushes the oldest out. That bit
+is dropped: it leaves no word and enters no metric, and ``nbr_dropped`` is 1 in the next
+datapath cycle to count it. A step with k strobes, k above 3, drops k - 3 bits. Within the
+supported neighbor-to-desired rate ratio of 0.25 to 2 a step holds at most three strobes and
+nothing is dropped. Above it, for example with the desired signal at 5 Mbit/s and the neighbor
+tracker set for 29.2 Mbit/s, a step holds 5 or 6 strobes, and you see the loss in the
+``NEIGHBOR_DROP`` register.
 
 Branch metric
 -------------
@@ -114,8 +119,8 @@ from the trellis or from the slicer, as follows. The q2 term exists only with 16
 
 The branch metric is an L1 distance with each part scaled and clamped:
 
-* A = min(|y_d - E_d| >> ``METRIC_SHIFT``, 255)
-* B = min(|y_n - E_n| >> ``METRIC_SHIFT``, 255), or 0 when k = 0
+* A = min(abs(y_d - E_d) >> ``METRIC_SHIFT``, 255)
+* B = min(abs(y_n - E_n) >> ``METRIC_SHIFT``, 255), or 0 when k = 0
 * branch metric = A + B, from 0 to 510
 
 Here y_d is the desired ``mf_value`` of the epoch and y_n the ``nbr_value`` of the newest
@@ -184,8 +189,8 @@ Survivor store
 --------------
 
 The survivor store is the two ``sram_tp_256x32`` macros used side by side as 256 steps of 64
-bits. This changes the plan, which used them as 512 steps of 32 bits, because one step needs
-38 bits at 4 states, 46 at 8 and 62 at 16, and the traceback needs only 32 steps. The macro
+bits rather than 512 steps of 32 bits, because one step needs 38 bits at 4 states, 46 at 8
+and 62 at 16, and the traceback needs only 32 steps. The macro
 ``u_survivor_low`` holds the survivor choices and ``u_survivor_high`` the step record. Both run
 on the free ``clk``, with their write and read enables gated by ``dp_en``.
 
@@ -273,6 +278,9 @@ Latencies
    * - ``epoch`` of step t = 8m + 31
      - first word of steps 8m to 8m + 7 on ``word_valid``
      - 43
+   * - ``nbr_epoch`` with three strobes already held in the step
+     - ``nbr_dropped`` at 1, for one datapath cycle
+     - 1
 
 ``tentative_bit`` holds its value between valid cycles.
 
@@ -314,6 +322,10 @@ Ports
      - out
      - 1, 1, 6, 1, 6
      - decision word
+   * - ``nbr_dropped``
+     - out
+     - 1
+     - a neighbor bit was dropped from its step, counted by the formatter
 
 Registers
 ---------
@@ -394,9 +406,14 @@ counts as a mismatch.
      - ``dp_en`` low in 40% of the cycles, ``dp_clear`` and ``rst_n`` during traceback and output
    * - silent
      - no neighbor strobe for 3,000 cycles with the largest taps and metrics
+   * - absent
+     - a desired epoch every 23.5 cycles and a neighbor strobe every 4.6, so that steps hold 5
+       or 6 strobes, with ``dp_en`` low in 15% of the cycles and a few clears
 
-Every case also checks that ``tentative_valid`` follows each epoch by exactly 6 datapath cycles
-and that the path metric spread in the model stays within the bound of *Path metrics*.
+Every case also checks that ``tentative_valid`` follows each epoch by exactly 6 datapath cycles,
+that the path metric spread in the model stays within the bound of *Path metrics*, and that the
+model's ``nbr_dropped`` pulses equal the strobes beyond the newest three of their step, counted
+from the stimulus.
 
 Size and timing
 ---------------

@@ -194,8 +194,10 @@ oldest first, and then the step's main word:
 
 Desired bits therefore appear in the order of the desired epochs and neighbor bits in the order
 of the neighbor epochs. A step carries at most two extra words. More than three neighbor epochs
-in one step occur only above the supported rate ratio of 2, and the earlier ones then leave no
-word. The soft values of the main word come from the metric gaps of the best state, and the
+in one step occur only above the supported neighbor-to-desired rate ratio of 2, for example when
+the neighbor tracker is set for a fast neighbor that is absent and the desired signal is slow.
+The earlier epochs of such a step then leave no word, and ``NEIGHBOR_DROP`` counts their bits.
+The soft values of the main word come from the metric gaps of the best state, and the
 decisions leave in blocks of 8 steps, 24 to 31 steps after their epochs, with the words of one
 block in consecutive cycles. Both are described in *Joint detector*, sections *Best state and
 soft values* and *Traceback*.
@@ -234,6 +236,38 @@ Registers
 The register map, with every field, access type and reset value, is given in *Control and
 registers*, sections *Register map* and *Unit configuration*. The unit fields are described in
 *Signal trackers*, *Joint detector* and *Neighbor canceller and sample buffer*.
+
+The status registers show what became of the traffic. A write changes none of them, except
+that writing 1 clears ``STATUS.REPLAY_DONE`` and ``STATUS.OVERFLOW``, and writing any value
+clears a counter.
+
+.. list-table:: Status registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Shows
+   * - 0x018
+     - ``STATUS``
+     - replay busy and done, sticky overflow, both lock flags
+   * - 0x01C
+     - ``MISR``
+     - the signature of the last replay
+   * - 0x020
+     - ``DROP_COUNT``
+     - words dropped on a full FIFO in live operation
+   * - 0x024
+     - ``EXTRA_COUNT``
+     - extra words produced
+   * - 0x028
+     - ``WRITE_PTR``
+     - the record address of the next recorded sample
+   * - 0x02C
+     - ``NEIGHBOR_DROP``
+     - neighbor bits dropped because their step held more than three neighbor epochs
+
+The three counters are 16 bits wide and stop at 0xFFFF. A replay does not clear them, only a
+CLK reset or a write does.
 
 You reach the record and the phase table through the memory window. ``MEM_ADDR`` selects the
 memory and the word, and each ``MEM_DATA`` access reads or writes that word and then increments

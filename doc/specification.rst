@@ -34,9 +34,10 @@ the supported desired bit rate is up to 29.3 Mbit/s, just under it, so that the 
 keeps room to track a rate offset. The sustained workload runs at about 29.2 Mbit/s with a
 timing offset and must measure at least 29.0 Mbit/s.
 
-The number of retained trellis states (``NUM_STATES``) is 4, 8 or 16, planned 8. It is set after
-trial synthesis to the value that brings the cell count nearest 32,000. Throughput does not
-depend on it.
+The number of retained trellis states (``NUM_STATES``) can be 4, 8 or 16 and is 4 in this
+block. It was set after trial synthesis to the value that brings the cell count nearest 32,000:
+the first synthesis counted 56,809 logic cells at 8 states and 51,015 at 4 (run ``synth-1``).
+Throughput does not depend on it.
 
 Data flow
 ---------

@@ -5,15 +5,12 @@ ROOT ?= $(abspath $(FLOW)/..)
 BUILD ?= $(ROOT)/build/flow
 DESIGN_JSON ?= $(ROOT)/design.json
 SDC ?= $(ROOT)/constraints/func.sdc
+PARAMETERS ?=
 
 OPENROAD ?= openroad
 YOSYS ?= yosys
-KLAYOUT ?= klayout
 
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 space := $(subst ,, )
-PICTURE_LEFS := $(subst $(space),:,$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(foreach macro,1P_512x32 1P_256x32 2P_512x32 2P_256x32,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef))
 
 # Design sources and the main clock's period from the design description
 design_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON)))
@@ -21,7 +18,7 @@ DESIGN_TOP := $(call design_field,d["top"])
 RTL_FILES := $(addprefix $(ROOT)/,$(call design_field," ".join(d["files"])))
 CLOCK_PERIOD_NS := $(call design_field,d.get("clocks", [{}])[0].get("period_ns", 8.51) if d.get("clocks") else 8.51)
 
-export FLOW BUILD ROOT DESIGN_JSON DESIGN_TOP CLOCK_PERIOD_NS
+export FLOW BUILD ROOT DESIGN_JSON DESIGN_TOP CLOCK_PERIOD_NS PARAMETERS
 export SDC := $(subst $(space),:,$(strip $(SDC)))
 export TMPDIR := /tmp
 
@@ -57,7 +54,7 @@ $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha: $(INPUTS_$(stage)) \
 $(STAMPS)/%.sha:
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE %.done,$^) $(if $(PREVIOUS_$*),$(OUTPUT_$(PREVIOUS_$*))) | cut -d' ' -f1; \
-	   echo "top=$(DESIGN_TOP) period=$(CLOCK_PERIOD_NS)"; } > $@.new
+	   echo "top=$(DESIGN_TOP) period=$(CLOCK_PERIOD_NS) parameters=$(PARAMETERS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
 
 # Run one stage, timed, with its log
@@ -88,9 +85,7 @@ $(STAMPS)/pdn.done: $(STAMPS)/pdn.sha
 # The placement ends with the checks and fails when one does
 $(STAMPS)/place.done: $(STAMPS)/place.sha
 	$(call run_stage,place,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/place.tcl)
-	$(call run_stage,picture,$(KLAYOUT) -zz -r $(FLOW)/lib/picture.py -rd def=$(BUILD)/place.def \
-	  -rd lefs=$(PICTURE_LEFS) -rd out=$(BUILD)/place.png)
 	@touch $@
 
 clean:
-	rm -rf $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v $(BUILD)/place.png
+	rm -rf $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v $(BUILD)/*.png

@@ -37,6 +37,11 @@ if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
     lappend slang_args -D $define
   }
 }
+foreach parameter [split [string trim $::env(PARAMETERS)]] {
+  if {$parameter ne ""} {
+    lappend slang_args -G $parameter
+  }
+}
 foreach file [dict get $design files] {
   lappend slang_args $root/$file
 }

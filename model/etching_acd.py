@@ -128,6 +128,11 @@ class EtchingAcd:
     def extra_count(self):
         return self.fifo.extra_count
 
+    @property
+    def neighbor_drop(self):
+        """NEIGHBOR_DROP: neighbor bits that the detector dropped."""
+        return self.fifo.nbr_drop_count
+
     # one clock cycle
 
     def clock(self, sample_valid=0, sample_data=0, dec_ready=1):
@@ -149,9 +154,11 @@ class EtchingAcd:
         }
         dp_en = self.buffer.datapath_enable(buffer_in)
         word = None
+        neighbor_drop = 0
         if dp_en:
+            neighbor_drop = self.detector.outputs()["nbr_dropped"]
             word = self._datapath_cycle(buffer_out, busy)
-        self.fifo.tick(word, signature_mode, dec_ready)
+        self.fifo.tick(word, signature_mode, dec_ready, neighbor_drop=neighbor_drop)
         self.buffer.tick(buffer_in)
         self.start_pending = 0
         self.cycle += 1

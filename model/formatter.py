@@ -70,14 +70,18 @@ class OutputFifo:
         self.overflow = 0
         self.drop_count = 0
         self.extra_count = 0
+        self.nbr_drop_count = 0
 
     def outputs(self):
         return {"dec_valid": self.dec_valid, "dec_data": self.dec_data,
                 "fifo_full": self.fifo_full, "overflow": self.overflow,
-                "drop_count": self.drop_count, "extra_count": self.extra_count}
+                "drop_count": self.drop_count, "extra_count": self.extra_count,
+                "nbr_drop_count": self.nbr_drop_count}
 
-    def tick(self, word, signature_mode, dec_ready, drop_clear=0, extra_clear=0):
-        """Advance one clock. word is the produced word of this cycle or None."""
+    def tick(self, word, signature_mode, dec_ready, drop_clear=0, extra_clear=0,
+             neighbor_drop=0, nbr_drop_clear=0):
+        """Advance one clock. word is the produced word of this cycle or None, and
+        neighbor_drop is the detector's nbr_dropped in a datapath cycle, else 0."""
         offered = word is not None and not signature_mode
         push = offered and not self.fifo_full
         drop = offered and bool(self.fifo_full)
@@ -109,6 +113,10 @@ class OutputFifo:
             self.extra_count = int(extra)
         elif extra and self.extra_count != COUNT_MAX:
             self.extra_count += 1
+        if nbr_drop_clear:
+            self.nbr_drop_count = int(bool(neighbor_drop))
+        elif neighbor_drop and self.nbr_drop_count != COUNT_MAX:
+            self.nbr_drop_count += 1
 
 
 class OutputFormatter:
@@ -129,6 +137,8 @@ class OutputFormatter:
 
     def tick(self, inputs):
         word = self.producer.tick(inputs) if inputs["dp_en"] else None
+        neighbor_drop = inputs["dp_en"] and inputs.get("nbr_dropped", 0)
         self.fifo.tick(word, inputs.get("signature_mode", 0), inputs.get("dec_ready", 0),
-                       inputs.get("drop_clear", 0), inputs.get("extra_clear", 0))
+                       inputs.get("drop_clear", 0), inputs.get("extra_clear", 0),
+                       neighbor_drop, inputs.get("nbr_drop_clear", 0))
         return word

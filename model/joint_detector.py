@@ -94,6 +94,7 @@ class JointDetector:
         self.window_newest = 0
         self.window_second = 0
         self.window_third = 0
+        self.nbr_dropped = 0
         self.stage = [0] * 8
         self.prior_from_slicer = 0
         self.path_metric = [0] * self.num_states
@@ -111,7 +112,8 @@ class JointDetector:
                      "word_nsoft": 0}
 
     def outputs(self):
-        result = {"tentative_valid": self.stage[6], "tentative_bit": self.tentative_bit}
+        result = {"tentative_valid": self.stage[6], "tentative_bit": self.tentative_bit,
+                  "nbr_dropped": self.nbr_dropped}
         result.update(self.word)
         return result
 
@@ -400,6 +402,7 @@ class JointDetector:
             merged_newest = (inputs["nbr_bit"] & 1) << 6 | (inputs["nbr_soft"] & 63)
             merged_second = self.window_newest
             merged_third = self.window_second
+        dropped = int(nbr_epoch and self.window_count == 3)
 
         # branch metric stages
         if stage[3] and self.step_count == 0:
@@ -469,6 +472,7 @@ class JointDetector:
         self.window_newest = merged_newest
         self.window_second = merged_second
         self.window_third = merged_third
+        self.nbr_dropped = dropped
         if epoch:
             self.step_count = merged_count
             self.step_second = merged_second

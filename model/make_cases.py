@@ -56,6 +56,12 @@ CASES = {
         "ebn0": 12.0, "seed": 16, "samples": 6000, "mode": MODE_LIVE, "cancel": True,
         "truth": True,
     },
+    "neighbor_absent": {
+        "desired": (5.0e6, 30.0, 8e6, 0.6, 0.5, 5000.0),
+        "neighbor": (29.2e6, 0.0, -8e6, 0.0, 0.0, 5000.0),
+        "ebn0": 12.0, "seed": 17, "samples": 4000, "mode": MODE_LIVE, "cancel": True,
+        "absent": True,
+    },
 }
 
 
@@ -90,7 +96,7 @@ def signals(case):
     desired = source.add(channel.Signal(bit_rate=rate, ppm=ppm, carrier=carrier, phase=phase,
                                         delay=delay, amplitude=amplitude))
     neighbor = None
-    if case["neighbor"]:
+    if case["neighbor"] and not case.get("absent"):
         rate, ppm, carrier, phase, delay, amplitude = case["neighbor"]
         neighbor = source.add(channel.Signal(bit_rate=rate, ppm=ppm, carrier=carrier, phase=phase,
                                              delay=delay, amplitude=amplitude))
@@ -171,7 +177,7 @@ def write_case(folder, name, case, num_states):
     meta = [len(samples), len(writes), len(words), signature, extra, case["mode"],
             len(samples) if case["mode"] != MODE_LIVE else 0,
             case.get("replay_words", 0), len(main), int(round(samples_per_bit * 65536)),
-            table_word_count(case)]
+            table_word_count(case), top.neighbor_drop]
     write_lines(os.path.join(path, "meta.hex"), meta, 8)
     write_lines(os.path.join(path, "regs.hex"), [value for pair in writes for value in pair], 8)
     write_lines(os.path.join(path, "samples.hex"), samples, 8)
@@ -181,8 +187,8 @@ def write_case(folder, name, case, num_states):
     elif os.path.exists(os.path.join(path, "table.hex")):
         os.remove(os.path.join(path, "table.hex"))
 
-    summary = "%s: %d samples, %d words (%d main, %d extra)" % (
-        name, len(samples), len(words), len(main), extra)
+    summary = "%s: %d samples, %d words (%d main, %d extra), %d neighbor bits dropped" % (
+        name, len(samples), len(words), len(main), extra, top.neighbor_drop)
     if case["mode"] != MODE_LIVE:
         summary += ", signature %08x" % signature
     if case.get("truth"):
@@ -211,12 +217,23 @@ def write_readme(folder, entries, num_states):
         "and figure.hex (desired bit errors with the canceller, the same without it, and the",
         "number of main words checked).",
         "",
+        "meta.hex holds one value a line: 0 samples, 1 register writes, 2 words, 3 signature",
+        "(0 in live mode), 4 extra words, 5 mode (0 live, 1 replay, 2 signature replay),",
+        "6 REPLAY_LEN, 7 REPLAY_WORDS, 8 main words, 9 samples per desired bit x 2^16, 10 table",
+        "words, 11 NEIGHBOR_DROP at the end of the run (neighbor bits that the detector dropped",
+        "because a step held more than three neighbor epochs).",
+        "",
+        "In neighbor_absent the neighbor tracker and the canceller are set up for the listed",
+        "neighbor rate, but the samples hold no neighbor signal.",
+        "",
         "case                  mode       samples  desired (Mbit/s, ppm)  neighbor (Mbit/s)",
     ]
     modes = {MODE_LIVE: "live", MODE_REPLAY: "replay", MODE_SIGNATURE: "signature"}
     for entry in entries:
         case = entry["case"]
         neighbor = "%.1f" % (case["neighbor"][0] / 1e6) if case["neighbor"] else "none"
+        if case.get("absent"):
+            neighbor += ", absent"
         lines.append("%-21s %-10s %7d  %5.1f %+5.0f              %s" % (
             entry["name"], modes[case["mode"]], case["samples"], case["desired"][0] / 1e6,
             case["desired"][1], neighbor))

@@ -168,6 +168,9 @@ module etching_acd #(
   logic nbr_epoch;
   logic [5:0] nbr_soft;
   logic [11:0] nbr_value;
+  logic nbr_drop_clear;
+  logic [15:0] nbr_drop_count;
+  logic nbr_dropped;
   logic [15:0] neighbor_agc_gain;
   logic [3:0] neighbor_agc_shift;
   logic [10:0] neighbor_amp_ref;
@@ -255,9 +258,11 @@ module etching_acd #(
     .misr_signature        (misr_signature),
     .drop_count            (drop_count),
     .extra_count           (extra_count),
+    .nbr_drop_count        (nbr_drop_count),
     .write_ptr             (write_ptr),
     .drop_clear            (drop_clear),
     .extra_clear           (extra_clear),
+    .nbr_drop_clear        (nbr_drop_clear),
     .desired_carrier_freq  (desired_carrier_freq),
     .desired_half_period   (desired_half_period),
     .desired_amp_ref       (desired_amp_ref),
@@ -496,7 +501,8 @@ module etching_acd #(
     .word_dbit          (word_dbit),
     .word_dsoft         (word_dsoft),
     .word_nbit          (word_nbit),
-    .word_nsoft         (word_nsoft)
+    .word_nsoft         (word_nsoft),
+    .nbr_dropped        (nbr_dropped)
   );
 
   // Decision words, MISR and output FIFO
@@ -511,6 +517,7 @@ module etching_acd #(
     .word_dsoft     (word_dsoft),
     .word_nbit      (word_nbit),
     .word_nsoft     (word_nsoft),
+    .nbr_dropped    (nbr_dropped),
     .desired_lock   (desired_lock),
     .neighbor_lock  (neighbor_lock),
     .replay_busy    (replay_busy),
@@ -524,9 +531,11 @@ module etching_acd #(
     .fifo_full      (fifo_full),
     .drop_clear     (drop_clear),
     .extra_clear    (extra_clear),
+    .nbr_drop_clear (nbr_drop_clear),
     .overflow       (overflow),
     .drop_count     (drop_count),
-    .extra_count    (extra_count)
+    .extra_count    (extra_count),
+    .nbr_drop_count (nbr_drop_count)
   );
 
 endmodule

@@ -33,7 +33,8 @@ module joint_detector #(
   output logic        word_dbit,
   output logic [5:0]  word_dsoft,
   output logic        word_nbit,
-  output logic [5:0]  word_nsoft
+  output logic [5:0]  word_nsoft,
+  output logic        nbr_dropped
 );
 
   localparam int DESIRED_BITS = (NUM_STATES >= 8) ? 2 : 1;
@@ -155,6 +156,17 @@ module joint_detector #(
 
   always_ff @(posedge gclk) begin
     window_value <= merged_value;
+  end
+
+  // Flag a strobe that pushes the oldest of three out of the window
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      nbr_dropped <= 1'b0;
+    end else if (dp_clear) begin
+      nbr_dropped <= 1'b0;
+    end else begin
+      nbr_dropped <= nbr_epoch && window_count == 2'd3;
+    end
   end
 
   // Capture the step at the desired epoch

@@ -12,6 +12,7 @@ module output_formatter (
   input  logic [5:0]  word_dsoft,
   input  logic        word_nbit,
   input  logic [5:0]  word_nsoft,
+  input  logic        nbr_dropped,
   input  logic        desired_lock,
   input  logic        neighbor_lock,
 
@@ -28,9 +29,11 @@ module output_formatter (
 
   input  logic        drop_clear,
   input  logic        extra_clear,
+  input  logic        nbr_drop_clear,
   output logic        overflow,
   output logic [15:0] drop_count,
-  output logic [15:0] extra_count
+  output logic [15:0] extra_count,
+  output logic [15:0] nbr_drop_count
 );
 
   localparam int DEPTH = 32;
@@ -48,6 +51,7 @@ module output_formatter (
   logic push;
   logic drop;
   logic extra;
+  logic neighbor_drop;
   logic pop;
   logic refill;
   logic from_store;
@@ -115,6 +119,9 @@ module output_formatter (
   assign drop = offered && fifo_full;
   assign extra = dp_en && produced && word_dsoft == 6'd0;
 
+  // A drop flagged before a clear is still counted, because the bit was lost before it.
+  assign neighbor_drop = dp_en && nbr_dropped;
+
   // The output register is the FIFO head and refills in the cycle it is taken.
   assign pop = dec_valid && dec_ready;
   assign refill = pop || !dec_valid;
@@ -154,12 +161,13 @@ module output_formatter (
     end
   end
 
-  // count drops and extra words
+  // count drops, extra words and dropped neighbor bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
       drop_count <= '0;
       extra_count <= '0;
+      nbr_drop_count <= '0;
     end else begin
       overflow <= drop;
       if (drop_clear) begin
@@ -171,6 +179,11 @@ module output_formatter (
         extra_count <= {15'd0, extra};
       end else if (extra && extra_count != 16'hFFFF) begin
         extra_count <= extra_count + 16'd1;
+      end
+      if (nbr_drop_clear) begin
+        nbr_drop_count <= {15'd0, neighbor_drop};
+      end else if (neighbor_drop && nbr_drop_count != 16'hFFFF) begin
+        nbr_drop_count <= nbr_drop_count + 16'd1;
       end
     end
   end

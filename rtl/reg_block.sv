@@ -34,9 +34,11 @@ module reg_block #(
   input  logic [31:0] misr_signature,
   input  logic [15:0] drop_count,
   input  logic [15:0] extra_count,
+  input  logic [15:0] nbr_drop_count,
   input  logic [11:0] write_ptr,
   output logic        drop_clear,
   output logic        extra_clear,
+  output logic        nbr_drop_clear,
 
   output logic [23:0]  desired_carrier_freq,
   output logic [27:0]  desired_half_period,
@@ -111,6 +113,7 @@ module reg_block #(
   localparam logic [9:0] DROP_COUNT = 10'h008;
   localparam logic [9:0] EXTRA_COUNT = 10'h009;
   localparam logic [9:0] WRITE_PTR = 10'h00A;
+  localparam logic [9:0] NEIGHBOR_DROP = 10'h00B;
   localparam logic [9:0] DET_DESIRED0 = 10'h020;
   localparam logic [9:0] DET_DESIRED1 = 10'h021;
   localparam logic [9:0] DET_NEIGHBOR0 = 10'h022;
@@ -322,6 +325,7 @@ module reg_block #(
   // clear the counters on any write
   assign drop_clear = write_strobe && reg_addr == DROP_COUNT;
   assign extra_clear = write_strobe && reg_addr == EXTRA_COUNT;
+  assign nbr_drop_clear = write_strobe && reg_addr == NEIGHBOR_DROP;
 
   // route the memory window
   assign win_write = reg_write;
@@ -366,6 +370,7 @@ module reg_block #(
       DROP_COUNT: read_value = {16'd0, drop_count};
       EXTRA_COUNT: read_value = {16'd0, extra_count};
       WRITE_PTR: read_value = {20'd0, write_ptr};
+      NEIGHBOR_DROP: read_value = {16'd0, nbr_drop_count};
       DET_DESIRED0: read_value = {4'd0, det_desired_tap1, 4'd0, det_desired_tap0};
       DET_DESIRED1: read_value = {4'd0, det_desired_cross, 4'd0, det_desired_tap2};
       DET_NEIGHBOR0: read_value = {4'd0, det_neighbor_tap1, 4'd0, det_neighbor_tap0};

@@ -1,3 +1,4 @@
+#!/usr/bin/env -S openroad -python -exit
 # Floorplan and scan check
 
 import argparse
@@ -6,10 +7,15 @@ import os
 import re
 import sys
 
-import odb
+# run again inside OpenROAD, whose Python has the database module
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
 
 # plan targets
-UTILIZATION_PCT = 56.0
+# A placed layout lies below the routed 56% because the clock tree and the
+# timing repairs still add 15 to 20% of cell area.
 ROUTED_BAND_PCT = (55.0, 57.0)
 PLACED_BAND_PCT = (45.0, 56.0)
 ASPECT_RANGE = (1.45, 1.55)
@@ -75,23 +81,26 @@ def gap_um(a, b):
 
 
 def load(arguments):
+    path = arguments.layout
+    if not os.path.isfile(path):
+        raise RuntimeError(f"missing layout {path}")
     db = odb.dbDatabase.create()
-    if arguments.odb:
-        print(f"reading {arguments.odb}", flush=True)
-        db = odb.read_db(db, arguments.odb)
+    if not path.endswith(".def"):
+        print(f"reading {path}", flush=True)
+        db = odb.read_db(db, path)
     else:
         for lef in LEFS + arguments.lef:
             if not os.path.exists(lef):
                 raise RuntimeError(f"missing LEF {lef}")
             odb.read_lef(db, lef)
-        print(f"reading {arguments.def_file}", flush=True)
+        print(f"reading {path}", flush=True)
 
         # refuse a cut file, on which the DEF reader aborts
-        with open(arguments.def_file, "rb") as handle:
-            handle.seek(max(0, os.path.getsize(arguments.def_file) - 200))
+        with open(path, "rb") as handle:
+            handle.seek(max(0, os.path.getsize(path) - 200))
             if b"END DESIGN" not in handle.read():
-                raise RuntimeError(f"{arguments.def_file} does not end with END DESIGN")
-        odb.read_def(db.getTech(), arguments.def_file)
+                raise RuntimeError(f"{path} does not end with END DESIGN")
+        odb.read_def(db.getTech(), path)
     if db is None or db.getChip() is None or db.getChip().getBlock() is None:
         raise RuntimeError("no design in the database")
     return db.getChip().getBlock()
@@ -518,9 +527,7 @@ def check_chains(block):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed or routed Etching-ACD database to its floorplan.")
-    source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--odb")
-    source.add_argument("--def", dest="def_file")
+    parser.add_argument("layout", help="an OpenROAD database, or a DEF read with the kit's LEF files")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files for a DEF")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
                         help="the flow folder whose settings are checked")

@@ -316,8 +316,12 @@ module etching_acd_tb;
       u_ahb.write_ok(REG_MEM_DATA, $urandom());
   endtask
 
-  task automatic expect_counters(input int extra, input int drops, input bit overflow, input string what);
+  task automatic expect_counters(input int extra, input int drops, input bit overflow, input string what,
+                                 input int neighbor_drops = 0);
     logic [31:0] data;
+    u_ahb.read_ok(REG_NEIGHBOR_DROP, data);
+    if (data != neighbor_drops)
+      fail($sformatf("%s: NEIGHBOR_DROP %0d, expected %0d", what, data, neighbor_drops));
     u_ahb.read_ok(REG_EXTRA_COUNT, data);
     if (data != extra)
       fail($sformatf("%s: EXTRA_COUNT %0d, expected %0d", what, data, extra));
@@ -329,13 +333,22 @@ module etching_acd_tb;
       fail($sformatf("%s: STATUS.OVERFLOW %0d, expected %0d", what, data[2], overflow));
   endtask
 
+  task automatic clear_counters();
+    u_ahb.write_ok(REG_DROP_COUNT, 32'h0);
+    u_ahb.write_ok(REG_EXTRA_COUNT, 32'h0);
+    u_ahb.write_ok(REG_NEIGHBOR_DROP, 32'h0);
+    u_ahb.write_ok(REG_STATUS, STATUS_OVERFLOW);
+  endtask
+
   task automatic wait_samples();
     int next_report;
-    next_report = (u_source.position / 2048 + 1) * 2048;
+    int done;
+    next_report = ((u_source.position - u_source.first) / 2048 + 1) * 2048;
     while (u_source.running) begin
       @(posedge clk);
-      if (u_source.position >= next_report) begin
-        $display("%0t: sample %0d, %0d words", $time, u_source.position, u_sink.received);
+      done = u_source.position - u_source.first;
+      if (done >= next_report) begin
+        $display("%0t: %0d samples presented, %0d words received", $time, done, u_sink.received);
         next_report += 2048;
       end
     end
@@ -471,6 +484,8 @@ module etching_acd_tb;
     u_ahb.write_ok(REG_REPLAY_CMD, 32'h0000_0000);
     foreach (addresses[i])
       u_ahb.expect_read(addresses[i], previous[i]);
+    u_ahb.write_ok(REG_NEIGHBOR_DROP, 32'hFFFF_FFFF);
+    u_ahb.expect_read(REG_NEIGHBOR_DROP, 32'h0);
   endtask
 
   // register image for before-and-after comparisons
@@ -575,7 +590,7 @@ module etching_acd_tb;
       fail($sformatf("workload: %0d of %0d words checked", u_sink.position, word_count));
     if (u_sink.main_received != meta[META_MAIN_WORDS])
       fail($sformatf("workload: %0d main words, expected %0d", u_sink.main_received, meta[META_MAIN_WORDS]));
-    expect_counters(meta[META_EXTRA], 0, 0, "workload");
+    expect_counters(meta[META_EXTRA], 0, 0, "workload", meta[META_NEIGHBOR_DROP]);
 
     // main words per microsecond over the window
     rate = u_sink.desired_mbps();
@@ -597,12 +612,12 @@ module etching_acd_tb;
     // first self-test after live noise, with dec_ready low throughout
     live_noise(3000, ctrl_setting);
     load_record(replay_addr, 0, meta[META_REPLAY_LEN]);
-    u_ahb.write_ok(REG_EXTRA_COUNT, 32'h0);
+    clear_counters();
     u_sink.start(u_sink.CHECK_SILENT, u_sink.READY_NEVER);
     replay(1, 400_000, misr);
     if (misr != meta[META_SIGNATURE])
       fail($sformatf("first signature 0x%08h, expected 0x%08h", misr, meta[META_SIGNATURE]));
-    expect_counters(replay_extra_words(), 0, 0, "signature replay");
+    expect_counters(replay_extra_words(), 0, 0, "signature replay", meta[META_NEIGHBOR_DROP]);
 
     // the signature stays while live traffic runs
     live_noise(2000, ctrl_setting);
@@ -642,8 +657,7 @@ module etching_acd_tb;
     u_ahb.write_ok(REG_STATUS, STATUS_DONE | STATUS_OVERFLOW);
 
     // normal replay under long backpressure
-    u_ahb.write_ok(REG_DROP_COUNT, 32'h0);
-    u_ahb.write_ok(REG_EXTRA_COUNT, 32'h0);
+    clear_counters();
     u_sink.start(u_sink.CHECK_EXACT, u_sink.READY_STRETCH, 300, 40);
     replay(0, 1_600_000, misr);
     u_sink.wait_words(meta[META_REPLAY_WORDS], 4000, "normal replay");
@@ -652,7 +666,7 @@ module etching_acd_tb;
       fail($sformatf("normal replay sent %0d words, expected %0d", u_sink.received, meta[META_REPLAY_WORDS]));
     if (misr != meta[META_SIGNATURE])
       fail($sformatf("normal replay signature 0x%08h, expected 0x%08h", misr, meta[META_SIGNATURE]));
-    expect_counters(replay_extra_words(), 0, 0, "normal replay");
+    expect_counters(replay_extra_words(), 0, 0, "normal replay", meta[META_NEIGHBOR_DROP]);
 
     // no words to fold ends at once with the seed
     u_sink.start(u_sink.CHECK_SILENT, u_sink.READY_ALWAYS);
@@ -686,6 +700,7 @@ module etching_acd_tb;
     u_ahb.wait_slot(slot);
     if (u_ahb.op_resp[slot] == RESP_ERROR) begin
       waited = u_ahb.op_error[slot] - fall;
+      $display("ERROR seen at the hclk edge %0t after rst_n fell", waited);
       if (waited > time'(4 * hclk_period))
         fail($sformatf("ERROR for the write in flight began %0t after rst_n fell", waited));
     end else if (u_ahb.op_resp[slot] != RESP_OKAY || must_fail) begin
@@ -831,7 +846,24 @@ module etching_acd_tb;
     clk_cycles(200);
     if (u_sink.position != word_count)
       fail($sformatf("resets: %0d of %0d words checked", u_sink.position, word_count));
-    expect_counters(meta[META_EXTRA], 0, 0, "after hresetn");
+    expect_counters(meta[META_EXTRA], 0, 0, "after hresetn", meta[META_NEIGHBOR_DROP]);
+
+    // in test_mode rst_n reaches the CLK flops without the synchronizer
+    $display("%0t: rst_n in test_mode", $time);
+    u_ahb.write_ok(REG_REPLAY_WORDS, 32'h0000_3C3C);
+    test_mode = 1'b1;
+    clk_cycles(4);
+    u_ahb.expect_read(REG_REPLAY_WORDS, 32'h0000_3C3C);
+    u_ahb.timing_check = 0;
+    #(3ns);
+    rst_n = 1'b0;
+    clk_cycles(3);
+    rst_n = 1'b1;
+    clk_cycles(2);
+    test_mode = 1'b0;
+    wait_clk_domain(40);
+    u_ahb.timing_check = 1;
+    u_ahb.expect_read(REG_REPLAY_WORDS, 32'h0);
   endtask
 
   // pipelined transfers, some to another slave that inserts wait states
@@ -905,9 +937,7 @@ module etching_acd_tb;
     end
     u_source.noise = 0;
     clk_cycles(100);
-    u_ahb.write_ok(REG_STATUS, STATUS_OVERFLOW);
-    u_ahb.write_ok(REG_DROP_COUNT, 32'h0);
-    u_ahb.write_ok(REG_EXTRA_COUNT, 32'h0);
+    clear_counters();
     expect_counters(0, 0, 0, "clears with no traffic");
     u_ahb.write_ok(REG_CTRL, 32'h0);
     u_sink.set_ready(u_sink.READY_ALWAYS);
@@ -920,7 +950,7 @@ module etching_acd_tb;
     int slot;
     logic [11:0] unmapped [24];
 
-    unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h05C, 12'h07C, 12'h094, 12'h098, 12'h09C,
+    unmapped = '{12'h034, 12'h030, 12'h03C, 12'h05C, 12'h07C, 12'h094, 12'h098, 12'h09C,
                  12'h0AC, 12'h0B0, 12'h0BC, 12'h0C0, 12'h0E8, 12'h0EC, 12'h0F8, 12'h0FC,
                  12'h100, 12'h404, 12'h800, 12'hFFC, 12'h005, 12'h00E, 12'h017, 12'h0F6};
     load_case(case_name == "" ? "replay_signature" : case_name);
@@ -1063,17 +1093,17 @@ module etching_acd_tb;
     run_live(0, u_sink.READY_STRETCH, 100, 100);
     if (u_sink.position != word_count)
       fail($sformatf("100-cycle stalls: %0d of %0d words checked", u_sink.position, word_count));
-    expect_counters(meta[META_EXTRA], 0, 0, "100-cycle stalls");
+    expect_counters(meta[META_EXTRA], 0, 0, "100-cycle stalls", meta[META_NEIGHBOR_DROP]);
 
     // long stalls overflow the FIFO
     stop_live();
-    u_ahb.write_ok(REG_EXTRA_COUNT, 32'h0);
+    clear_counters();
     run_live(0, u_sink.READY_STRETCH, 900, 300, u_sink.CHECK_SUBSEQUENCE);
     drops = word_count - u_sink.received;
     $display("%0t: %0d words received, %0d dropped", $time, u_sink.received, drops);
     if (drops <= 0)
       fail("long stalls dropped no word");
-    expect_counters(meta[META_EXTRA], drops, 1, "long stalls");
+    expect_counters(meta[META_EXTRA], drops, 1, "long stalls", meta[META_NEIGHBOR_DROP]);
     u_ahb.write_ok(REG_STATUS, STATUS_OVERFLOW);
     u_ahb.expect_read(REG_STATUS, 32'h0, STATUS_OVERFLOW);
     u_ahb.write_ok(REG_DROP_COUNT, 32'hFFFF_FFFF);
@@ -1089,14 +1119,12 @@ module etching_acd_tb;
     stop_live();
     for (int i = 0; i < FIFO_WORDS; i++)
       leftover[i] = u_sink.expected[i];
-    u_ahb.write_ok(REG_DROP_COUNT, 32'h0);
-    u_ahb.write_ok(REG_STATUS, STATUS_OVERFLOW);
 
     // a signature replay sends them first and then nothing
     load_case("replay_signature");
     configure();
     load_record(replay_addr, 0, meta[META_REPLAY_LEN]);
-    u_ahb.write_ok(REG_EXTRA_COUNT, 32'h0);
+    clear_counters();
     start_replay(1, meta[META_REPLAY_WORDS]);
     for (int i = 0; i < FIFO_WORDS; i++)
       u_sink.expected[i] = leftover[i];
@@ -1109,11 +1137,11 @@ module etching_acd_tb;
       fail($sformatf("%0d words left the FIFO around a signature replay, expected the %0d live ones",
                      u_sink.received, FIFO_WORDS));
     u_ahb.expect_read(REG_MISR, meta[META_SIGNATURE]);
-    expect_counters(replay_extra_words(), 0, 0, "signature replay");
+    expect_counters(replay_extra_words(), 0, 0, "signature replay", meta[META_NEIGHBOR_DROP]);
 
     // a stalled normal replay has folded exactly the words that the FIFO holds
     load_case("replay_signature");
-    u_ahb.write_ok(REG_EXTRA_COUNT, 32'h0);
+    clear_counters();
     u_sink.start(u_sink.CHECK_EXACT, u_sink.READY_NEVER);
     start_replay(0, meta[META_REPLAY_WORDS]);
     clk_cycles(3 * meta[META_REPLAY_LEN] + 2000);
@@ -1132,7 +1160,7 @@ module etching_acd_tb;
     if (u_sink.received != meta[META_REPLAY_WORDS])
       fail($sformatf("stalled replay sent %0d words, expected %0d", u_sink.received, meta[META_REPLAY_WORDS]));
     u_ahb.expect_read(REG_MISR, meta[META_SIGNATURE]);
-    expect_counters(replay_extra_words(), 0, 0, "stalled replay");
+    expect_counters(replay_extra_words(), 0, 0, "stalled replay", meta[META_NEIGHBOR_DROP]);
   endtask
 
   // check a case's words, live or replayed as its mode says
@@ -1160,8 +1188,9 @@ module etching_acd_tb;
       if (u_sink.main_received != meta[META_MAIN_WORDS])
         fail($sformatf("%s: %0d main words, expected %0d", name, u_sink.main_received, meta[META_MAIN_WORDS]));
     end
-    expect_counters(meta[META_EXTRA], 0, 0, name);
-    $display("%s: %0d words, %0d extra", name, word_count, meta[META_EXTRA]);
+    expect_counters(meta[META_EXTRA], 0, 0, name, meta[META_NEIGHBOR_DROP]);
+    $display("%s: %0d words, %0d extra, %0d neighbor bits dropped", name, word_count, meta[META_EXTRA],
+             meta[META_NEIGHBOR_DROP]);
   endtask
 
   // desired bit errors of the main words against the transmitted bits
@@ -1203,7 +1232,7 @@ module etching_acd_tb;
     run_live(0, u_sink.READY_MOSTLY);
     if (u_sink.position != word_count)
       fail($sformatf("canceller on: %0d of %0d words checked", u_sink.position, word_count));
-    expect_counters(meta[META_EXTRA], 0, 0, "canceller on");
+    expect_counters(meta[META_EXTRA], 0, 0, "canceller on", meta[META_NEIGHBOR_DROP]);
     count_errors(errors, checked);
     $display("canceller on: %0d desired bit errors in %0d main words", errors, checked);
     $display("FIGURE canceller_bit_errors %0d", errors);
@@ -1277,7 +1306,7 @@ module etching_acd_tb;
     clk_cycles(200);
     if (u_sink.position != word_count)
       fail($sformatf("recorded replay: %0d of %0d words checked", u_sink.position, word_count));
-    expect_counters(meta[META_EXTRA], 0, 0, "recorded replay");
+    expect_counters(meta[META_EXTRA], 0, 0, "recorded replay", meta[META_NEIGHBOR_DROP]);
 
     // recording went on after the replay
     u_ahb.read_ok(REG_WRITE_PTR, data);
@@ -1314,6 +1343,7 @@ module etching_acd_tb;
       "neighbor_slow",
       "top_rate_offset":  run_case(case_name == "" ? test : case_name, 0);
       "sample_gaps":      run_case(case_name == "" ? "neighbor_slow" : case_name, 35);
+      "neighbor_absent":  run_case(case_name == "" ? test : case_name, 0);
       "canceller_alignment": run_canceller_alignment();
       "record_replay":    run_record_replay();
       default:            fail($sformatf("unknown run %s", test));

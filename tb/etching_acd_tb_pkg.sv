@@ -15,6 +15,7 @@ package etching_acd_tb_pkg;
   localparam logic [11:0] REG_DROP_COUNT   = 12'h020;
   localparam logic [11:0] REG_EXTRA_COUNT  = 12'h024;
   localparam logic [11:0] REG_WRITE_PTR    = 12'h028;
+  localparam logic [11:0] REG_NEIGHBOR_DROP = 12'h02C;
   localparam logic [11:0] REG_MEM_ADDR     = 12'h0F0;
   localparam logic [11:0] REG_MEM_DATA     = 12'h0F4;
 
@@ -55,7 +56,8 @@ package etching_acd_tb_pkg;
   localparam int META_MAIN_WORDS   = 8;
   localparam int META_SPB          = 9;
   localparam int META_TABLE_WORDS  = 10;
-  localparam int META_LINES        = 11;
+  localparam int META_NEIGHBOR_DROP = 11;
+  localparam int META_LINES        = 12;
 
   // wait states at 8.51 ns and 20 ns, counted as cycles with ahb_readyout at 0
   localparam int WAITS_REGISTER = 6;
@@ -98,7 +100,7 @@ package etching_acd_tb_pkg;
     '{12'h044, 32'h0080_C462, 32'h0FFF_FFFF, 1'b1},
     '{12'h048, 32'h0041_0200, 32'h0077_07FF, 1'b1},
     '{12'h04C, 32'h0000_1000, 32'h0000_FFFF, 1'b1},
-    '{12'h050, 32'h06A4_8867, 32'h0FFF_FFFF, 1'b1},
+    '{12'h050, 32'h06A4_2867, 32'h0FFF_7FFF, 1'b1},
     '{12'h054, 32'h0080_0100, 32'h07FF_07FF, 1'b1},
     '{12'h058, 32'h0000_000F, 32'h0000_000F, 1'b1},
     // neighbor tracker
@@ -106,7 +108,7 @@ package etching_acd_tb_pkg;
     '{12'h064, 32'h0080_C462, 32'h0FFF_FFFF, 1'b1},
     '{12'h068, 32'h0041_0200, 32'h0077_07FF, 1'b1},
     '{12'h06C, 32'h0000_1000, 32'h0000_FFFF, 1'b1},
-    '{12'h070, 32'h06A4_8867, 32'h0FFF_FFFF, 1'b1},
+    '{12'h070, 32'h06A4_2867, 32'h0FFF_7FFF, 1'b1},
     '{12'h074, 32'h0080_0100, 32'h07FF_07FF, 1'b1},
     '{12'h078, 32'h0000_000F, 32'h0000_000F, 1'b1},
     // joint detector
@@ -128,7 +130,7 @@ package etching_acd_tb_pkg;
   };
 
   // status registers with their reset values
-  localparam int STATUS_REGISTERS = 6;
+  localparam int STATUS_REGISTERS = 7;
 
   localparam register_t STATUS_MAP [STATUS_REGISTERS] = '{
     '{12'h008, 32'h0000_0000, 32'h0000_0000, 1'b1},
@@ -136,7 +138,8 @@ package etching_acd_tb_pkg;
     '{12'h01C, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 1'b1},
     '{12'h020, 32'h0000_0000, 32'h0000_FFFF, 1'b1},
     '{12'h024, 32'h0000_0000, 32'h0000_FFFF, 1'b1},
-    '{12'h028, 32'h0000_0000, 32'h0000_0FFF, 1'b1}
+    '{12'h028, 32'h0000_0000, 32'h0000_0FFF, 1'b1},
+    '{12'h02C, 32'h0000_0000, 32'h0000_FFFF, 1'b1}
   };
 
   // decision word fields

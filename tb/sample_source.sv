@@ -19,6 +19,7 @@ module sample_source
   bit hold = 0;
   bit noise = 0;
   int position = 0;
+  int first = 0;
   int last = 0;
   int gap_percent = 0;
   int presented = 0;
@@ -47,9 +48,10 @@ module sample_source
   endtask
 
   // present samples first..first+number-1 in order
-  task automatic start(input int first, input int number, input int gaps = 0);
-    position = first;
-    last = first + number;
+  task automatic start(input int from, input int number, input int gaps = 0);
+    position = from;
+    first = from;
+    last = from + number;
     gap_percent = gaps;
     running = (number > 0);
   endtask

@@ -72,15 +72,16 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Find the macros of one kind, in the order of their instance index
+# Find the macros of one kind, in the order of their instance index,
+# with a low half before a high half
 proc macros_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
-      lappend found [$inst getName]
+      lappend found [list [string map {_low _0 _high _1} [$inst getName]] [$inst getName]]
     }
   }
-  return [lsort -dictionary $found]
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
 
 proc master_size {master} {

@@ -16,19 +16,19 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Power estimate, 100 mW at 1.2 V (83 mA) with margin: six macro accesses a
-# cycle at 48 uW/MHz and 117.5 MHz (34 mW), and 32,000 cells with the clock
-# tree (about 60 mW). Drop budget is 3% of 1.2 V, 36 mV a rail.
+# Power estimate, 130 mW at the fast corner (1.32 V, 100 mA), as the first
+# placement of the full RTL gives at 20% activity: 49 mW in the macros and
+# 82 mW in the cells before the clock tree. The drop budget is 3% a rail.
 #
-# Cell rails: 0.44 um of Metal1 (0.31 ohm/um) carry 0.2 uA/um at 70%
-# local density and are fed at each TopMetal1 strap of their net. The
-# drop midway between straps 98.4 um apart is I r P^2 / 8 = 0.08 mV.
+# Cell rails: 0.44 um of Metal1 (0.31 ohm/um) carry about 0.25 uA/um at 70%
+# local density and are fed at each TopMetal1 strap of their net. The drop
+# midway between straps 98.4 um apart is I r P^2 / 8 = 0.1 mV.
 #
 # Macros: the largest (two-port 512x32, read and write each cycle) draws
-# 9.3 mA, half on its periphery supply and half on its array. Each half
-# comes through one 1.0 um Metal5 strap (0.10 ohm/um) across 685 um, fed
-# by TopMetal1 every 98.4 um: 6.8 uA/um x 0.10 ohm/um x 98.4^2 / 8 = 0.8 mV,
-# and the strap carries at most 0.34 mA. Two Metal5 pairs a macro, one over
+# about 10 mA, half on its periphery supply and half on its array. Each half
+# comes through one 1.0 um Metal5 strap (0.10 ohm/um) across 685 um, fed by
+# TopMetal1 every 98.4 um: 7.3 uA/um x 0.10 ohm/um x 98.4^2 / 8 = 0.9 mV,
+# and the strap carries at most 0.4 mA. Two Metal5 pairs a macro, one over
 # the periphery and one over the array, are therefore enough, and the rest
 # of Metal5 over the macros stays free for signals.
 set rail_width 0.44

@@ -34,7 +34,7 @@ detailed_placement
 optimize_mirroring
 global_connect
 save_stage place
-write_def $build/place.def
+write_picture place
 
 # Report timing at the slow corner and density by region
 estimate_parasitics -placement

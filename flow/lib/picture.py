@@ -1,6 +1,6 @@
 # Layout picture from a DEF
 #
-# klayout -zz -r picture.py -rd def=FILE -rd lefs=A:B:C -rd out=FILE.png [-rd width=PIXELS]
+# klayout -zz -r picture.py -rd def=FILE -rd lefs=A:B:C -rd out=FILE.png [-rd width=PIXELS] [-rd area=X0:Y0:X1:Y1]
 
 import pya
 

@@ -45,6 +45,16 @@ proc save_stage {stage} {
   puts "FLOW saved $build/$stage.odb"
 }
 
+# Layout picture of the stage, drawn by KLayout from its DEF
+proc write_picture {stage} {
+  global tech_lef cell_lef macro_lefs
+  set build $::env(BUILD)
+  write_def $build/$stage.def
+  exec klayout -zz -r $::env(FLOW)/lib/picture.py -rd def=$build/$stage.def \
+    -rd lefs=[join [list $tech_lef $cell_lef {*}$macro_lefs] :] -rd out=$build/$stage.png 2>@1
+  puts "FLOW picture $build/$stage.png"
+}
+
 # Stage report: size and utilization, and the lines the stage adds
 proc write_stage_report {stage args} {
   set build $::env(BUILD)

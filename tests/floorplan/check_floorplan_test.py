@@ -13,7 +13,7 @@ WORK = os.path.join(ROOT, "build", "constraints", "floorplan_faults")
 
 
 def run_check(def_file):
-    command = ["openroad", "-python", "-exit", CHECK, "--def", def_file]
+    command = ["python3", CHECK, def_file]
     result = subprocess.run(command, capture_output=True, text=True, stdin=subprocess.DEVNULL, timeout=1200)
     items = {}
     for line in result.stdout.splitlines():

@@ -2,10 +2,12 @@
 
 module formatter_tb;
 
+  localparam int LIMIT = 131072;
+
   logic clk;
   logic rst_n;
-  logic [63:0] stimulus [0:8191];
-  logic [127:0] expected [0:8191];
+  logic [63:0] stimulus [0:LIMIT-1];
+  logic [127:0] expected [0:LIMIT-1];
   logic [63:0] s;
   logic [127:0] e;
   logic [127:0] got;
@@ -29,6 +31,8 @@ module formatter_tb;
   logic dec_ready;
   logic drop_clear;
   logic extra_clear;
+  logic nbr_dropped;
+  logic nbr_drop_clear;
   logic [15:0] replay_words;
   logic [31:0] misr_signature;
   logic misr_done;
@@ -38,6 +42,7 @@ module formatter_tb;
   logic overflow;
   logic [15:0] drop_count;
   logic [15:0] extra_count;
+  logic [15:0] nbr_drop_count;
 
   output_formatter dut (
     .clk            (clk),
@@ -50,6 +55,7 @@ module formatter_tb;
     .word_dsoft     (word_dsoft),
     .word_nbit      (word_nbit),
     .word_nsoft     (word_nsoft),
+    .nbr_dropped    (nbr_dropped),
     .desired_lock   (desired_lock),
     .neighbor_lock  (neighbor_lock),
     .replay_busy    (replay_busy),
@@ -63,9 +69,11 @@ module formatter_tb;
     .fifo_full      (fifo_full),
     .drop_clear     (drop_clear),
     .extra_clear    (extra_clear),
+    .nbr_drop_clear (nbr_drop_clear),
     .overflow       (overflow),
     .drop_count     (drop_count),
-    .extra_count    (extra_count)
+    .extra_count    (extra_count),
+    .nbr_drop_count (nbr_drop_count)
   );
 
   initial clk = 1'b0;
@@ -88,6 +96,8 @@ module formatter_tb;
     drop_clear = value[22];
     extra_clear = value[23];
     replay_words = value[39:24];
+    nbr_dropped = value[40];
+    nbr_drop_clear = value[41];
   endtask
 
   initial begin
@@ -109,13 +119,13 @@ module formatter_tb;
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
-    while (cycles < total && cycles < 8191) begin
+    while (cycles < total && cycles < LIMIT - 1) begin
       s = stimulus[cycles + 1];
       e = expected[cycles + 1];
       drive(s);
       @(posedge clk);
       #1;
-      got = {40'd0, extra_count, drop_count, misr_signature, misr_done, overflow, fifo_full, dec_data, dec_valid};
+      got = {24'd0, nbr_drop_count, extra_count, drop_count, misr_signature, misr_done, overflow, fifo_full, dec_data, dec_valid};
       if (got !== e && errors < 10) begin
         $display("cycle %0d: got %h expected %h", cycles, got, e);
       end

@@ -14,13 +14,14 @@ def stimulus_word(s):
             | s["word_dsoft"] << 4 | s["word_nbit"] << 10 | s["word_nsoft"] << 11
             | s["desired_lock"] << 17 | s["neighbor_lock"] << 18 | s["replay_busy"] << 19
             | s["signature_mode"] << 20 | s["dec_ready"] << 21 | s["drop_clear"] << 22
-            | s["extra_clear"] << 23 | s["replay_words"] << 24)
+            | s["extra_clear"] << 23 | s["replay_words"] << 24 | s["nbr_dropped"] << 40
+            | s["nbr_drop_clear"] << 41)
 
 
 def expected_word(o):
     return (o["dec_valid"] | o["dec_data"] << 1 | o["fifo_full"] << 17 | o["overflow"] << 18
             | o["misr_done"] << 19 | o["misr_signature"] << 20 | o["drop_count"] << 52
-            | o["extra_count"] << 68)
+            | o["extra_count"] << 68 | o["nbr_drop_count"] << 84)
 
 
 class Scenario:
@@ -28,18 +29,21 @@ class Scenario:
 
     def __init__(self, seed):
         self.rng = random.Random(seed)
+        self.side = random.Random(seed + 100)
         self.model = formatter.OutputFormatter()
         self.stimulus = []
         self.expected = []
         self.words = 0
         self.drops = 0
+        self.neighbor_drops = 0
+        self.collisions = 0
         self.fill = 0
 
     def idle(self):
         return {"dp_en": 0, "dp_clear": 0, "word_valid": 0, "word_dbit": 0, "word_dsoft": 0,
                 "word_nbit": 0, "word_nsoft": 0, "desired_lock": 0, "neighbor_lock": 0,
                 "replay_busy": 0, "signature_mode": 0, "dec_ready": 1, "drop_clear": 0,
-                "extra_clear": 0, "replay_words": 0}
+                "extra_clear": 0, "replay_words": 0, "nbr_dropped": 0, "nbr_drop_clear": 0}
 
     def random_word(self, s, extra_share=0.2):
         s["word_valid"] = 1
@@ -50,8 +54,16 @@ class Scenario:
         s["desired_lock"] = self.rng.getrandbits(1)
         s["neighbor_lock"] = self.rng.getrandbits(1)
 
+    def neighbor_drops_at(self, s, share):
+        """Random nbr_dropped, also outside datapath cycles, and rare clears of its count."""
+        s["nbr_dropped"] = int(self.side.random() < share)
+        s["nbr_drop_clear"] = int(self.side.random() < 0.004)
+
     def step(self, s):
         self.stimulus.append(stimulus_word(s))
+        counted = s["dp_en"] and s["nbr_dropped"]
+        self.neighbor_drops += int(bool(counted))
+        self.collisions += int(bool(counted and s["nbr_drop_clear"]))
         word = self.model.tick(s)
         if word is not None:
             self.words += 1
@@ -87,6 +99,28 @@ def live_backpressure(seed):
         s["dec_ready"] = ready
         s["drop_clear"] = int(sc.rng.random() < 0.004)
         s["extra_clear"] = int(sc.rng.random() < 0.004)
+        sc.neighbor_drops_at(s, 0.3)
+        if cycle % 1500 == 700:
+            s.update(dp_en=1, nbr_dropped=1, nbr_drop_clear=1)
+        sc.step(s)
+    return sc
+
+
+def count_saturation(seed):
+    """Every counter event in every cycle until all three counts stop at 0xFFFF, then clears
+    that meet an event."""
+    sc = Scenario(seed)
+    for cycle in range(65700):
+        s = sc.idle()
+        s["dp_en"] = 1
+        sc.random_word(s, extra_share=1.0)
+        s["dec_ready"] = 0
+        s["nbr_dropped"] = 1
+        if cycle >= 65660 and cycle % 10 == 0:
+            s.update(drop_clear=1, extra_clear=1, nbr_drop_clear=1)
+        if cycle == 65659:
+            outputs = sc.model.outputs()
+            assert outputs["drop_count"] == outputs["extra_count"] == outputs["nbr_drop_count"] == 0xFFFF
         sc.step(s)
     return sc
 
@@ -173,6 +207,7 @@ def replay(seed, signature, words):
             ready_hold = sc.rng.choice([1, 3, 20, 70])
         ready_hold -= 1
         s["dec_ready"] = ready
+        sc.neighbor_drops_at(s, 0.1)
         sc.step(s)
         if done and cycle > 0:
             break
@@ -195,6 +230,7 @@ SCENARIOS = {
     "replay": lambda: replay(3, False, 700),
     "signature": lambda: replay(4, True, 900),
     "replay_no_words": lambda: replay(5, True, 0),
+    "count_saturation": lambda: count_saturation(7),
 }
 
 
@@ -204,8 +240,10 @@ def main():
     for name, build in SCENARIOS.items():
         sc = build()
         sc.write(folder, name)
-        print("vectors %s: %d cycles, %d words, %d dropped, FIFO fill up to %d"
-              % (name, len(sc.stimulus), sc.words, sc.drops, sc.fill))
+        print("vectors %s: %d cycles, %d words, %d dropped, FIFO fill up to %d, "
+              "%d neighbor drops (%d with a clear)"
+              % (name, len(sc.stimulus), sc.words, sc.drops, sc.fill, sc.neighbor_drops,
+                 sc.collisions))
 
 
 if __name__ == "__main__":

@@ -17,6 +17,7 @@ module regs_tb;
   localparam logic [11:0] DROP_COUNT = 12'h020;
   localparam logic [11:0] EXTRA_COUNT = 12'h024;
   localparam logic [11:0] WRITE_PTR = 12'h028;
+  localparam logic [11:0] NEIGHBOR_DROP = 12'h02C;
   localparam logic [11:0] MEM_ADDR = 12'h0F0;
   localparam logic [11:0] MEM_DATA = 12'h0F4;
 
@@ -78,9 +79,11 @@ module regs_tb;
   logic [31:0] misr_signature;
   logic [15:0] drop_count;
   logic [15:0] extra_count;
+  logic [15:0] nbr_drop_count;
   logic [11:0] write_ptr;
   logic drop_clear;
   logic extra_clear;
+  logic nbr_drop_clear;
   logic win_write;
   logic [11:0] win_addr;
   logic [31:0] win_wdata;
@@ -101,6 +104,7 @@ module regs_tb;
   int start_pulses;
   int drop_clears;
   int extra_clears;
+  int nbr_drop_clears;
   string test;
 
   // clocks, asynchronous to each other
@@ -195,9 +199,11 @@ module regs_tb;
     .misr_signature   (misr_signature),
     .drop_count       (drop_count),
     .extra_count      (extra_count),
+    .nbr_drop_count   (nbr_drop_count),
     .write_ptr        (write_ptr),
     .drop_clear       (drop_clear),
     .extra_clear      (extra_clear),
+    .nbr_drop_clear   (nbr_drop_clear),
     .win_write        (win_write),
     .win_addr         (win_addr),
     .win_wdata        (win_wdata),
@@ -274,6 +280,9 @@ module regs_tb;
     end
     if (extra_clear) begin
       extra_clears <= extra_clears + 1;
+    end
+    if (nbr_drop_clear) begin
+      nbr_drop_clears <= nbr_drop_clears + 1;
     end
   end
 
@@ -420,10 +429,12 @@ module regs_tb;
     misr_signature = 32'h1234_5678;
     drop_count = 16'h0011;
     extra_count = 16'h0022;
+    nbr_drop_count = 16'h0033;
     write_ptr = 12'h345;
     start_pulses = 0;
     drop_clears = 0;
     extra_clears = 0;
+    nbr_drop_clears = 0;
     rst_n = 1'b1;
     hresetn = 1'b1;
     #1;
@@ -449,6 +460,7 @@ module regs_tb;
     check_reg(MISR, 32'h1234_5678);
     check_reg(DROP_COUNT, 32'h11);
     check_reg(EXTRA_COUNT, 32'h22);
+    check_reg(NEIGHBOR_DROP, 32'h33);
     check_reg(WRITE_PTR, 32'h345);
     check_reg(MEM_ADDR, 32'h0);
     if (ctrl_run || ctrl_record || ctrl_cancel_en || ctrl_table_valid || replay_signature) begin
@@ -489,8 +501,10 @@ module regs_tb;
     write_reg(DROP_COUNT, 32'h0);
     write_reg(EXTRA_COUNT, 32'hFFFF_FFFF);
     write_reg(EXTRA_COUNT, 32'h0);
-    if (drop_clears != 1 || extra_clears != 2) begin
-      fail($sformatf("clear pulses %0d %0d", drop_clears, extra_clears));
+    write_reg(NEIGHBOR_DROP, 32'h8000_0001);
+    check_reg(NEIGHBOR_DROP, 32'h33);
+    if (drop_clears != 1 || extra_clears != 2 || nbr_drop_clears != 1) begin
+      fail($sformatf("clear pulses %0d %0d %0d", drop_clears, extra_clears, nbr_drop_clears));
     end
 
     // start pulse, signature flag and busy
@@ -638,7 +652,8 @@ module regs_tb;
     expect_error(1'b1, CTRL, 3'b011, 1);
     expect_error(1'b0, 12'h005, 3'b010, 1);
     expect_error(1'b1, 12'h006, 3'b010, 1);
-    expect_error(1'b0, 12'h02C, 3'b010, 1);
+    expect_error(1'b0, 12'h030, 3'b010, 1);
+    expect_error(1'b1, 12'h034, 3'b010, 1);
     expect_error(1'b0, 12'h03C, 3'b010, 1);
     expect_error(1'b1, 12'h0F8, 3'b010, 1);
     expect_error(1'b0, 12'h0FC, 3'b010, 1);
@@ -876,7 +891,7 @@ module regs_tb;
       check_config(base + 12'h04, 32'h0FFF_FFFF, 32'h0080_C462);
       check_config(base + 12'h08, 32'h0077_07FF, 32'h0041_0200);
       check_config(base + 12'h0C, 32'h0000_FFFF, 32'h0000_1000);
-      check_config(base + 12'h10, 32'h0FFF_FFFF, 32'h06A4_8867);
+      check_config(base + 12'h10, 32'h0FFF_7FFF, 32'h06A4_2867);
       check_config(base + 12'h14, 32'h07FF_07FF, 32'h0080_0100);
       check_config(base + 12'h18, 32'h0000_000F, 32'h0000_000F);
       expect_error(1'b0, base + 12'h1C, 3'b010, 1);

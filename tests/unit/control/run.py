@@ -14,7 +14,7 @@ RTL = os.path.join(ROOT, "rtl")
 REGS_TESTS = ["reset_values", "read_write", "wait_states", "errors", "window", "config",
               "clk_reset", "hclk_reset"]
 FORMATTER_CASES = ["live_backpressure", "top_rate_stall", "block_stall", "replay", "signature",
-                   "replay_no_words"]
+                   "replay_no_words", "count_saturation"]
 
 
 def kit_files():

@@ -44,6 +44,7 @@ module joint_detector_tb #(
   logic [5:0]  word_dsoft;
   logic        word_nbit;
   logic [5:0]  word_nsoft;
+  logic        nbr_dropped;
 
   joint_detector #(
     .NUM_STATES (NUM_STATES)
@@ -75,7 +76,8 @@ module joint_detector_tb #(
     .word_dbit          (word_dbit),
     .word_dsoft         (word_dsoft),
     .word_nbit          (word_nbit),
-    .word_nsoft         (word_nsoft)
+    .word_nsoft         (word_nsoft),
+    .nbr_dropped        (nbr_dropped)
   );
 
   initial begin
@@ -114,7 +116,7 @@ module joint_detector_tb #(
       apply(row);
       @(posedge clk);
       #1;
-      got = {3'b000, tentative_valid, tentative_bit, word_valid, word_dbit, word_dsoft, word_nbit, word_nsoft};
+      got = {2'b00, nbr_dropped, tentative_valid, tentative_bit, word_valid, word_dbit, word_dsoft, word_nbit, word_nsoft};
       if (got !== expected[cycle]) begin
         errors = errors + 1;
         if (errors <= 10) begin

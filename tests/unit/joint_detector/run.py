@@ -243,10 +243,19 @@ def case_crowded(rnd, cycles):
     return case_clean(rnd, cycles, ratio=(1.5, 1.95))
 
 
+def case_absent(rnd, cycles):
+    cfg = channel_config(rnd)
+    desired = schedule(rnd, cycles, 23.5, 1.0, 4)
+    neighbor = schedule(rnd, cycles, 4.6, 0.8, 4)
+    clears = {rnd.randrange(cycles // 4, cycles) for _ in range(3)}
+    clears |= {cycle for cycle in desired if rnd.random() < 0.01}
+    return build_rows(rnd, cycles, cfg, desired, neighbor, enable=0.85, clear_times=clears), None
+
+
 CASES = {
     "clean": case_clean, "crowded": case_crowded, "typical": case_typical, "random": case_random, "stalls": case_stalls, "clears": case_clears,
     "silent": case_silent, "dense": case_dense, "fast": case_fast, "extremes": case_extremes,
-    "config": case_config,
+    "config": case_config, "absent": case_absent,
 }
 
 
@@ -271,6 +280,7 @@ def expected_rows(rows, num_states):
     expected = []
     words = 0
     extra = 0
+    dropped = 0
     spread_ok = True
     for row in rows:
         if not row["rst_n"] or (row["dp_en"] and row["dp_clear"]):
@@ -278,12 +288,28 @@ def expected_rows(rows, num_states):
         elif row["dp_en"]:
             detector.tick(row)
             spread_ok = spread_ok and check_spread(detector, limit)
+            dropped += detector.outputs()["nbr_dropped"]
         out = detector.outputs()
         expected.append(out)
         if out["word_valid"] and (row["dp_en"] and row["rst_n"]):
             words += 1
             extra += int(out["word_dsoft"] == 0)
-    return expected, words, extra, spread_ok
+    return expected, words, extra, dropped, spread_ok
+
+
+def count_dropped(rows):
+    """Neighbor strobes beyond the newest three of their step, counted from the stimulus."""
+    dropped = 0
+    strobes = 0
+    for row in rows:
+        if not row["rst_n"] or (row["dp_en"] and row["dp_clear"]):
+            strobes = 0
+        elif row["dp_en"]:
+            strobes += row["nbr_epoch"]
+            dropped += int(row["nbr_epoch"] and strobes > 3)
+            if row["epoch"]:
+                strobes = 0
+    return dropped
 
 
 def check_latency(rows, expected):
@@ -332,7 +358,7 @@ def pack_stimulus(row):
 
 def pack_expected(out):
     value = 0
-    for name, width in (("tentative_valid", 1), ("tentative_bit", 1), ("word_valid", 1),
+    for name, width in (("nbr_dropped", 1), ("tentative_valid", 1), ("tentative_bit", 1), ("word_valid", 1),
                         ("word_dbit", 1), ("word_dsoft", 6), ("word_nbit", 1), ("word_nsoft", 6)):
         value = value << width | out[name]
     return value
@@ -417,14 +443,15 @@ def main():
             seed = args.seed * 1000 + num_states * 10 + index
             rnd = random.Random(seed)
             rows, channel = CASES[name](rnd, args.cycles)
-            expected, words, extra, spread_ok = expected_rows(rows, num_states)
+            expected, words, extra, dropped, spread_ok = expected_rows(rows, num_states)
+            miscounted = abs(dropped - count_dropped(rows))
             late = check_latency(rows, expected)
             wrong = check_decisions(rows, expected, channel) if channel and name in ("clean", "crowded") else 0
             folder = work / f"{name}_{num_states}"
             write_case(folder, rows, expected)
             result = run_bench(bench, folder, seed, args.icarus)
             ok = (result is not None and result[1] == 0 and result[0] == len(rows) and spread_ok
-                  and late == 0 and wrong == 0)
+                  and late == 0 and wrong == 0 and miscounted == 0)
             passed += int(ok)
             failed += int(not ok)
             status = "passed" if ok else "FAILED"
@@ -432,8 +459,9 @@ def main():
             spread = "" if spread_ok else ", metric spread over its bound"
             spread += f", {late} late tentative decisions" if late else ""
             spread += f", {wrong} wrong decisions" if wrong else ""
-            print(f"{name} at {num_states} states: {len(rows)} cycles, {words} words ({extra} extra), "
-                  f"{detail}{spread}: {status}", flush=True)
+            spread += f", {miscounted} neighbor drops miscounted" if miscounted else ""
+            print(f"{name} at {num_states} states: {len(rows)} cycles, {words} words ({extra} extra, "
+                  f"{dropped} neighbor bits dropped), {detail}{spread}: {status}", flush=True)
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
