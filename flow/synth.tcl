@@ -26,7 +26,7 @@ foreach lib $macro_libs {
 }
 
 # Read the RTL
-set slang_args [list -D SYNTHESIS --ignore-assertions --top $top]
+set slang_args [list --ignore-assertions --top $top]
 if {[dict exists $design inc]} {
   foreach dir [dict get $design inc] {
     lappend slang_args -I $root/$dir
@@ -37,9 +37,11 @@ if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
     lappend slang_args -D $define
   }
 }
-foreach parameter [split [string trim $::env(PARAMETERS)]] {
-  if {$parameter ne ""} {
-    lappend slang_args -G $parameter
+if {[info exists ::env(PARAMETERS)]} {
+  foreach parameter [split [string trim $::env(PARAMETERS)]] {
+    if {$parameter ne ""} {
+      lappend slang_args -G $parameter
+    }
   }
 }
 foreach file [dict get $design files] {
@@ -74,7 +76,8 @@ splitnets
 yosys rename -wire t:*DFF*
 opt -purge
 
-# Map flops, then logic for delay
+# Map flops, then logic. ABC's area script is chosen on purpose, since on
+# this kit it maps for delay and gives faster logic than its speed script.
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 setundef -zero

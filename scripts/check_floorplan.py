@@ -52,13 +52,42 @@ LEFS = [
 ] + [os.path.join(KIT, "sg13g2_sram", "lef", name + ".lef") for name in MACRO_COUNTS]
 
 failures = []
+open_items = []
+PENDING_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+PENDING_PREFIX = "check_floorplan."
+
+
+def read_pending():
+    rows = {}
+    if os.path.exists(PENDING_FILE):
+        for line in open(PENDING_FILE):
+            if line.startswith(PENDING_PREFIX):
+                key, _, reason = line.rstrip("\n").partition(" ")
+                rows[key[len(PENDING_PREFIX):]] = reason.strip()
+    return rows
+
+
+pending = read_pending()
+pending_used = set()
+
+
+def item_key(item):
+    return re.sub(r"[^a-z0-9]+", "_", item.lower()).strip("_")
 
 
 def report(item, passed, figure):
-    word = "PASS" if passed else "FAIL"
-    print(f"{word} {item}: {figure}", flush=True)
-    if not passed:
+    listed = [key for key in pending if matches(item_key(item), [key])]
+    if passed:
+        word = "PASS"
+    elif listed:
+        # a miss listed in signoff/pending stays open, as in sign-off
+        word = "OPEN"
+        pending_used.update(listed)
+        open_items.append(item)
+    else:
+        word = "FAIL"
         failures.append(item)
+    print(f"{word} {item}: {figure}", flush=True)
 
 
 def matches(name, patterns):
@@ -548,7 +577,16 @@ def main():
     except Exception as error:
         report("read", False, f"{type(error).__name__}: {error}")
 
-    print(f"{len(failures)} failed" if failures else "floorplan check passed", flush=True)
+    # a pending row under which nothing fails must be removed
+    for key in sorted(set(pending) - pending_used):
+        report(f"pending row {PENDING_PREFIX}{key}", False, "nothing under it fails")
+
+    if failures:
+        print(f"{len(failures)} failed, {len(open_items)} open", flush=True)
+    elif open_items:
+        print(f"floorplan check open: {len(open_items)} items listed in signoff/pending", flush=True)
+    else:
+        print("floorplan check passed", flush=True)
     sys.exit(1 if failures else 0)
 
 

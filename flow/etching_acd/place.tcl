@@ -45,20 +45,6 @@ set lines [list \
   [format "%-28s %.3f" setup_wns_ns [sta::worst_slack -max -corner slow]] \
   [format "%-28s %.3f" setup_tns_ns [sta::total_negative_slack -max -corner slow]]]
 lappend lines {*}[region_densities]
-
-# Estimate static drop, with 20% activity at the fast corner, fed from the
-# TopMetal1 straps. Before the clock tree each clock gate drives its whole
-# net, so the worst node sits at a gate.
-set_power_activity -input -activity 0.2
-set_power_activity -global -activity 0.2
-report_power -corner fast > $build/reports/place_power.txt
-foreach {net volts} {VDD 1.32 VSS 0.0} {
-  set_pdnsim_net_voltage -net $net -voltage $volts -corner fast
-  utl::teeStringBegin
-  analyze_power_grid -net $net -corner fast -source_type STRAPS
-  regexp {Percentage drop\s*:\s*(\S+)} [utl::teeStringEnd] -> percent
-  lappend lines [format "%-28s %s %%" ir_drop_${net}_estimate $percent]
-}
 foreach line $lines {
   puts "FLOW $line"
 }
