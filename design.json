@@ -83,7 +83,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload",
+      "+test=replay_signature",
+      "+test=resets",
+      "+test=ahb",
+      "+test=backpressure",
+      "+test=neighbor_fast",
+      "+test=neighbor_slow",
+      "+test=top_rate_offset",
+      "+test=canceller_alignment",
+      "+test=neighbor_absent",
+      "+test=sample_gaps",
+      "+test=record_replay"
     ]
   },
   "spec": "doc/specification.rst",

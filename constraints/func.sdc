@@ -58,6 +58,9 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 set_input_delay {*}$hclk_outside -max 9.0 [get_ports hresetn]
 set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
 
+# Give rst_n a CLK input delay of 0 so that the timer counts it as a clocked
+# input. It is asserted asynchronously, so the bound below decides its paths.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
 # Bound rst_n to one CLK period, because it is asserted asynchronously and
 # reaches only the reset synchronizer's two flops.
 set_max_delay -ignore_clock_latency 8.51 -from [get_ports rst_n]

@@ -51,6 +51,10 @@ set_output_delay {*}$hclk_outside -max 10.0 $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
 
 # Resets
+# Give rst_n a CLK input delay of 0 so that the timer counts it as a clocked
+# input. The tester changes it only while the clocks are stopped, so the
+# bound below decides its paths.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
 # Bound rst_n to half a shift period. With the synchronizer bypassed it
 # resets every CLK flop directly, so the test program must change it only
 # while the clocks are stopped.

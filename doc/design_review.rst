@@ -133,9 +133,12 @@ A second review found six more cases, which are fixed in the design as follows.
    * - Three or more neighbor epochs in one step left values in the epoch FIFO, so the
        neighbor values of later steps were misaligned.
      - high
-     - All neighbor epochs of a step leave the FIFO, and all bits but the newest are taken from
-       the slicer.
-     - bench run ``neighbor_fast``
+     - All neighbor epochs of a step leave the FIFO, so later values stay with their own step.
+       The two bits before the newest are taken from the slicer and sent in extra words. A step
+       holds at most three epochs within the supported rate ratio of 2. Beyond that, every
+       further bit is dropped and counted in ``NEIGHBOR_DROP``, because a step of a slow
+       desired signal can hold too many epochs to keep.
+     - bench runs ``neighbor_fast`` and ``neighbor_absent``
    * - With ``hresetn`` released through a synchronizer, the slave stayed in reset for two more
        cycles and missed an address phase in the first cycle after the reset.
      - high

@@ -79,6 +79,8 @@ class EtchingAcd:
         self.replay_len = 0x1000
         self.replay_words = 0
         self.replay_signature = 0
+        self.signature_step = 0
+        self.misr_stop = 0
         self.start_pending = 0
         self.produced = []
         self.cycle = 0
@@ -139,7 +141,18 @@ class EtchingAcd:
         """Advance one clk cycle and return the word produced in it, or None."""
         buffer_out = self.buffer.outputs()
         busy = buffer_out["replay_busy"]
-        signature_mode = self.replay_signature and busy
+        dp_en = buffer_out["dp_en"]
+        word = None
+        neighbor_drop = 0
+        self.misr_stop = int(self.producer.done)
+        if dp_en:
+            neighbor_drop = self.detector.outputs()["nbr_dropped"]
+            word = self._datapath_cycle(buffer_out, busy)
+
+        # The formatter pushes one cycle behind the replay control, so it
+        # takes the signature mode of the cycle before.
+        self.fifo.tick(word, self.signature_step, dec_ready, neighbor_drop=neighbor_drop)
+        self.signature_step = int(bool(self.replay_signature and busy))
         buffer_in = {
             "sample_valid": sample_valid,
             "sample_data": sample_data,
@@ -149,16 +162,9 @@ class EtchingAcd:
             "replay_signature": self.replay_signature,
             "replay_addr": self.replay_addr,
             "replay_len": self.replay_len,
-            "fifo_full": self.fifo.fifo_full,
-            "misr_done": self.producer.done,
+            "fifo_almost_full": self.fifo.fifo_almost_full,
+            "misr_stop": self.misr_stop,
         }
-        dp_en = self.buffer.datapath_enable(buffer_in)
-        word = None
-        neighbor_drop = 0
-        if dp_en:
-            neighbor_drop = self.detector.outputs()["nbr_dropped"]
-            word = self._datapath_cycle(buffer_out, busy)
-        self.fifo.tick(word, signature_mode, dec_ready, neighbor_drop=neighbor_drop)
         self.buffer.tick(buffer_in)
         self.start_pending = 0
         self.cycle += 1
@@ -173,6 +179,7 @@ class EtchingAcd:
                        "replay_busy": busy, "replay_words": self.replay_words}
         if buffer_out["dp_clear"]:
             producer_in["dp_clear"] = 1
+            self.misr_stop = self.producer.stop(producer_in)
             self.producer.tick(producer_in)
             self.neighbor.clear()
             self.desired.clear()
@@ -224,6 +231,7 @@ class EtchingAcd:
         producer_in["desired_lock"] = desired_out["lock"]
         producer_in["neighbor_lock"] = neighbor_out["lock"]
         producer_in["dp_clear"] = 0
+        self.misr_stop = self.producer.stop(producer_in)
         return self.producer.tick(producer_in)
 
     # operations

@@ -13,8 +13,8 @@ INPUT_DEFAULTS = {
     "replay_signature": 0,
     "replay_addr": 0,
     "replay_len": 0,
-    "fifo_full": 0,
-    "misr_done": 0,
+    "fifo_almost_full": 0,
+    "misr_stop": 0,
     "win_req": 0,
     "win_write": 0,
     "win_addr": 0,
@@ -25,9 +25,10 @@ INPUT_DEFAULTS = {
 class SampleBuffer:
     """Pin registers, record banks, replay sequencer and the datapath enable.
 
-    Call datapath_enable() with this cycle's inputs to learn dp_en, then
-    tick() to advance one clock. The record contents are None until written,
-    because the banks are not defined after a reset.
+    step() gives the datapath step that this cycle's inputs decide, and
+    tick() advances one clock. dp_en and dp_clear are registers, so a step
+    decided in one cycle runs in the next. The record contents are None until
+    written, because the banks are not defined after a reset.
     """
 
     def __init__(self):
@@ -70,6 +71,9 @@ class SampleBuffer:
         self.win_error = 0
         self.win_rdata = 0
         self.write_ptr = 0
+        self.step_sample = 0
+        self.dp_en = 0
+        self.dp_clear = 0
         self.raw_i = 0
         self.raw_q = 0
         self.bank_rdata = [0] * 8
@@ -77,7 +81,8 @@ class SampleBuffer:
     def outputs(self):
         """Registered outputs of this cycle."""
         return {
-            "dp_clear": self.clearing,
+            "dp_en": self.dp_en,
+            "dp_clear": self.dp_clear,
             "raw_i": self.raw_i,
             "raw_q": self.raw_q,
             "replay_busy": self.busy,
@@ -89,11 +94,12 @@ class SampleBuffer:
         }
 
     def _stream_step(self, inputs):
-        return (self.streaming and not inputs["misr_done"]
-                and (self.signature or not inputs["fifo_full"]))
+        return (self.streaming and not inputs["misr_stop"]
+                and (self.signature or not inputs["fifo_almost_full"]))
 
-    def datapath_enable(self, inputs):
-        """dp_en of this cycle, which also depends on fifo_full and misr_done."""
+    def step(self, inputs):
+        """Datapath step decided in this cycle, which also depends on
+        fifo_almost_full and misr_stop. It runs in the next cycle."""
         inputs = {**INPUT_DEFAULTS, **inputs}
         live = self.run_held and not self.busy and self.pin_valid
         return int(bool(self.clearing or live or self._stream_step(inputs)))
@@ -101,7 +107,7 @@ class SampleBuffer:
     def tick(self, inputs):
         """Advance one clock cycle."""
         inputs = {**INPUT_DEFAULTS, **inputs}
-        dp_en = self.datapath_enable(inputs)
+        step = self.step(inputs)
         stream_step = self._stream_step(inputs)
         advance = self.priming != 0 or stream_step
         read_enable = advance and self.remaining != 0
@@ -128,16 +134,19 @@ class SampleBuffer:
         if advance or self.reply_read:
             captured = list(self.bank_rdata)
 
-        # datapath input register
-        raw_i, raw_q = self.raw_i, self.raw_q
-        if dp_en:
-            if self.clearing:
-                raw_i, raw_q = 0, 0
-            elif self.busy:
-                word = self.captured[self.sample_bank] if self.sample_ready else 0
-                raw_i, raw_q = _split(word)
+        # sample of the decided step, and the datapath input register
+        step_sample = self.step_sample
+        if step:
+            if self.busy:
+                step_sample = self.captured[self.sample_bank] if self.sample_ready else 0
             else:
-                raw_i, raw_q = _split(self.pin_data)
+                step_sample = self.pin_data
+        raw_i, raw_q = self.raw_i, self.raw_q
+        if self.dp_en:
+            if self.dp_clear:
+                raw_i, raw_q = 0, 0
+            else:
+                raw_i, raw_q = _split(self.step_sample)
 
         # window response
         win_done = self.return_valid
@@ -163,7 +172,7 @@ class SampleBuffer:
         elif self.priming != 0:
             state["priming"] = self.priming - 1
             state["streaming"] = int(self.priming == 1)
-        elif self.streaming and inputs["misr_done"]:
+        elif self.streaming and inputs["misr_stop"]:
             state.update(streaming=0, clearing=1, ending=1)
         elif run_rise and not self.busy:
             state["clearing"] = 1
@@ -207,6 +216,8 @@ class SampleBuffer:
         for bank, word in reads.items():
             self.bank_rdata[bank] = word
         self.captured = captured
+        self.step_sample = step_sample
+        self.dp_en, self.dp_clear = step, self.clearing
         self.raw_i, self.raw_q = raw_i, raw_q
         self.win_done, self.win_error, self.win_rdata = win_done, win_error, win_rdata
         if record_write:
@@ -219,7 +230,7 @@ class SampleBuffer:
         self.sample_ready, self.sample_bank = sample_ready, sample_bank
         self.pin_valid = inputs["sample_valid"]
         self.pin_data = inputs["sample_data"]
-        return dp_en
+        return step
 
 
 def _split(word):

@@ -23,7 +23,7 @@ module epoch_slicer (
   localparam logic signed [21:0] SCALED_MIN = -22'sd2047;
 
   logic [7:0] mantissa;
-  logic [3:0] gain_shift;
+  logic [3:0] product_shift;
   logic prod_valid;
   logic signed [24:0] gain_product;
   logic signed [11:0] scaled_i;
@@ -76,8 +76,9 @@ module epoch_slicer (
 
   assign aligned = gain >> (top - 5'd7);
 
-  // Shift the product down and round half up
-  assign halved = gain_product >>> (gain_shift - 4'd1);
+  // Shift the product down and round half up. The register holds the shift
+  // less one for the rounding bit, so that no subtraction sits in this path.
+  assign halved = gain_product >>> product_shift;
   assign rounded = 22'((halved + 25'sd1) >>> 1);
 
   always_comb begin
@@ -129,7 +130,7 @@ module epoch_slicer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mantissa <= '0;
-      gain_shift <= '0;
+      product_shift <= '0;
       prod_valid <= 1'b0;
       gain_product <= '0;
       scaled_i <= '0;
@@ -146,7 +147,7 @@ module epoch_slicer (
       slice_soft <= 6'd1;
     end else if (clear) begin
       mantissa <= '0;
-      gain_shift <= '0;
+      product_shift <= '0;
       prod_valid <= 1'b0;
       gain_product <= '0;
       scaled_i <= '0;
@@ -163,7 +164,7 @@ module epoch_slicer (
       slice_soft <= 6'd1;
     end else begin
       mantissa <= aligned[7:0];
-      gain_shift <= 4'(5'd27 - top);
+      product_shift <= 4'(5'd26 - top);
       prod_valid <= sum_valid;
       if (sum_valid)
         gain_product <= mantissa_product;

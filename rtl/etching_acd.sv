@@ -155,14 +155,14 @@ module etching_acd #(
   logic [11:0] det_neighbor_tap1;
   logic [11:0] det_neighbor_tap2;
   logic [2:0] det_soft_shift;
-  logic dp_clear;
-  logic dp_en;
+  logic [5:0] dp_clear;
+  logic [5:0] dp_en;
   logic drop_clear;
   logic [15:0] drop_count;
   logic extra_clear;
   logic [15:0] extra_count;
-  logic fifo_full;
-  logic misr_done;
+  logic fifo_almost_full;
+  logic misr_stop;
   logic [31:0] misr_signature;
   logic nbr_bit;
   logic nbr_epoch;
@@ -321,8 +321,12 @@ module etching_acd #(
     .table_win_rdata       (table_win_rdata)
   );
 
-  // Sample record, replay and datapath enable
-  sample_buffer u_sample_buffer (
+  // Sample record, replay and datapath enable, with one copy of dp_en and
+  // dp_clear for each unit: the sample buffer itself, the neighbor tracker,
+  // the canceller, the desired tracker, the detector and the formatter
+  sample_buffer #(
+    .COPIES (6)
+  ) u_sample_buffer (
     .clk              (clk),
     .rst_n            (rst_sync_n),
     .scan_en          (scan_en),
@@ -334,8 +338,8 @@ module etching_acd #(
     .replay_signature (replay_signature),
     .replay_addr      (replay_addr),
     .replay_len       (replay_len),
-    .fifo_full        (fifo_full),
-    .misr_done        (misr_done),
+    .fifo_almost_full (fifo_almost_full),
+    .misr_stop        (misr_stop),
     .win_req          (record_win_req),
     .win_write        (win_write),
     .win_addr         (win_addr),
@@ -358,8 +362,8 @@ module etching_acd #(
   ) u_trk_neighbor (
     .clk              (clk),
     .rst_n            (rst_sync_n),
-    .dp_en            (dp_en),
-    .dp_clear         (dp_clear),
+    .dp_en            (dp_en[1]),
+    .dp_clear         (dp_clear[1]),
     .scan_en          (scan_en),
     .sample_i         (raw_i),
     .sample_q         (raw_q),
@@ -397,8 +401,8 @@ module etching_acd #(
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .scan_en         (scan_en),
-    .dp_en           (dp_en),
-    .dp_clear        (dp_clear),
+    .dp_en           (dp_en[2]),
+    .dp_clear        (dp_clear[2]),
     .cancel_en       (ctrl_cancel_en),
     .table_valid     (ctrl_table_valid),
     .cfg_delay       (cancel_delay),
@@ -436,8 +440,8 @@ module etching_acd #(
   ) u_trk_desired (
     .clk              (clk),
     .rst_n            (rst_sync_n),
-    .dp_en            (dp_en),
-    .dp_clear         (dp_clear),
+    .dp_en            (dp_en[3]),
+    .dp_clear         (dp_clear[3]),
     .scan_en          (scan_en),
     .sample_i         (clean_i),
     .sample_q         (clean_q),
@@ -476,8 +480,8 @@ module etching_acd #(
   ) u_detector (
     .clk                (clk),
     .rst_n              (rst_sync_n),
-    .dp_en              (dp_en),
-    .dp_clear           (dp_clear),
+    .dp_en              (dp_en[4]),
+    .dp_clear           (dp_clear[4]),
     .scan_en            (scan_en),
     .epoch              (desired_epoch),
     .mf_value           (desired_value),
@@ -507,35 +511,35 @@ module etching_acd #(
 
   // Decision words, MISR and output FIFO
   output_formatter u_formatter (
-    .clk            (clk),
-    .rst_n          (rst_sync_n),
-    .scan_en        (scan_en),
-    .dp_en          (dp_en),
-    .dp_clear       (dp_clear),
-    .word_valid     (word_valid),
-    .word_dbit      (word_dbit),
-    .word_dsoft     (word_dsoft),
-    .word_nbit      (word_nbit),
-    .word_nsoft     (word_nsoft),
-    .nbr_dropped    (nbr_dropped),
-    .desired_lock   (desired_lock),
-    .neighbor_lock  (neighbor_lock),
-    .replay_busy    (replay_busy),
-    .replay_words   (replay_words),
-    .signature_mode (signature_mode),
-    .misr_signature (misr_signature),
-    .misr_done      (misr_done),
-    .dec_valid      (dec_valid),
-    .dec_data       (dec_data),
-    .dec_ready      (dec_ready),
-    .fifo_full      (fifo_full),
-    .drop_clear     (drop_clear),
-    .extra_clear    (extra_clear),
-    .nbr_drop_clear (nbr_drop_clear),
-    .overflow       (overflow),
-    .drop_count     (drop_count),
-    .extra_count    (extra_count),
-    .nbr_drop_count (nbr_drop_count)
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
+    .dp_en            (dp_en[5]),
+    .dp_clear         (dp_clear[5]),
+    .word_valid       (word_valid),
+    .word_dbit        (word_dbit),
+    .word_dsoft       (word_dsoft),
+    .word_nbit        (word_nbit),
+    .word_nsoft       (word_nsoft),
+    .nbr_dropped      (nbr_dropped),
+    .desired_lock     (desired_lock),
+    .neighbor_lock    (neighbor_lock),
+    .replay_busy      (replay_busy),
+    .replay_words     (replay_words),
+    .signature_mode   (signature_mode),
+    .misr_signature   (misr_signature),
+    .misr_stop        (misr_stop),
+    .dec_valid        (dec_valid),
+    .dec_data         (dec_data),
+    .dec_ready        (dec_ready),
+    .fifo_almost_full (fifo_almost_full),
+    .drop_clear       (drop_clear),
+    .extra_clear      (extra_clear),
+    .nbr_drop_clear   (nbr_drop_clear),
+    .overflow         (overflow),
+    .drop_count       (drop_count),
+    .extra_count      (extra_count),
+    .nbr_drop_count   (nbr_drop_count)
   );
 
 endmodule

@@ -20,12 +20,12 @@ module output_formatter (
   input  logic [15:0] replay_words,
   input  logic        signature_mode,
   output logic [31:0] misr_signature,
-  output logic        misr_done,
+  output logic        misr_stop,
 
   output logic        dec_valid,
   output logic [15:0] dec_data,
   input  logic        dec_ready,
-  output logic        fifo_full,
+  output logic        fifo_almost_full,
 
   input  logic        drop_clear,
   input  logic        extra_clear,
@@ -45,7 +45,9 @@ module output_formatter (
   logic fold;
   logic last_fold;
   logic armed;
+  logic misr_done;
   logic [15:0] fold_count;
+  logic signature_step;
 
   logic offered;
   logic push;
@@ -62,6 +64,7 @@ module output_formatter (
   logic [4:0] read_ptr;
   logic [5:0] store_count;
   logic [5:0] store_count_next;
+  logic fifo_full;
   logic valid_next;
 
   // build the word
@@ -113,8 +116,22 @@ module output_formatter (
     end
   end
 
+  // Report the last fold in its own cycle, so that the replay control
+  // decides no step after it
+  assign misr_stop = misr_done || (dp_en && last_fold);
+
+  // The producing side runs one cycle behind the replay control, so it takes
+  // the signature mode of the cycle that decided its step.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signature_step <= 1'b0;
+    end else begin
+      signature_step <= signature_mode;
+    end
+  end
+
   // offer the word to the FIFO
-  assign offered = dp_en && produced && !signature_mode;
+  assign offered = dp_en && produced && !signature_step;
   assign push = offered && !fifo_full;
   assign drop = offered && fifo_full;
   assign extra = dp_en && produced && word_dsoft == 6'd0;
@@ -137,6 +154,16 @@ module output_formatter (
       store[write_ptr] <= word;
     end
   end
+
+  // A replay step is decided one cycle before it pushes, so the replay
+  // control stops on fifo_almost_full: the store is full, or one short of
+  // full and takes a word now. A push in cycle t then comes from a step
+  // decided in cycle t - 1 with store_count + push at most DEPTH - 1, which
+  // bounds store_count in cycle t by DEPTH - 1. The push always finds room,
+  // fifo_full stays 0, and a replay never drops a word. Without dec_ready
+  // the replay still stops with all DEPTH + 1 places taken, as fifo_full
+  // would stop it.
+  assign fifo_almost_full = store_count == 6'(DEPTH) || (store_count == 6'(DEPTH - 1) && push);
 
   // move the pointers
   always_ff @(posedge clk or negedge rst_n) begin

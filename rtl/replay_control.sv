@@ -10,11 +10,11 @@ module replay_control (
   input  logic        replay_signature,
   input  logic [11:0] replay_addr,
   input  logic [12:0] replay_len,
-  input  logic        fifo_full,
-  input  logic        misr_done,
+  input  logic        fifo_almost_full,
+  input  logic        misr_stop,
 
-  output logic        dp_en,
-  output logic        dp_clear,
+  output logic        step,
+  output logic        step_clear,
   output logic        busy,
   output logic        done,
 
@@ -45,13 +45,15 @@ module replay_control (
   assign start_accept = replay_start & ~busy;
   assign run_rise = run & ~run_held;
 
-  // Freeze the replay on a full output FIFO unless the words are not sent.
-  assign stream_step = streaming & ~misr_done & (signature | ~fifo_full);
+  // Freeze the replay on an almost full output FIFO unless the words are not
+  // sent. The flag counts the word that the current datapath cycle may still
+  // push, because a step decided now runs in the next cycle.
+  assign stream_step = streaming & ~misr_stop & (signature | ~fifo_almost_full);
   assign live_step = run_held & ~busy & sample_valid;
 
-  // datapath enable and clear
-  assign dp_en = clearing | live_step | stream_step;
-  assign dp_clear = clearing;
+  // datapath step and clear of the next cycle
+  assign step = clearing | live_step | stream_step;
+  assign step_clear = clearing;
 
   // read pipeline step
   assign advance = (priming != 2'd0) | stream_step;
@@ -94,7 +96,7 @@ module replay_control (
       end else if (priming != 2'd0) begin
         priming <= priming - 2'd1;
         streaming <= priming == 2'd1;
-      end else if (streaming & misr_done) begin
+      end else if (streaming & misr_stop) begin
         streaming <= 1'b0;
         clearing <= 1'b1;
         ending <= 1'b1;

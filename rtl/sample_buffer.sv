@@ -1,6 +1,8 @@
 // Sample buffer
 
-module sample_buffer (
+module sample_buffer #(
+  parameter int COPIES = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -16,8 +18,8 @@ module sample_buffer (
   input  logic        replay_signature,
   input  logic [11:0] replay_addr,
   input  logic [12:0] replay_len,
-  input  logic        fifo_full,
-  input  logic        misr_done,
+  input  logic        fifo_almost_full,
+  input  logic        misr_stop,
 
   // memory window
   input  logic        win_req,
@@ -29,8 +31,8 @@ module sample_buffer (
   output logic [31:0] win_rdata,
 
   // datapath
-  output logic        dp_en,
-  output logic        dp_clear,
+  output logic [COPIES-1:0] dp_en,
+  output logic [COPIES-1:0] dp_clear,
   output logic [15:0] raw_i,
   output logic [15:0] raw_q,
 
@@ -43,6 +45,8 @@ module sample_buffer (
   logic        pin_valid;
   logic [31:0] pin_data;
 
+  logic        step;
+  logic        step_clear;
   logic        advance;
   logic        read_enable;
   logic [11:0] read_addr;
@@ -73,6 +77,8 @@ module sample_buffer (
   logic [31:0] captured [8];
   logic [31:0] replay_sample;
 
+  logic [31:0] step_sample;
+  logic        step_clk;
   logic        dp_clk;
   logic        capture_clk;
 
@@ -97,10 +103,10 @@ module sample_buffer (
     .replay_signature (replay_signature),
     .replay_addr      (replay_addr),
     .replay_len       (replay_len),
-    .fifo_full        (fifo_full),
-    .misr_done        (misr_done),
-    .dp_en            (dp_en),
-    .dp_clear         (dp_clear),
+    .fifo_almost_full (fifo_almost_full),
+    .misr_stop        (misr_stop),
+    .step             (step),
+    .step_clear       (step_clear),
     .busy             (replay_busy),
     .done             (replay_done),
     .advance          (advance),
@@ -228,29 +234,61 @@ module sample_buffer (
     end
   end
 
-  // datapath input register
-  clock_gate u_dp_gate (
+  // Hold the sample of a step from the cycle that decides it to the cycle
+  // that runs it, one later
+  clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (dp_en),
+    .enable      (step),
     .test_enable (scan_en),
-    .gclk        (dp_clk)
+    .gclk        (step_clk)
   );
 
   assign replay_sample = sample_ready ? captured[sample_bank] : 32'd0;
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_sample <= 32'd0;
+    end else if (replay_busy) begin
+      step_sample <= replay_sample;
+    end else begin
+      step_sample <= pin_data;
+    end
+  end
+
+  // datapath input register
+  clock_gate u_dp_gate (
+    .clk         (clk),
+    .enable      (dp_en[0]),
+    .test_enable (scan_en),
+    .gclk        (dp_clk)
+  );
 
   always_ff @(posedge dp_clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_i <= 16'd0;
       raw_q <= 16'd0;
-    end else if (dp_clear) begin
+    end else if (dp_clear[0]) begin
       raw_i <= 16'd0;
       raw_q <= 16'd0;
-    end else if (replay_busy) begin
-      raw_i <= replay_sample[31:16];
-      raw_q <= replay_sample[15:0];
     end else begin
-      raw_i <= pin_data[31:16];
-      raw_q <= pin_data[15:0];
+      raw_i <= step_sample[31:16];
+      raw_q <= step_sample[15:0];
+    end
+  end
+
+  // Register the datapath enable and clear, one copy for each unit, so that
+  // each tree starts at a flop inside its unit. The copies are kept, because
+  // synthesis would merge equal registers.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_enable
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dp_en[copy] <= 1'b0;
+        dp_clear[copy] <= 1'b0;
+      end else begin
+        dp_en[copy] <= step;
+        dp_clear[copy] <= step_clear;
+      end
     end
   end
 

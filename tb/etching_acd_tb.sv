@@ -780,7 +780,6 @@ module etching_acd_tb;
     u_ahb.timing_check = 0;
     u_ahb.reset_assert();
     u_ahb.wait_slot(slot);
-    hclk_cycles(3);
 
     // first access in the first hclk cycle after the release
     u_ahb.issue(REG_REPLAY_WORDS, 1'b1, first_value, slot);
@@ -831,16 +830,15 @@ module etching_acd_tb;
       clk_reset_in_traffic(pass == 0 ? 3000 : pass == 1 ? 31000 : 95000, pass == 0);
     end
 
-    // the whole case with two HCLK resets in the middle
+    // the whole case with HCLK resets in the middle
     configure();
     u_sink.start(u_sink.CHECK_EXACT, u_sink.READY_MOSTLY);
     u_ahb.write_ok(REG_CTRL, ctrl_setting | CTRL_RUN);
     clk_cycles(8);
     u_source.start(0, sample_count);
     wait_position(sample_count / 4);
-    hclk_reset_in_traffic(2000, 12'h100, 32'h0000_0ACE);
-    wait_position(sample_count / 2);
-    hclk_reset_in_traffic(45000, 12'h200, 32'h0000_0BDF);
+    for (int i = 0; i < 16; i++)
+      hclk_reset_in_traffic(2000 + 10000 * i, 12'h100 + 12'(i), 32'h0000_0AC0 + i);
     wait_samples();
     u_sink.wait_words(word_count, 4000, "resets");
     clk_cycles(200);

@@ -39,14 +39,20 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW scan_flops $scan_flops"
 
-# Outline: 1,880 x 1,255 um of core rounded down to whole sites and rows,
-# and about 10 um of die all round, rounded up to the same grid because
-# the core origin snaps to it
+# Size the core for 56% utilization: the macros' 1,181,081 um2 plus 1.79
+# times the standard-cell area, at a width to height ratio of 1.5, rounded
+# down to whole sites and rows. The cell area is the 887,000 um2 (every cell
+# but fill) that the placed trial of the full RTL measures with scan flops
+# and timing repair. The die extends about 10 um beyond the core all round,
+# rounded up to the same grid because the core origin snaps to it.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width [expr {floor(1880.0 / $site_width) * $site_width}]
-set core_height [expr {floor(1255.0 / $row_height) * $row_height}]
+set macro_area 1181081.0
+set cell_area 887000.0
+set core_area [expr {$macro_area + 1.79 * $cell_area}]
+set core_width [expr {floor(sqrt($core_area * 1.5) / $site_width) * $site_width}]
+set core_height [expr {floor($core_area / $core_width / $row_height) * $row_height}]
 set margin_x [expr {ceil(10.0 / $site_width) * $site_width}]
 set margin_y [expr {ceil(10.0 / $row_height) * $row_height}]
 set core_x0 $margin_x
@@ -113,8 +119,12 @@ set corridor 40.0
 set channel 70.0
 set spacing 5.0
 set halo 5.0
-set canceller_x [expr {$core_x0 + 550.0}]
-set east_end_x [expr {$core_x0 + 1320.0}]
+
+# Scale the band's places with the core width: the phase table over the
+# canceller and the east end start where 550 and 1,320 um of a 1,880 um
+# core would put them
+set canceller_x [expr {$core_x0 + 550.0 * $core_width / 1880.0}]
+set east_end_x [expr {$core_x0 + 1320.0 * $core_width / 1880.0}]
 
 # North stack: banks 0-3 on the north edge with pins down, banks 4-7
 # mirrored below them with pins up, so both rows face the channel

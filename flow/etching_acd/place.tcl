@@ -7,6 +7,9 @@ source $::env(FLOW)/etching_acd/setup.tcl
 load_stage pdn
 set build $::env(BUILD)
 
+# Route signals and the clock on Metal2 to Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
 # Global placement at a target density of 60%, below the 70% that no plan
 # region may exceed
 global_placement -density 0.60 -timing_driven
@@ -25,9 +28,13 @@ buffer_ports
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
-# Repair slew, capacitance and the fanout limit of 8, the scan enable tree too
-repair_design -slew_margin 10
+# Repair slew, capacitance and the fanout limit of 8, the scan enable tree
+# too, with margins because legalization still moves the cells
+repair_design -slew_margin 10 -cap_margin 10
 restore_case_ports $held
+
+# Repair setup in the functional mode
+repair_timing -setup -verbose
 
 # Legalize
 detailed_placement

@@ -20,7 +20,7 @@ import sample_buffer as buffer_model  # noqa: E402
 SAMPLE_FIELDS = [
     ("rst_n", 1), ("sample_valid", 1), ("sample_data", 32), ("run", 1), ("record", 1),
     ("replay_start", 1), ("replay_signature", 1), ("replay_addr", 12), ("replay_len", 13),
-    ("fifo_full", 1), ("misr_done", 1), ("win_req", 1), ("win_write", 1), ("win_addr", 12),
+    ("fifo_almost_full", 1), ("misr_stop", 1), ("win_req", 1), ("win_write", 1), ("win_addr", 12),
     ("win_wdata", 32), ("pad", 1),
 ]
 SAMPLE_OUTPUTS = ["dp_en", "dp_clear", "raw_i", "raw_q", "replay_busy", "replay_done",
@@ -144,9 +144,7 @@ def run_buffer_model(rows):
         inputs = {name: value for name, value in row.items() if name != "rst_n"}
         if not row.get("rst_n", 1):
             model.clear()
-        outputs = model.outputs()
-        outputs["dp_en"] = model.datapath_enable(inputs)
-        trace.append(outputs)
+        trace.append(model.outputs())
         if row.get("rst_n", 1):
             model.tick(inputs)
     return trace
@@ -218,12 +216,12 @@ def replay(stimulus, rng, address, length, signature, full_rate, done_after, liv
     stimulus.pulse(replay_start=1, replay_addr=address, replay_len=length,
                    replay_signature=signature)
     for cycle in range(done_after + 40):
-        stimulus.hold(1, fifo_full=int(rng.random() < full_rate),
-                      misr_done=int(cycle >= done_after),
+        stimulus.hold(1, fifo_almost_full=int(rng.random() < full_rate),
+                      misr_stop=int(cycle >= done_after),
                       replay_start=int(rng.random() < 0.02),
                       sample_valid=int(live and rng.random() < 0.8),
                       sample_data=rng.getrandbits(32))
-    stimulus.hold(1, misr_done=0, fifo_full=0, replay_start=0)
+    stimulus.hold(1, misr_stop=0, fifo_almost_full=0, replay_start=0)
 
 
 def test_buffer_replay(seed):
@@ -271,9 +269,9 @@ def test_buffer_window(seed):
                                win_addr=rng.getrandbits(12), win_wdata=rng.getrandbits(32))
             stimulus.pulse(**changes)
         for cycle in range(80):
-            stimulus.hold(1, misr_done=int(cycle > 40), win_req=int(rng.random() < 0.3),
+            stimulus.hold(1, misr_stop=int(cycle > 40), win_req=int(rng.random() < 0.3),
                           win_addr=rng.getrandbits(12), win_write=0)
-        stimulus.hold(8, misr_done=0, win_req=0)
+        stimulus.hold(8, misr_stop=0, win_req=0)
     for offset in range(-2, 3):
         stimulus.hold(2, record=0)
         for cycle in range(6):
@@ -301,8 +299,8 @@ def test_buffer_reset(seed):
     stimulus.hold(1, rst_n=1, run=1)
     stimulus.pulse(replay_start=1, replay_addr=90, replay_len=30)
     for cycle in range(120):
-        stimulus.hold(1, misr_done=int(cycle > 60), sample_valid=1)
-    stimulus.hold(4, misr_done=0)
+        stimulus.hold(1, misr_stop=int(cycle > 60), sample_valid=1)
+    stimulus.hold(4, misr_stop=0)
     for _ in range(3):
         stimulus.pulse(win_req=1, win_write=0, win_addr=rng.getrandbits(12))
         stimulus.hold(2, rst_n=0)
@@ -319,12 +317,12 @@ def test_buffer_random(seed):
     for cycle in range(30000):
         if done_at is None and rng.random() < 0.002:
             done_at = cycle + rng.randrange(10, 600)
-        misr_done = int(done_at is not None and cycle >= done_at)
-        if misr_done and rng.random() < 0.1:
+        misr_stop = int(done_at is not None and cycle >= done_at)
+        if misr_stop and rng.random() < 0.1:
             done_at = None
         changes = dict(
             sample_valid=int(rng.random() < 0.7), sample_data=rng.getrandbits(32),
-            fifo_full=int(rng.random() < 0.3), misr_done=misr_done,
+            fifo_almost_full=int(rng.random() < 0.3), misr_stop=misr_stop,
             replay_start=int(rng.random() < 0.003), replay_signature=rng.getrandbits(1),
             replay_addr=rng.getrandbits(12), replay_len=rng.choice([0, 1, 2, 7, 64, 300, 4096]),
             win_req=int(rng.random() < 0.05), win_write=rng.getrandbits(1),

@@ -4,6 +4,7 @@
 module sample_buffer_tb;
 
   localparam int MAX_CYCLES = 200000;
+  localparam int COPIES = 3;
 
   logic         clk;
   logic         rst_n;
@@ -19,8 +20,8 @@ module sample_buffer_tb;
   logic        replay_signature;
   logic [11:0] replay_addr;
   logic [12:0] replay_len;
-  logic        fifo_full;
-  logic        misr_done;
+  logic        fifo_almost_full;
+  logic        misr_stop;
   logic        win_req;
   logic        win_write;
   logic [11:0] win_addr;
@@ -28,15 +29,17 @@ module sample_buffer_tb;
   logic        win_done;
   logic        win_error;
   logic [31:0] win_rdata;
-  logic        dp_en;
-  logic        dp_clear;
+  logic [COPIES-1:0] dp_en;
+  logic [COPIES-1:0] dp_clear;
   logic [15:0] raw_i;
   logic [15:0] raw_q;
   logic        replay_busy;
   logic        replay_done;
   logic [11:0] write_ptr;
 
-  sample_buffer dut (
+  sample_buffer #(
+    .COPIES (COPIES)
+  ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
@@ -48,8 +51,8 @@ module sample_buffer_tb;
     .replay_signature (replay_signature),
     .replay_addr      (replay_addr),
     .replay_len       (replay_len),
-    .fifo_full        (fifo_full),
-    .misr_done        (misr_done),
+    .fifo_almost_full (fifo_almost_full),
+    .misr_stop        (misr_stop),
     .win_req          (win_req),
     .win_write        (win_write),
     .win_addr         (win_addr),
@@ -77,8 +80,8 @@ module sample_buffer_tb;
     replay_signature = row[74];
     replay_addr = row[73:62];
     replay_len = row[61:49];
-    fifo_full = row[48];
-    misr_done = row[47];
+    fifo_almost_full = row[48];
+    misr_stop = row[47];
     win_req = row[46];
     win_write = row[45];
     win_addr = row[44:33];
@@ -99,7 +102,10 @@ module sample_buffer_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       row = stimulus[cycle];
       #1;
-      $display("%0d %h %h %h %h %h %h %h %h %h %h", cycle, dp_en, dp_clear, raw_i, raw_q,
+      if (dp_en != {COPIES{dp_en[0]}} || dp_clear != {COPIES{dp_clear[0]}}) begin
+        $fatal(1, "cycle %0d: copies of dp_en or dp_clear differ", cycle);
+      end
+      $display("%0d %h %h %h %h %h %h %h %h %h %h", cycle, dp_en[0], dp_clear[0], raw_i, raw_q,
                replay_busy, replay_done, write_ptr, win_done, win_error, win_rdata);
       #4;
       clk = 1'b1;

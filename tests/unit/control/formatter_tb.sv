@@ -11,6 +11,8 @@ module formatter_tb;
   logic [63:0] s;
   logic [127:0] e;
   logic [127:0] got;
+  logic stop;
+  logic almost_full;
   string name;
   string folder;
   integer cycles;
@@ -35,45 +37,45 @@ module formatter_tb;
   logic nbr_drop_clear;
   logic [15:0] replay_words;
   logic [31:0] misr_signature;
-  logic misr_done;
+  logic misr_stop;
   logic dec_valid;
   logic [15:0] dec_data;
-  logic fifo_full;
+  logic fifo_almost_full;
   logic overflow;
   logic [15:0] drop_count;
   logic [15:0] extra_count;
   logic [15:0] nbr_drop_count;
 
   output_formatter dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .dp_en          (dp_en),
-    .dp_clear       (dp_clear),
-    .word_valid     (word_valid),
-    .word_dbit      (word_dbit),
-    .word_dsoft     (word_dsoft),
-    .word_nbit      (word_nbit),
-    .word_nsoft     (word_nsoft),
-    .nbr_dropped    (nbr_dropped),
-    .desired_lock   (desired_lock),
-    .neighbor_lock  (neighbor_lock),
-    .replay_busy    (replay_busy),
-    .replay_words   (replay_words),
-    .signature_mode (signature_mode),
-    .misr_signature (misr_signature),
-    .misr_done      (misr_done),
-    .dec_valid      (dec_valid),
-    .dec_data       (dec_data),
-    .dec_ready      (dec_ready),
-    .fifo_full      (fifo_full),
-    .drop_clear     (drop_clear),
-    .extra_clear    (extra_clear),
-    .nbr_drop_clear (nbr_drop_clear),
-    .overflow       (overflow),
-    .drop_count     (drop_count),
-    .extra_count    (extra_count),
-    .nbr_drop_count (nbr_drop_count)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .dp_en            (dp_en),
+    .dp_clear         (dp_clear),
+    .word_valid       (word_valid),
+    .word_dbit        (word_dbit),
+    .word_dsoft       (word_dsoft),
+    .word_nbit        (word_nbit),
+    .word_nsoft       (word_nsoft),
+    .nbr_dropped      (nbr_dropped),
+    .desired_lock     (desired_lock),
+    .neighbor_lock    (neighbor_lock),
+    .replay_busy      (replay_busy),
+    .replay_words     (replay_words),
+    .signature_mode   (signature_mode),
+    .misr_signature   (misr_signature),
+    .misr_stop        (misr_stop),
+    .dec_valid        (dec_valid),
+    .dec_data         (dec_data),
+    .dec_ready        (dec_ready),
+    .fifo_almost_full (fifo_almost_full),
+    .drop_clear       (drop_clear),
+    .extra_clear      (extra_clear),
+    .nbr_drop_clear   (nbr_drop_clear),
+    .overflow         (overflow),
+    .drop_count       (drop_count),
+    .extra_count      (extra_count),
+    .nbr_drop_count   (nbr_drop_count)
   );
 
   initial clk = 1'b0;
@@ -123,9 +125,13 @@ module formatter_tb;
       s = stimulus[cycles + 1];
       e = expected[cycles + 1];
       drive(s);
+      #1;
+      stop = misr_stop;
+      almost_full = fifo_almost_full;
       @(posedge clk);
       #1;
-      got = {24'd0, nbr_drop_count, extra_count, drop_count, misr_signature, misr_done, overflow, fifo_full, dec_data, dec_valid};
+      got = {26'd0, stop, almost_full, nbr_drop_count, extra_count, drop_count, misr_signature,
+             dut.misr_done, overflow, dut.fifo_full, dec_data, dec_valid};
       if (got !== e && errors < 10) begin
         $display("cycle %0d: got %h expected %h", cycles, got, e);
       end

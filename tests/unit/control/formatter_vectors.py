@@ -18,10 +18,13 @@ def stimulus_word(s):
             | s["nbr_drop_clear"] << 41)
 
 
-def expected_word(o):
+def expected_word(o, stop):
+    """Outputs after the clock edge, and misr_stop and fifo_almost_full as they
+    stood before it."""
     return (o["dec_valid"] | o["dec_data"] << 1 | o["fifo_full"] << 17 | o["overflow"] << 18
             | o["misr_done"] << 19 | o["misr_signature"] << 20 | o["drop_count"] << 52
-            | o["extra_count"] << 68 | o["nbr_drop_count"] << 84)
+            | o["extra_count"] << 68 | o["nbr_drop_count"] << 84
+            | o["fifo_almost_full"] << 100 | stop << 101)
 
 
 class Scenario:
@@ -64,12 +67,14 @@ class Scenario:
         counted = s["dp_en"] and s["nbr_dropped"]
         self.neighbor_drops += int(bool(counted))
         self.collisions += int(bool(counted and s["nbr_drop_clear"]))
+        stop = self.model.misr_stop(s)
         word = self.model.tick(s)
         if word is not None:
             self.words += 1
         self.drops += self.model.fifo.overflow
         self.fill = max(self.fill, len(self.model.fifo.store) + self.model.fifo.dec_valid)
-        self.expected.append(expected_word(self.model.outputs()))
+        self.expected.append(expected_word(self.model.outputs(), stop))
+        return stop
 
     def write(self, folder, name):
         with open(os.path.join(folder, name + ".stim"), "w") as handle:
@@ -171,7 +176,9 @@ def block_stall(seed, desired_period, neighbor_period, low, period):
 
 
 def replay(seed, signature, words):
-    """A replay: the producer freezes while the FIFO is full, unless it is a signature replay."""
+    """A replay as the replay control runs it: each step is decided one cycle ahead from
+    misr_stop and, unless it is a signature replay, fifo_almost_full. Long dec_ready stalls
+    fill the FIFO, and the replay must never drop a word."""
     sc = Scenario(seed)
     # leave a few live words in the FIFO first
     for _ in range(6):
@@ -188,14 +195,13 @@ def replay(seed, signature, words):
     ready_hold = 0
     ready = 1
     countdown = 0
+    step = 0
     for cycle in range(5000):
         s = sc.idle()
         s["replay_words"] = words
         s["replay_busy"] = 1
         s["signature_mode"] = int(signature)
-        done = sc.model.producer.done
-        full = sc.model.fifo.fifo_full
-        s["dp_en"] = int(not done and (signature or not full) and sc.rng.random() < 0.9)
+        s["dp_en"] = step
         if s["dp_en"]:
             if countdown == 0:
                 sc.random_word(s)
@@ -208,10 +214,16 @@ def replay(seed, signature, words):
         ready_hold -= 1
         s["dec_ready"] = ready
         sc.neighbor_drops_at(s, 0.1)
-        sc.step(s)
-        if done and cycle > 0:
+        stop = sc.step(s)
+        assert not sc.model.fifo.overflow, "replay %d dropped a word" % seed
+        almost_full = sc.model.fifo.fifo_almost_full
+        step = int(not stop and (signature or not almost_full) and sc.rng.random() < 0.9)
+        if stop:
             break
-    # end the replay with a clear, then let the FIFO drain
+    # end the replay with a clear a cycle after the stop, then let the FIFO drain
+    s = sc.idle()
+    s.update(replay_busy=1, replay_words=words, signature_mode=int(signature))
+    sc.step(s)
     s = sc.idle()
     s.update(dp_en=1, dp_clear=1, replay_busy=1, replay_words=words, signature_mode=int(signature))
     sc.random_word(s)
