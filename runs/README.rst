@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, in mode ``func``. Area is the
+standard-cell area of every cell but fill. A dash marks a figure that the stage does not give.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - b7c14d4
+     - synthesis at 4, 8 and 16 states
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - synth-1.rst
+   * - place-1
+     - b7c14d4
+     - placement, plan outline
+     - -3.419
+     - -65.802
+     - not timed
+     - -
+     - -
+     - 886,900
+     - place-2.rst
+   * - place-2
+     - 327e127
+     - placement, trial outline
+     - +0.347
+     - 0.000
+     - not timed
+     - -
+     - -
+     - 888,510
+     - place-2.rst
