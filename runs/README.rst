@@ -48,3 +48,13 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
      - -
      - 888,510
      - place-2.rst
+   * - function-1
+     - 327e127
+     - sign-off of sources and bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11 of 12 bench runs pass (``ahb`` fails), 29.218 Mbit/s
