@@ -165,9 +165,9 @@ Setting D
 The neighbor tracker reports pseudo-symbol k, whose pulse peak lies in raw sample c_k, in datapath
 cycle c_k + L with
 
-``L = 1.5 * N + 11``
+``L = 1.5 * N + 13``
 
-because its matched filter reaches 1.5 bits past the peak and its pipeline adds 11 cycles. A
+because its matched filter reaches 1.5 bits past the peak and its pipeline adds 13 cycles. A
 change of that pipeline changes D by the same number of cycles.
 
 where N is the neighbor's samples per bit (117.5 MHz divided by its bit rate when a sample
@@ -177,10 +177,10 @@ c = c_k + N + L, the accumulator snaps to the start of the ramp in cycle c + 2, 
 reaches ``clean`` in cycle c + 8 together with raw sample c + 4 - D. Setting c + 4 - D equal to
 c_k - N / 2 gives
 
-``D = L + 1.5 * N + 4 = 3 * N + 15``, rounded to the nearest integer.
+``D = L + 1.5 * N + 4 = 3 * N + 17``, rounded to the nearest integer.
 
-An error of one sample in D costs about 4 dB of cancellation at 4 samples per bit and less at
-lower rates.
+An error of one sample in D costs about 6 dB of cancellation at 4 samples per bit, about 3 dB at
+8 and less at lower rates.
 
 .. list-table:: Settings for some neighbor bit rates at one sample a cycle
    :header-rows: 1
@@ -191,27 +191,27 @@ lower rates.
      - ``DEVIATION``
    * - 29.2
      - 4.024
-     - 27
+     - 29
      - 4072
    * - 14.6
      - 8.048
-     - 39
+     - 41
      - 2036
    * - 10.0
      - 11.75
-     - 50
+     - 52
      - 1394
    * - 1.0
      - 117.5
-     - 368
+     - 370
      - 139
-   * - 0.35
-     - 335.7
-     - 1022
+   * - 0.351
+     - 334.8
+     - 1021
      - 49
 
-The lowest neighbor bit rate follows from D of at most 1,023, so that 3 N + 15 must not exceed
-1,023 and N must not exceed 336. At 117.5 Msamples/s that is 117.5 MHz / 336, about 350 kbit/s.
+The lowest neighbor bit rate follows from D of at most 1,023, so that 3 N + 17 must not exceed
+1,023 and N must not exceed 335.3. At 117.5 Msamples/s that is about 351 kbit/s.
 A lower sample rate lowers the limit in proportion.
 
 Regeneration
@@ -330,8 +330,9 @@ enter after it.
 The depth follows from the records in flight. When a record arrives in cycle x, the FIFO holds
 those that arrived from x - D - 3 to x - S, where S is the spacing of the neighbor's epochs, at
 least 4 and about N. That is at most floor((D + 3 - S) / S) + 1 records, which with
-D = 3 N + 15 is 7 at 4 samples per bit and falls towards 3 at low rates. The FIFO has 8 slots.
-A record that finds all 8 full is dropped, which only a D much larger than the neighbor's needs
+D = 3 N + 17 is 8 below 5 samples per bit (S of 4 and D up to 32) and falls towards 3 at low
+rates. The FIFO has 9 slots, so the arriving record always finds one free. A record that finds
+all 9 full is dropped, which only a D much larger than the neighbor's needs
 can cause.
 
 Latencies

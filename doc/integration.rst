@@ -3,9 +3,9 @@ Integration notes
 
 Etching-ACD is delivered as a hard block with its pins on the west, north and east edges (the
 south edge of the south-east corner for the decisions in revision B). The receiver places two
-instances, one for each diversity channel. The die is 1,899.84 x 1,277.64 um, with the core
-about 10 um inside it on every side, as derived in *Etching-ACD specification*, section
-*Floorplan*.
+instances, one for each diversity channel. The die of the placed trial is 2,057.76 x 1,379.70 um,
+with the core about 10 um inside it on every side, as derived in *Etching-ACD specification*,
+section *Floorplan*. The outline is fixed at RTL freeze and may still change until then.
 
 Pins
 ----

@@ -146,9 +146,11 @@ Synthesis gates register banks that share an enable in the same way. The SRAMs s
 free-running ``clk``, and their enables are gated instead.
 
 The CLK tree is a trunk along the band from the ``clk`` pin in the middle of the band's west
-edge, with balanced branches into the channels and corners. The farthest sink is about
-1,880 + 640 = 2,520 um of tree away, which estimates at 2.6 to 2.9 ns of insertion against the
-limit of 3.0 ns. Skew over the CLK flip-flops is at most 0.6 ns, and no buffer drives more than
+edge, with balanced branches into the channels and corners. In the plan's outline the farthest
+sink was about 1,880 + 640 = 2,520 um of tree away, which estimated at 2.6 to 2.9 ns of insertion
+against the limit of 3.0 ns. In the trial outline it is about 2,038 + 680 = 2,718 um, which
+scales to 2.8 to 3.1 ns, so the insertion limit is at risk and the trunk must be built with
+strong buffers on the upper layers. Skew over the CLK flip-flops is at most 0.6 ns, and no buffer drives more than
 8 sinks, the kit's fanout limit. The SRAM clock pins are taken from the tree about 0.9 ns ahead
 of the registers at the slow corner, to meet the SRAM input hold (DR-11), and are left out of the
 skew figure, which the clock report states. The insertion estimate is checked at the first
@@ -355,27 +357,33 @@ Floorplan
 
 Utilization is the standard-cell area of the routed database (every cell but fill) over the
 core area less the macro area. At 56% the core area is therefore the macro area plus
-1 / 0.56 = 1.79 times the standard-cell area. With an estimated 660,000 um2 of cells this gives
-1,181,081 + 660,000 / 0.56 = 2,359,652 um2, or 1,881 x 1,254 um at a ratio of 1.5. The core is
-1,880 x 1,255 um rounded down to whole sites (0.48 um) and rows (3.78 um), which is
-1,879.68 x 1,254.96 um (2,358,923 um2, ratio 1.498, and 56.0% at the estimated cell area). The
-outline must keep its ratio between 1.45 and 1.55 and is fixed at RTL freeze from the first
-routed pass, never to grow afterwards. The die extends about 10 um beyond the core on every
-side, rounded up to the same grid (10.08 um at the sides, 11.34 um at top and bottom), so it is
-1,899.84 x 1,277.64 um.
+1 / 0.56 = 1.79 times the standard-cell area. The outline must keep its ratio between 1.45 and
+1.55, and it is fixed at RTL freeze from the first routed pass, never to grow afterwards. The
+die extends about 10 um beyond the core on every side, rounded up to the site (0.48 um) and row
+(3.78 um) grid, which gives 10.08 um at the sides and 11.34 um at top and bottom.
 
-The height is the sum of the north stack (2 x 191.34 + 70 = 452.68 um), the band (375.54 um)
+The first estimate of 660,000 um2 of cells gave a core of 1,880 x 1,255 um. The placed RTL
+measured 887,000 um2 (run place-1), 1.34 times that, and four regions then exceeded 70%. The
+trial outline is therefore derived by the same rule from the measured area:
+1,181,081 + 1.79 x 887,000 = 2,765,000 um2 at a ratio of 1.5, which is a core of
+2,037.60 x 1,357.02 um (ratio 1.502) and a die of 2,057.76 x 1,379.70 um. It gives 56.1% at
+placement (run place-2). The clock trees and repairs will add cell area, so the outline of the
+frozen RTL is derived again from the first routed pass.
+
+The height is the sum of the north stack (2 x 191.34 + 70 = 452.68 um), the band (477.60 um)
 and the south stack (219.77 + 70 + 136.97 = 426.74 um). The width is the 40 um corridor, the
 north stack's four banks with 5 um between them (4 x 416.64 + 3 x 5 = 1,681.56 um, 1,682.52 um
-on the site grid), and the 157.16 um north-east corner.
+on the site grid), and the 315.08 um north-east corner. The phase table and the split between
+the band's middle and its east end scale with the core width, while the channels, corridors and
+stacks keep their sizes.
 
 .. code-block:: text
 
-   1255  +--+-----------------------------------------------------+--------+
+   1357  +--+-----------------------------------------------------+--------+
          |  | N1: banks 0-3 (R0, pins down)                       |        |
          |  | north channel, 70 um                                | north- |
          |  | N2: banks 4-7 (MX, pins up)                         | east   |
-    802  +--+----------------------------------------+------------+--------+
+    904  +--+----------------------------------------+------------+--------+
          |                | phase table |            |                     |
          |                +-------------+            |                     |
          | band: input registers,                    | band,               |
@@ -386,40 +394,41 @@ on the site grid), and the 157.16 um north-east corner.
          |  | south channel, 70 um                        | south-east     |
          |  | S1: delay 0-1 (MX, pins up)                 | corner         |
       0  +--+---------------------------------------------+----------------+
-         0  40            550           967        1320  1451   1723    1880
+         0  40            596          1013        1431  1451   1723    2038
 
-The picture is not to scale, and the coordinates are core um.
+The picture is not to scale, and the coordinates are core um of the trial outline.
 
-.. list-table:: Regions (core um, rounded)
+.. list-table:: Regions of the trial outline (core um, rounded)
    :header-rows: 1
 
    * - Region
      - Place
      - Contents
    * - North stack
-     - x 40 to 1,722.5, y 802.3 to 1,255
-     - banks 0-3 (R0) on the north edge, the north channel (y 993.6 to 1,063.6), banks 4-7 (MX)
+     - x 40 to 1,722.5, y 904.3 to 1,357.0
+     - banks 0-3 (R0) on the north edge, the north channel (y 1,095.7 to 1,165.7), banks 4-7
+       (MX)
    * - South stack
      - x 40 to 1,450.8, y 0 to 426.7
      - delay 0-1 (MX) on the south edge, the south channel (y 219.8 to 289.8), survivors 0-1
        (R0)
    * - West corridors
-     - x 0 to 40, below y 426.7 and above y 802.3
+     - x 0 to 40, below y 426.7 and above y 904.3
      - no cells (a soft placement blockage), only the wires between each channel and the band
    * - Phase table
-     - x 550.1 to 966.7, y 678.5 to 797.3
+     - x 596.2 to 1,012.8, y 780.6 to 899.3
      - the table (R0, pins down), 5 um below the north stack, over the canceller
    * - Band, west and middle
-     - x 0 to 1,320, y 426.7 to 802.3
+     - x 0 to 1,430.7, y 426.7 to 904.3
      - input registers, neighbor tracker and slicer, canceller, desired tracker
    * - Band, east end
-     - x 1,320 to 1,879.7, y 426.7 to 802.3
+     - x 1,430.7 to 2,037.6, y 426.7 to 904.3
      - joint detector, CLK-domain registers
    * - South-east corner
-     - x 1,450.8 to 1,879.7, y 0 to 426.7
+     - x 1,450.8 to 2,037.6, y 0 to 426.7
      - joint detector, formatter, MISR, output registers, decision pins
    * - North-east corner
-     - x 1,722.5 to 1,879.7, y 802.3 to 1,255
+     - x 1,722.5 to 2,037.6, y 904.3 to 1,357.0
      - AHB slave and bridge, the AHB pins, the memory window's entry into the north channel
 
 The north channel holds the record's logic and the south channel the delay line and the
