@@ -242,20 +242,20 @@ of 8 steps with a depth of 24 steps, so a step's decision leaves 24 to 31 steps 
 and the first word of steps 8m to 8m + 7 appears 43 cycles after the epoch of step 8m + 31.
 These figures are described in *Joint detector*, section *Latencies*.
 
-A tracker presents an epoch 1.5 N + 11 cycles after the sample that holds the epoch instant,
+A tracker presents an epoch 1.5 N + 13 cycles after the sample that holds the epoch instant,
 for N samples per bit, and its loops update one or two cycles after the decision. In the
-desired tracker at 4 samples per bit the carrier phase is corrected about 31 cycles after the
+desired tracker at 4 samples per bit the carrier phase is corrected about 34 cycles after the
 epoch instant, and in the neighbor tracker 6 cycles earlier. These figures are described in
 *Signal trackers*, section *Latency*.
 
-The delay line must hold D = 3 N + 15 samples for a neighbor at N samples per bit, and the
+The delay line must hold D = 3 N + 17 samples for a neighbor at N samples per bit, and the
 canceller's output in cycle m is the raw sample of cycle m - D - 4. The neighbor's epoch
 records reach the detector D + 4 cycles after the neighbor tracker presents them, which puts
 them in the timeline of the desired tracker. The derivation is given in *Neighbor canceller and
 sample buffer*, section *Setting D*.
 
 Both trackers work from 4 to 128 samples per bit. The delay line's 1,023 samples would allow a
-neighbor down to 336 samples per bit, so the trackers set the lowest rate, 0.92 Mbit/s at one
+neighbor down to 335 samples per bit, so the trackers set the lowest rate, 0.92 Mbit/s at one
 sample a cycle. The neighbor's bit rate may be at most twice the desired's, so that a step holds
 at most three neighbor epochs.
 

@@ -68,7 +68,7 @@ CASES = {
 def canceller_settings(bit_rate):
     """DELAY and DEVIATION for a neighbor at this bit rate."""
     samples_per_bit = channel.SAMPLE_RATE / bit_rate
-    return round(3 * samples_per_bit + 15), round(16384 / samples_per_bit)
+    return round(3 * samples_per_bit + 17), round(16384 / samples_per_bit)
 
 
 def register_writes(case):

@@ -1,7 +1,7 @@
 // Neighbor epoch FIFO
 
 module neighbor_fifo #(
-  parameter int PTR_BITS = 3
+  parameter int DEPTH = 9
 ) (
   input  logic        dp_clk,
   input  logic        rst_n,
@@ -22,24 +22,24 @@ module neighbor_fifo #(
   output logic        nbr_parity
 );
 
-  localparam int DEPTH = 1 << PTR_BITS;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [11:0]       now;
-  logic [11:0]       release_at [DEPTH];
-  logic [19:0]       record [DEPTH];
-  logic [PTR_BITS:0] count;
-  logic              empty;
-  logic              full;
-  logic [11:0]       release_time;
-  logic [11:0]       late;
-  logic              due;
-  logic              push;
-  logic [PTR_BITS:0] fill_slot;
-  logic [19:0]       arriving;
+  logic [11:0]           now;
+  logic [11:0]           release_at [DEPTH];
+  logic [19:0]           record [DEPTH];
+  logic [COUNT_BITS-1:0] count;
+  logic                  empty;
+  logic                  full;
+  logic [11:0]           release_time;
+  logic [11:0]           late;
+  logic                  due;
+  logic                  push;
+  logic [COUNT_BITS-1:0] fill_slot;
+  logic [19:0]           arriving;
 
   // occupancy
   assign empty = count == '0;
-  assign full = count == (PTR_BITS + 1)'(DEPTH);
+  assign full = count == COUNT_BITS'(DEPTH);
 
   // A record leaves as many cycles after its epoch as a sample takes from
   // the raw input to the clean output, so it is stamped with that time on
@@ -65,7 +65,7 @@ module neighbor_fifo #(
       count <= '0;
     end else begin
       now <= now + 12'd1;
-      count <= count + (PTR_BITS + 1)'(push) - (PTR_BITS + 1)'(due);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(due);
     end
   end
 

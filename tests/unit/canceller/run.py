@@ -559,17 +559,17 @@ def test_cancel_regeneration(seed):
 def test_cancel_channel(seed):
     """A lone neighbor from the channel model, seen through the tracker model."""
     import channel
+    import make_cases
     import tracker
 
     rate, carrier, amplitude = 29.2e6, 30e6, 4000
-    samples_per_bit = channel.SAMPLE_RATE / rate
-    delay = round(3 * samples_per_bit + 15)
+    delay, deviation = make_cases.canceller_settings(rate)
     source = channel.Channel(seed=seed)
     source.add(channel.Signal(bit_rate=rate, carrier=carrier, phase=0.3, delay=0.4,
                               amplitude=amplitude))
     sample_i, sample_q = source.samples(9000)
     neighbor = tracker.Tracker(tracker.suggested_config(rate, carrier, amplitude), own_slicer=True)
-    stimulus, rng = canceller_base(seed, delay=delay, deviation=round(16384 / samples_per_bit))
+    stimulus, rng = canceller_base(seed, delay=delay, deviation=deviation)
     for address, word in enumerate(phase_table.table_words()):
         stimulus.pulse(win_req=1, win_write=1, win_addr=address, win_wdata=word)
     stimulus.hold(6)
