@@ -58,3 +58,13 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
      - -
      - -
      - 11 of 12 bench runs pass (``ahb`` fails), 29.218 Mbit/s
+   * - place-3
+     - 984140d
+     - placement, trial outline
+     - +0.273
+     - 0.000
+     - not timed
+     - -
+     - -
+     - 893,274
+     - place-3.rst
