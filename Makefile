@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/etching_acd.toml
 BUILD := build
 
-.PHONY: all model units function mutants synth floorplan pdn place early check test signoff clean
+.PHONY: all model units function mutants synth floorplan pdn place early check test clean
 
 all: place
 
@@ -47,6 +47,7 @@ test:
 	scripts/run_steps.sh test \
 	  "unit tests: $(MAKE) --no-print-directory units" \
 	  "sources and bench: $(MAKE) --no-print-directory function" \
+	  "mutants: $(MAKE) --no-print-directory mutants" \
 	  "flow through placement: $(MAKE) --no-print-directory place" \
 	  "early sign-off: $(MAKE) --no-print-directory early" \
 	  "floorplan check: $(MAKE) --no-print-directory check"
