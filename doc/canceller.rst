@@ -21,39 +21,53 @@ Input registers and the datapath enable
 
 ``sample_valid`` and ``sample_data`` are registered at the pins in every clock cycle. The
 datapath's first register S (``raw_i``, ``raw_q``) takes one sample in every datapath cycle, so a
-live sample that arrives at the pins in cycle p is in S from cycle p + 2. In datapath cycle m the
+live sample that arrives at the pins in cycle p is in S from cycle p + 3. In datapath cycle m the
 trackers and the canceller all work on the sample held in S during that cycle.
 
-``dp_en`` is a combination of registers, and of the formatter's ``fifo_full`` and ``misr_done``
-registers, so it is valid early in the cycle it applies to.
+``dp_en`` and ``dp_clear`` are registers, so that the enable tree of each unit starts at a flop.
+The sample buffer holds one copy of both for each of the six units that use them, and keeps the
+copies apart in synthesis. The replay control (``replay_control``) decides in every clock cycle
+the step of the next one (``step`` and ``step_clear``), from its own registers, the pin register
+and the formatter's ``fifo_almost_full`` and ``misr_stop``. In the same cycle the sample buffer
+loads the sample of that step into a holding register, from which S takes it in the datapath
+cycle. A datapath cycle therefore always runs one clock cycle after the cycle that decided it.
 
-.. list-table:: Datapath enable
+.. list-table:: Datapath step, decided one clock cycle ahead
    :header-rows: 1
 
-   * - State
-     - ``dp_en``
-     - S takes
-   * - Clear cycle
+   * - State in the deciding cycle
+     - ``step`` (``dp_en`` of the next cycle)
+     - S takes in that datapath cycle
+   * - Clear decided
      - 1
      - zero
    * - Live, no replay busy
      - ``RUN`` (one clock cycle late) and ``sample_valid`` at the pin register
-     - the pin register
+     - the pin register's sample
    * - Replay streaming, normal
-     - ``fifo_full`` = 0 and ``misr_done`` = 0
+     - ``fifo_almost_full`` = 0 and ``misr_stop`` = 0
      - the next record sample, or zero in the flush
    * - Replay streaming, signature
-     - ``misr_done`` = 0
+     - ``misr_stop`` = 0
      - the next record sample, or zero in the flush
    * - Replay starting or priming
      - 0
      - nothing
 
+The formatter raises ``fifo_almost_full`` while the 32-word store of the output FIFO is full, or
+holds 31 words and takes a word in this cycle. A normal replay stops on it rather than on a full
+FIFO, because the step decided now pushes its word one cycle later. Every push of a replay then
+finds room, no word is dropped, and with ``dec_ready`` at 0 the replay still stops only once all
+33 places of the FIFO (the store and the output register) are taken. ``misr_stop`` is 1 once the
+MISR has folded ``REPLAY_WORDS`` words, and already in the datapath cycle that folds the last
+one, so that no step is decided after it.
+
 ``dp_clear`` lasts one clock cycle, always with ``dp_en`` at 1, and is issued in three cases.
 
-* When ``CTRL.RUN`` rises while no replay is busy. The clear cycle is the clock cycle after the
-  one in which ``RUN`` first reads 1, and live samples are taken from the cycle after the clear.
-  The samples in the pin register during those two cycles are dropped.
+* When ``CTRL.RUN`` rises while no replay is busy. The clear is decided in the clock cycle after
+  the one in which ``RUN`` first reads 1, and runs in the cycle after that. The samples in the pin
+  register in the two cycles before the clear cycle are dropped, and the one in the clear cycle
+  is the first live sample taken.
 * When a replay starts.
 * When a replay ends.
 
@@ -84,28 +98,33 @@ ignored. The replay runs whatever the value of ``CTRL.RUN``.
    * - Cycle
      - Action
    * - s + 1
-     - ``replay_busy`` rises, start clear (``dp_en`` = 1, ``dp_clear`` = 1)
-   * - s + 2, s + 3
-     - priming, two bank reads with ``dp_en`` = 0
+     - ``replay_busy`` rises, start clear decided
+   * - s + 2
+     - start clear (``dp_en`` = 1, ``dp_clear`` = 1), first priming read
+   * - s + 3
+     - second priming read, ``dp_en`` = 0 in s + 3 and s + 4
    * - from s + 4
-     - streaming, one sample into S in every datapath cycle
-   * - e, when ``misr_done`` is 1 while streaming
-     - no datapath cycle
+     - streaming, a step decided in every cycle that the table above allows, so the first
+       streaming datapath cycle can run in s + 5
+   * - e, when ``misr_stop`` is 1 while streaming
+     - no step decided
    * - e + 1
-     - end clear (``dp_en`` = 1, ``dp_clear`` = 1)
+     - end clear decided, ``dp_en`` = 0
    * - e + 2
-     - ``replay_busy`` falls, ``replay_done`` pulses for one cycle
+     - end clear (``dp_en`` = 1, ``dp_clear`` = 1), ``replay_busy`` falls, ``replay_done``
+       pulses for one cycle
 
 The two priming reads fill the bank read pipeline, so that in the first streaming datapath cycle
 S takes record sample ``REPLAY_ADDR`` and then one sample in every datapath cycle, in order, with
 addresses wrapping modulo 4,096. After ``REPLAY_LEN`` samples S takes zeros (the flush) until the
-formatter reports with ``misr_done`` that the MISR has folded ``REPLAY_WORDS`` words. The record
-reads and every other datapath memory access happen only in datapath cycles, so a full output
-FIFO in a normal replay freezes the whole datapath and cannot change the result. A signature
-replay ignores ``fifo_full``. A ``REPLAY_LEN`` of 0 replays only zeros, and values above 4,096
-read the record round again.
+formatter reports with ``misr_stop`` that the MISR has folded ``REPLAY_WORDS`` words. The record
+is read in each cycle that decides a streaming step, one cycle ahead of the datapath cycle that
+uses the sample, and every other datapath memory access happens only in datapath cycles. A full
+output FIFO in a normal replay therefore freezes the whole datapath and cannot change the
+result. A signature replay ignores ``fifo_almost_full``. A ``REPLAY_LEN`` of 0 replays only zeros,
+and values above 4,096 read the record round again.
 
-A replay has no abort. It ends when ``misr_done`` rises, so a normal replay that still has words
+A replay has no abort. It ends when ``misr_stop`` rises, so a normal replay that still has words
 to produce waits for as long as the frame synchronizer holds ``dec_ready`` at 0, and only a CLK
 reset stops it earlier.
 
@@ -121,8 +140,9 @@ cycle, and the answers come back in order.
 
 The access is refused with ``win_error`` and has no effect if ``CTRL.RECORD`` is 1 or a replay
 is busy in the cycle in which it is performed. Recording, replay and the window therefore never
-meet on a bank. A replay start in the same cycle as a window access is safe, because the start
-clear comes first and the first bank read two cycles later.
+meet on a bank. A replay start in the same cycle as a window access is safe, because
+``replay_busy`` rises in the next cycle and the first bank read of the replay comes one cycle
+after that.
 
 Reset
 ~~~~~
@@ -346,7 +366,7 @@ Latencies
      - Cycles
    * - live sample at the pins in cycle p
      - S
-     - cycle p + 2
+     - cycle p + 3
    * - sample in S in datapath cycle n
      - ``clean``
      - n + D + 4
@@ -429,10 +449,10 @@ accesses aside.
      - in
      - 12, 13
      - ``REPLAY_ADDR``, ``REPLAY_LEN``
-   * - ``fifo_full``, ``misr_done``
+   * - ``fifo_almost_full``, ``misr_stop``
      - in
      - 1, 1
-     - from the output formatter
+     - from the output formatter, decoded from its registers
    * - ``win_req``, ``win_write``, ``win_addr``, ``win_wdata``
      - in
      - 1, 1, 12, 32
@@ -443,8 +463,8 @@ accesses aside.
      - record window answer
    * - ``dp_en``, ``dp_clear``
      - out
-     - 1, 1
-     - datapath enable and clear
+     - ``COPIES`` each (6 at the top level)
+     - datapath enable and clear, one copy for each unit
    * - ``raw_i``, ``raw_q``
      - out
      - 16, 16
@@ -468,7 +488,7 @@ accesses aside.
    * - ``dp_en``, ``dp_clear``
      - in
      - 1, 1
-     - from the sample buffer
+     - the canceller's own copy from the sample buffer
    * - ``cancel_en``, ``table_valid``
      - in
      - 1, 1
@@ -506,7 +526,7 @@ accesses aside.
      - 1, 1, 32
      - table window answer
 
-Every output is a register except ``dp_en``. ``dp_clear`` clears every datapath register of both
+Every output of both units is a register. ``dp_clear`` clears every datapath register of both
 units. The exceptions are the capture registers behind the macros, whose valid bits are cleared
 instead so that nothing sits between a macro output and its flop, and the FIFO's slots, which
 its count empties.
@@ -538,8 +558,8 @@ The limit comes from the linear phase ramps, which follow the SOQPSK-TG phase on
 Models and tests
 ----------------
 
-``model/sample_buffer.py`` steps once per clock cycle, because it makes ``dp_en``, and gives
-``dp_en`` for the current inputs through ``datapath_enable()``. ``model/canceller.py`` steps
+``model/sample_buffer.py`` steps once per clock cycle, because it decides the datapath steps, and
+gives the step that the current inputs decide through ``step()``. ``model/canceller.py`` steps
 once per datapath cycle, with ``clear()`` for a clear cycle and ``window_tick()`` for the table
 window in every clock cycle. ``tests/unit/canceller/run.py`` compares both with the RTL in
 Verilator in every clock cycle, with random and directed stimulus, and prints a line per test and

@@ -410,17 +410,32 @@ cycle of the data phase, which the master holds stable until ``ahb_readyout`` is
      - 1
      - ERROR, decided in HCLK
    * - register read or write
-     - 6
+     - 6 (6 or 7 following at once)
      - OKAY
    * - ``MEM_DATA``, record or table
-     - 8
-     - OKAY, or ERROR from the unit (9 wait states)
+     - 8 (8 or 9 following at once)
+     - OKAY
+   * - ``MEM_DATA`` refused by the unit
+     - 9 (9 or 10 following at once)
+     - ERROR
 
-The register figures are exact for these periods. A ``MEM_DATA`` access adds the unit's answer
-time, which is 4 CLK cycles for the record and the table, and because the clocks are
-asynchronous such an access can end one cycle earlier. A transfer that follows at once takes as
-long as one alone, because the handshake returns to idle while its address phase is decoded.
-Read data are valid in the cycle in which ``ahb_readyout`` returns to 1 with OKAY.
+A transfer follows at once when its address phase lies in the last cycle of a transfer that the
+bridge answered with OKAY. It then takes one wait state more in some phases of ``clk`` against
+``hclk``, because the bridge is idle again only when the HCLK side sees the acknowledge fall. The
+request falls at the ``hclk`` edge one cycle before ``ahb_readyout`` returns to 1, the CLK side
+drops the acknowledge at the third ``clk`` edge after it, and two ``hclk`` edges later the bridge
+is idle. When the first of those ``clk`` edges comes more than 2.98 ns (20 - 2 x 8.51 ns) after
+the ``hclk`` edge, that is one ``hclk`` cycle too late for the next request. A transfer after at
+least one idle cycle, after an ERROR, or after a transfer to another slave takes exactly as long
+as one alone.
+
+The figures for a transfer alone are exact for these periods. The request rises at an ``hclk``
+edge, and the CLK side raises the acknowledge at the fourth ``clk`` edge after it for a register,
+25.5 to 34.0 ns later. A ``MEM_DATA`` access adds 5 ``clk`` cycles, one for the window request
+register and 4 for the unit's answer, so the acknowledge rises 68.1 to 76.6 ns after the request.
+Each span lies within one ``hclk`` period, so the HCLK side sees the acknowledge at the same edge
+whatever the phase of the clocks. Read data are valid in the cycle in which ``ahb_readyout``
+returns to 1 with OKAY.
 
 ERROR is the standard two-cycle response: ``ahb_readyout`` at 0 with ``ahb_resp`` at 1, then
 both at 1. An access that ends in ERROR has no effect.
@@ -544,6 +559,31 @@ reset, and its acknowledge synchronizer resets to busy, so after an ``hresetn`` 
 them again only once the CLK side is idle. ``hresetn`` must stay low for at least one ``hclk``
 cycle.
 
+Whether a write in flight at an ``hresetn`` is served by the CLK side follows from the time at
+which ``hresetn`` falls. The slave raises the request at the ``hclk`` edge that ends the first
+data-phase cycle, one cycle later at most when the write follows at once (see *AHB-Lite slave*),
+and the CLK side samples it at the next ``clk`` edge and then serves it whatever the HCLK side
+does. Counted from the ``hclk`` edge that took the address phase, at 117.5 MHz and 50 MHz:
+
+.. list-table:: A write in flight at ``hresetn``
+   :header-rows: 1
+
+   * - ``hresetn`` falls
+     - Write alone
+     - Write that follows at once
+   * - before 20 ns
+     - no effect
+     - no effect
+   * - from 20 ns to 28.51 ns
+     - no effect or takes effect, by the phase of the clocks
+     - no effect or takes effect
+   * - from 28.51 ns to 48.51 ns
+     - takes effect once
+     - no effect or takes effect
+   * - after 48.51 ns
+     - takes effect once
+     - takes effect once
+
 Output formatter
 ----------------
 
@@ -605,9 +645,13 @@ and at the top rate it holds 100 cycles (at most 30 words).
 
 In live operation the samples cannot be stopped. A word produced while the FIFO is full (33
 words, a registered flag) is dropped, the queued words are kept, ``STATUS.OVERFLOW`` is set and
-``DROP_COUNT`` counts it. In a replay the sample buffer holds ``dp_en`` at 0 while ``fifo_full``
-is 1, so nothing is lost and the datapath sequence does not depend on ``dec_ready``. A signature
-replay pushes nothing into the FIFO and ignores ``fifo_full``.
+``DROP_COUNT`` counts it. A replay never meets a full FIFO. The sample buffer decides each
+datapath step one clock cycle ahead, so the formatter gives it ``fifo_almost_full``, which is 1
+while the store holds 32 words, or 31 words and a word is pushed in this cycle. A normal replay
+decides no step while it is 1, so every push finds room, nothing is lost, and the datapath
+sequence does not depend on ``dec_ready``. With ``dec_ready`` at 0 a normal replay stops with all
+33 places taken. A signature replay pushes nothing into the FIFO and ignores
+``fifo_almost_full``.
 
 Signature register
 ~~~~~~~~~~~~~~~~~~
@@ -618,8 +662,9 @@ folds each word as it is produced, ahead of the FIFO:
    next = {m[30:0], 0} xor (m[31] ? 0x0040_0007 : 0) xor {0x0000, word}
 
 The clear that starts a replay seeds it with 0xFFFF_FFFF and arms it. While armed it folds every
-produced word, and after ``REPLAY_WORDS`` words it stops and raises ``misr_done``, which ends the
-replay. The clear at the end of the replay leaves the signature for software to read, and the
+produced word, and after ``REPLAY_WORDS`` words it stops. The formatter raises ``misr_stop`` in the
+datapath cycle that folds the last word and holds it until the next clear, so that the sample
+buffer decides no step after that word and ends the replay. The clear at the end of the replay leaves the signature for software to read, and the
 register keeps it until the next replay starts or a CLK reset. With ``REPLAY_WORDS`` at 0 the
 replay ends at once with the seed as its signature. Two different word streams of the same
 length give the same signature with a probability of about 2^-32.
@@ -664,11 +709,13 @@ in the CLK domain.
    * - ``signature_mode``
      - register block
      - formatter
-     - ``replay_signature`` and ``replay_busy``: the words are not pushed
-   * - ``fifo_full``, ``misr_done``
+     - ``replay_signature`` and ``replay_busy``: the words are not pushed. The formatter delays it
+       by one cycle, to the datapath cycle of the step decided with it.
+   * - ``fifo_almost_full``, ``misr_stop``
      - formatter
      - sample buffer
-     - registers: the FIFO holds 33 words, the MISR has folded ``REPLAY_WORDS`` words
+     - decoded from registers in the same cycle: the store holds 32 words, or 31 and takes one
+       now; the MISR has folded ``REPLAY_WORDS`` words, or folds the last one now
    * - ``misr_signature``, ``drop_count``, ``extra_count``, ``nbr_drop_count``, ``overflow``
      - formatter
      - register block
@@ -701,8 +748,9 @@ Reference model
 ``model/formatter.py`` models the formatter bit for bit: ``Producer`` is stepped once per
 datapath cycle and ``OutputFifo`` once per ``clk`` cycle. ``model/etching_acd.py`` composes the
 unit models as ``rtl/etching_acd.sv`` wires the units and steps them once per ``clk`` cycle: the
-sample buffer decides ``dp_en``, every datapath unit reads the others' registered outputs and
-then advances, and a ``dp_clear`` cycle clears them instead. Register writes and memory loads
+sample buffer decides the step of the next cycle, which becomes ``dp_en``, every datapath unit
+reads the others' registered outputs and then advances, and a ``dp_clear`` cycle clears them
+instead. Register writes and memory loads
 take effect at once, because the datapath does not depend on when the bridge delivers them.
 ``model/make_cases.py`` runs the model on channel signals and writes the testbench cases into
 ``tests/cases/``, with a README that lists them. The top model's ``neighbor_drop`` gives

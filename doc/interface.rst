@@ -156,10 +156,10 @@ valid sample and has no backpressure. Gaps in ``sample_valid`` are allowed anywh
 change the datapath result, because the datapath advances only on valid samples.
 
 A sample enters the datapath only while ``CTRL.RUN`` is 1 and no replay is busy, and it reaches
-the datapath's first register two cycles after it arrives at the pins. Otherwise it is dropped.
-When ``CTRL.RUN`` rises outside a replay, the datapath is cleared, and the samples at the pin
-register in the cycle in which the sample buffer first sees ``RUN`` at 1 and in the clear cycle
-after it are dropped. While ``CTRL.RECORD`` is 1 and no replay is busy, each valid sample is
+the datapath's first register three cycles after it arrives at the pins. Otherwise it is
+dropped. When ``CTRL.RUN`` rises outside a replay, the datapath is cleared, and the samples at
+the pin register in the cycle in which the sample buffer first sees ``RUN`` at 1 and in the cycle
+after it, which decides the clear, are dropped. While ``CTRL.RECORD`` is 1 and no replay is busy, each valid sample is
 written to the record at ``WRITE_PTR``, which then increments modulo 4,096, so the record holds
 the latest 4,096 samples. Recording does not depend on ``CTRL.RUN``, and samples that arrive
 during a replay are neither recorded nor processed. The details are given in *Neighbor canceller
@@ -226,9 +226,15 @@ therefore already shows a wait state or the first cycle of an ERROR response. Th
 Every register lies in the CLK domain, so every access that passes the HCLK decode crosses the
 bridge and adds wait states. An access fails at once in HCLK for a size other than 32 bits, an
 address not word-aligned or not in the register map, or the CLK domain in reset. A ``MEM_DATA``
-access fails in CLK while its memory is busy. The wait states and responses of each kind of
-transfer are listed in *Control and registers*, section *AHB-Lite slave*. ERROR is the standard
-two-cycle response, and an access that ends in ERROR has no effect.
+access fails in CLK while its memory is busy. ERROR is the standard two-cycle response, and an
+access that ends in ERROR has no effect.
+
+At 117.5 MHz and 50 MHz a register access takes 6 wait states and a ``MEM_DATA`` access 8 (9
+with an ERROR from the memory), and an ERROR decided in HCLK takes 1. An access whose address
+phase lies in the last cycle of an access that the bridge answered with OKAY takes one wait state
+more in some phases of the two clocks, because the bridge returns to idle only after the HCLK
+side sees the acknowledge fall. After an idle cycle or an ERROR it takes exactly as long as one
+alone. *Control and registers*, section *AHB-Lite slave*, derives these figures.
 
 Registers
 ---------
@@ -288,8 +294,8 @@ requests*. At the memories and ports the outcomes are these:
    * - Requests
      - Outcome
    * - Two AHB accesses
-     - The bridge carries one access at a time and the next waits in its address phase, so
-       accesses take effect in bus order.
+     - The bridge carries one access at a time and the next waits in its data phase until the
+       bridge is idle, so accesses take effect in bus order.
    * - Software and recording or replay on the record
      - Software gets ERROR and the datapath is not disturbed.
    * - Software and the canceller on the phase table
@@ -337,7 +343,10 @@ the first ``hclk`` cycle after the release always ends with ERROR. After ``hrese
 slave takes an address phase in the first ``hclk`` cycle, because it is reset directly and not
 through a synchronizer. A write in flight at an ``hresetn`` takes effect once with its own
 address and data, or not at all, because the bridge's held flops have no reset and its
-acknowledge synchronizer resets to busy. A sample in the first cycle after the CLK reset ends is
+acknowledge synchronizer resets to busy. It has no effect if ``hresetn`` falls in its first
+data-phase cycle, and takes effect if ``hresetn`` falls more than one ``clk`` cycle after the end
+of that cycle (one ``hclk`` cycle more if it follows an access at once), as *Control and
+registers*, section *Resets*, gives in detail. A sample in the first cycle after the CLK reset ends is
 dropped, because ``CTRL.RUN`` is 0, and ``dec_valid`` stays 0 until a word is produced.
 
 Power-on self-test

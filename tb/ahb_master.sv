@@ -43,6 +43,8 @@ module ahb_master
   time         op_start  [SLOTS];
   time         op_end    [SLOTS];
   time         op_error  [SLOTS];
+  bit          op_follows [SLOTS];
+  realtime     op_taken  [SLOTS];
 
   int pending [$];
   int next_slot = 0;
@@ -69,8 +71,9 @@ module ahb_master
     endcase
   end
 
+  // high until the power-on reset asserts it
   initial begin
-    hresetn = 1'b0;
+    hresetn = 1'b1;
     ahb_sel = 1'b0;
     ahb_addr = '0;
     ahb_trans = 2'b00;
@@ -81,19 +84,25 @@ module ahb_master
     ahb_wdata = '0;
   end
 
-  // wait states as specified for the bench's clock periods
+  // Check the wait states specified for the bench's clock periods. An access
+  // whose address phase fell in the last cycle of an OKAY from the bridge may
+  // take one more, depending on the phase of the clocks.
   function automatic void check_timing(input int slot, input int resp);
     bit window;
+    int expected;
     window = op_addr[slot] == REG_MEM_DATA;
-    if (resp == RESP_OKAY && !window && op_waits[slot] != WAITS_REGISTER)
-      fail($sformatf("register access at 0x%03h took %0d wait states, expected %0d",
-                     op_addr[slot], op_waits[slot], WAITS_REGISTER));
-    if (resp == RESP_OKAY && window && (op_waits[slot] < WAITS_WINDOW - 1 || op_waits[slot] > WAITS_WINDOW))
-      fail($sformatf("MEM_DATA access took %0d wait states, expected %0d or %0d",
-                     op_waits[slot], WAITS_WINDOW - 1, WAITS_WINDOW));
-    if (resp == RESP_ERROR && op_waits[slot] != WAITS_ERROR
-        && !(window && op_waits[slot] >= WAITS_WINDOW && op_waits[slot] <= WAITS_WINDOW + 1))
-      fail($sformatf("ERROR at 0x%03h after %0d wait states", op_addr[slot], op_waits[slot]));
+    if (resp == RESP_ERROR && (!window || op_waits[slot] == WAITS_ERROR))
+      expected = WAITS_ERROR;
+    else if (resp == RESP_ERROR)
+      expected = WAITS_WINDOW_ERROR;
+    else
+      expected = window ? WAITS_WINDOW : WAITS_REGISTER;
+    if (op_waits[slot] != expected
+        && !(op_follows[slot] && expected != WAITS_ERROR && op_waits[slot] == expected + 1))
+      fail($sformatf("%s at 0x%03h %s took %0d wait states, expected %0d%s",
+                     resp == RESP_ERROR ? "ERROR" : "access", op_addr[slot],
+                     op_follows[slot] ? "following at once" : "alone", op_waits[slot], expected,
+                     op_follows[slot] && expected != WAITS_ERROR ? " or one more" : ""));
   endfunction
 
   function automatic void finish_slot(input int slot, input int resp, input logic [31:0] rdata);
@@ -130,10 +139,12 @@ module ahb_master
     logic [1:0] target;
     int         left;
     bit         bus_ready;
+    bit         ended_okay;
 
     target = data_target;
     left = other_left;
     bus_ready = ahb_ready;
+    ended_okay = 0;
 
     if (!hresetn) begin
       // abandon whatever the reset cut off
@@ -187,6 +198,7 @@ module ahb_master
           if ($isunknown({ahb_resp, ahb_readyout}))
             fail("AHB response is unknown");
           finish_slot(data_slot, ahb_resp ? RESP_ERROR : RESP_OKAY, ahb_rdata);
+          ended_okay = !ahb_resp;
           data_slot = -1;
           target = TARGET_NONE;
           error_first = 0;
@@ -210,6 +222,8 @@ module ahb_master
           address_slot = -1;
           data_cycles = 0;
           error_first = 0;
+          op_follows[data_slot] = ended_okay;
+          op_taken[data_slot] = $realtime;
           ahb_wdata <= op_wdata[data_slot];
           if (!op_trans[data_slot][1]) begin
             finish_slot(data_slot, RESP_OKAY, 32'h0);
@@ -258,6 +272,7 @@ module ahb_master
     op_rdata[slot] = '0;
     op_waits[slot] = 0;
     op_error[slot] = 0;
+    op_follows[slot] = 0;
     pending.push_back(slot);
   endtask
 

@@ -53,6 +53,9 @@ module decision_sink
   bit          stalled = 0;
   logic [15:0] stalled_data = '0;
 
+  // set by the power-on reset, before which the outputs are not judged
+  bit          powered = 0;
+
   initial
     dec_ready = 1'b0;
 
@@ -157,7 +160,10 @@ module decision_sink
   always @(posedge clk) begin
     bit next_ready;
 
-    if (rst_n) begin
+    if (!rst_n)
+      powered = 1;
+
+    if (rst_n && powered) begin
       if ($isunknown(dec_valid))
         fail("dec_valid is unknown");
       if (stalled && dec_valid !== 1'b1)

@@ -18,7 +18,7 @@ module etching_acd_tb;
   // clocks and CLK reset
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   // ports
   logic        hresetn;
@@ -258,8 +258,17 @@ module etching_acd_tb;
   // reset both domains, then wait until the CLK side answers
   task automatic bring_up();
     $display("%0t: reset", $time);
-    rst_n = 1'b0;
+
+    // Both resets start high, so that each has a falling edge. Simulation
+    // applies an asynchronous reset on that edge, and the flops behind a clock
+    // gate, which is off during the reset, see no other. hresetn falls before
+    // the first hclk edge. rst_n falls after two clk edges, which clock ones
+    // into the reset synchronizer, so that its output falls too.
+    #(0.5ns);
     u_ahb.reset_assert();
+    clk_cycles(2);
+    #(1ns);
+    rst_n = 1'b0;
     clk_cycles(8);
     u_ahb.reset_release();
     #(clk_period * 2.3);
@@ -522,9 +531,17 @@ module etching_acd_tb;
   // ------------------------------------------------------------------
   // AHB helpers
 
-  task automatic wait_data_phase(input int slot);
-    while (u_ahb.data_slot != slot && !u_ahb.op_done[slot])
+  // Wait until a time after the hclk edge that took the address phase. Look
+  // just after each edge, so that the master has moved the slot on.
+  task automatic wait_into_data_phase(input int slot, input int delay_ps);
+    real left;
+    while (u_ahb.data_slot != slot && !u_ahb.op_done[slot]) begin
       @(posedge hclk);
+      #(1ps);
+    end
+    left = u_ahb.op_taken[slot] + delay_ps / 1000.0 - $realtime;
+    if (left > 0.0)
+      #(left);
   endtask
 
   task automatic wait_address_phase(input int slot);
@@ -686,8 +703,7 @@ module etching_acd_tb;
 
     wait_position(u_source.position + 700);
     u_ahb.issue(REG_REPLAY_WORDS, 1'b1, 32'h0000_1357, slot);
-    wait_data_phase(slot);
-    #(delay_ps * 1ps);
+    wait_into_data_phase(slot, delay_ps);
     $display("%0t: rst_n asserted %0d ps into a write, %0d words matched", $time, delay_ps, u_sink.position);
     u_ahb.timing_check = 0;
     u_sink.check_mode = u_sink.CHECK_COUNT;
@@ -763,6 +779,9 @@ module etching_acd_tb;
     logic [31:0] old_word;
     logic [31:0] new_word;
     logic [31:0] data;
+    real no_effect_ns;
+    real effect_ns;
+    int effect;
 
     // known word at the target
     old_word = $urandom();
@@ -773,12 +792,16 @@ module etching_acd_tb;
     read_image(image_then);
 
     u_ahb.issue(REG_MEM_DATA, 1'b1, new_word, slot);
-    wait_data_phase(slot);
-    #(delay_ps * 1ps);
+    wait_into_data_phase(slot, delay_ps);
     $display("%0t: hresetn asserted %0d ps into a MEM_DATA write, %0d words matched", $time, delay_ps,
              u_sink.position);
     u_ahb.timing_check = 0;
     u_ahb.reset_assert();
+
+    // The request rises at the end of the first data-phase cycle, or one cycle
+    // later after an OKAY at once, and the CLK side samples it at the next clk edge.
+    no_effect_ns = hclk_period;
+    effect_ns = (u_ahb.op_follows[slot] ? 2.0 : 1.0) * hclk_period + clk_period;
     u_ahb.wait_slot(slot);
 
     // first access in the first hclk cycle after the release
@@ -793,27 +816,41 @@ module etching_acd_tb;
     u_ahb.expect_read(REG_REPLAY_WORDS, first_value);
 
     // the write in flight took effect once or not at all
+    effect = -1;
     u_ahb.read_ok(REG_MEM_ADDR, data);
     if (data == address) begin
       u_ahb.read_ok(REG_MEM_DATA, data);
       if (data != old_word)
         fail($sformatf("MEM_ADDR kept but the word is 0x%08h, expected the old 0x%08h", data, old_word));
       $display("write in flight at hresetn had no effect");
+      effect = 0;
     end else if (data == address + 1) begin
       u_ahb.write_ok(REG_MEM_ADDR, address);
       u_ahb.read_ok(REG_MEM_DATA, data);
       if (data != new_word)
         fail($sformatf("MEM_ADDR advanced but the word is 0x%08h, expected 0x%08h", data, new_word));
       $display("write in flight at hresetn took effect");
+      effect = 1;
     end else begin
       fail($sformatf("MEM_ADDR is 0x%04h after hresetn, expected 0x%04h or one more", data, address));
     end
+
+    // which of the two, where the time of hresetn decides it
+    if (effect == 1 && delay_ps < no_effect_ns * 1000.0)
+      fail($sformatf("write took effect with hresetn %0d ps into its data phase, before its request", delay_ps));
+    if (effect == 0 && delay_ps > effect_ns * 1000.0)
+      fail($sformatf("write had no effect with hresetn %0d ps into its data phase, after the CLK side took it",
+                     delay_ps));
 
     // configuration kept
     u_ahb.write_ok(REG_MEM_ADDR, address);
     read_image(image_now);
     compare_images(image_now, image_then, REG_REPLAY_WORDS, "after hresetn");
   endtask
+
+  // hresetn times into a MEM_DATA write in ps, several just after the CLK side has taken it
+  int hreset_delays [16] = '{2000, 12000, 22000, 26000, 30000, 31500, 33000, 34500, 36000, 37500,
+                             39000, 52000, 72000, 102000, 132000, 162000};
 
   task automatic run_resets();
     load_case(case_name == "" ? "workload" : case_name);
@@ -837,8 +874,8 @@ module etching_acd_tb;
     clk_cycles(8);
     u_source.start(0, sample_count);
     wait_position(sample_count / 4);
-    for (int i = 0; i < 16; i++)
-      hclk_reset_in_traffic(2000 + 10000 * i, 12'h100 + 12'(i), 32'h0000_0AC0 + i);
+    foreach (hreset_delays[i])
+      hclk_reset_in_traffic(hreset_delays[i], 12'h100 + 12'(i), 32'h0000_0AC0 + i);
     wait_samples();
     u_sink.wait_words(word_count, 4000, "resets");
     clk_cycles(200);
@@ -1246,6 +1283,8 @@ module etching_acd_tb;
     $display("canceller off: %0d desired bit errors in %0d main words, the case gives %0d",
              errors_off, checked_off, figure[1]);
     $display("FIGURE canceller_off_bit_errors %0d", errors_off);
+    if (errors_off != figure[1])
+      fail($sformatf("canceller off: %0d errors, the case gives %0d", errors_off, figure[1]));
     if (errors_off <= errors)
       fail($sformatf("the canceller removes nothing: %0d errors without it, %0d with it", errors_off, errors));
   endtask

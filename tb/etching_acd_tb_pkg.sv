@@ -60,9 +60,10 @@ package etching_acd_tb_pkg;
   localparam int META_LINES        = 12;
 
   // wait states at 8.51 ns and 20 ns, counted as cycles with ahb_readyout at 0
-  localparam int WAITS_REGISTER = 6;
-  localparam int WAITS_WINDOW   = 8;
-  localparam int WAITS_ERROR    = 1;
+  localparam int WAITS_REGISTER     = 6;
+  localparam int WAITS_WINDOW       = 8;
+  localparam int WAITS_WINDOW_ERROR = 9;
+  localparam int WAITS_ERROR        = 1;
 
   // output FIFO depth, store and output register
   localparam int FIFO_WORDS = 33;
