@@ -192,17 +192,27 @@ macro enable is ANDed with ``dp_en``). The datapath is therefore a machine stepp
 datapath cycle, and the model steps it the same way. All loop latencies below are in datapath
 cycles.
 
-.. list-table:: Datapath enable
+``dp_en`` and the datapath clear ``dp_clear`` are registers. The replay control decides each
+datapath cycle one cycle ahead, so neither depends on logic of the cycle in which it acts, and
+each unit has its own copy of both.
+
+.. list-table:: Datapath enable, as decided for the next cycle
    :header-rows: 1
 
    * - Operation
-     - ``dp_en``
+     - ``dp_en`` in the next cycle
    * - Live
-     - ``CTRL.RUN`` and no replay busy and ``sample_valid`` (registered at the pin)
+     - ``CTRL.RUN`` and no replay busy and a valid sample at the pin register
    * - Replay, starting and priming
      - 0
    * - Replay, streaming
-     - MISR not done and (signature replay or output FIFO not full)
+     - MISR not stopping (``misr_stop``: done, or its last fold in this cycle) and (signature
+       replay or output FIFO not almost full: ``fifo_almost_full`` is the store full, or one
+       place short with a push in this cycle)
+
+The almost-full rule lets a stalled normal replay fill all 33 places of the FIFO and never
+overflow it. *Neighbor canceller and sample buffer* and *Control and registers* give the cycle
+by cycle sequence.
 
 In live operation every datapath cycle carries exactly one input sample. In a replay the sample
 buffer primes its SRAM read pipeline itself, so the datapath sees exactly the record samples in
