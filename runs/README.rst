@@ -68,3 +68,23 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
      - -
      - 893,274
      - place-3.rst
+   * - function-2
+     - 395f575
+     - sign-off of sources and bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all 12 bench runs pass, 29.207 Mbit/s
+   * - mutants-1
+     - 8f574d7
+     - sign-off mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 30 caught, 19 of 20 in control logic, 191 s
