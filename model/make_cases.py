@@ -62,6 +62,12 @@ CASES = {
         "ebn0": 12.0, "seed": 17, "samples": 4000, "mode": MODE_LIVE, "cancel": True,
         "absent": True,
     },
+    "limits": {
+        "desired": (29.2e6, 40.0, 6e6, -0.3, 0.29, 12000.0),
+        "neighbor": (117.5e6 / 128, 0.0, -6e6, 0.0, 0.0, 12000.0),
+        "ebn0": 8.0, "seed": 18, "samples": 4000, "mode": MODE_LIVE, "cancel": True,
+        "absent": True, "neighbor_config": {"cfg_half_period": 0xFFFFFFF, "cfg_int_shift": 0},
+    },
 }
 
 
@@ -81,6 +87,7 @@ def register_writes(case):
     if case["neighbor"]:
         rate, _, carrier, _, _, amplitude = case["neighbor"]
         config = tracker.suggested_config(rate, carrier, amplitude)
+        config.update(case.get("neighbor_config", {}))
         writes += [(etching_acd.NEIGHBOR_TRACKER + offset, word)
                    for offset, word in sorted(tracker.register_words(config).items())]
         delay, deviation = canceller_settings(rate)
@@ -223,8 +230,11 @@ def write_readme(folder, entries, num_states):
         "words, 11 NEIGHBOR_DROP at the end of the run (neighbor bits that the detector dropped",
         "because a step held more than three neighbor epochs).",
         "",
-        "In neighbor_absent the neighbor tracker and the canceller are set up for the listed",
-        "neighbor rate, but the samples hold no neighbor signal.",
+        "In neighbor_absent and limits the neighbor tracker and the canceller are set up for the",
+        "listed neighbor rate, but the samples hold no neighbor signal. limits also sets the",
+        "neighbor tracker's HALF_PERIOD to its largest value (0xFFFFFFF) and its INT_SHIFT to 0,",
+        "so that noise near full scale drives its half-bit windows past their 17-bit range and",
+        "neighbor epochs come about 32 desired steps apart.",
         "",
         "case                  mode       samples  desired (Mbit/s, ppm)  neighbor (Mbit/s)",
     ]

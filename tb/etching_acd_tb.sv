@@ -1228,6 +1228,13 @@ module etching_acd_tb;
              meta[META_NEIGHBOR_DROP]);
   endtask
 
+  // Run the limits case after it, from a new reset, because all twelve runs are in use.
+  task automatic run_neighbor_absent();
+    run_case(case_name == "" ? "neighbor_absent" : case_name, 0);
+    if (case_name == "")
+      run_case("limits", 0);
+  endtask
+
   // desired bit errors of the main words against the transmitted bits
   logic [1:0]  truth [u_sink.MAX_WORDS];
   logic [31:0] figure [3];
@@ -1380,7 +1387,7 @@ module etching_acd_tb;
       "neighbor_slow",
       "top_rate_offset":  run_case(case_name == "" ? test : case_name, 0);
       "sample_gaps":      run_case(case_name == "" ? "neighbor_slow" : case_name, 35);
-      "neighbor_absent":  run_case(case_name == "" ? test : case_name, 0);
+      "neighbor_absent":  run_neighbor_absent();
       "canceller_alignment": run_canceller_alignment();
       "record_replay":    run_record_replay();
       default:            fail($sformatf("unknown run %s", test));
