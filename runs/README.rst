@@ -88,3 +88,13 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
      - -
      - -
      - 28 of 30 caught, 19 of 20 in control logic, 191 s
+   * - mutants-2
+     - f0eaecc
+     - sign-off mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 30 of 30 caught, 19 of 20 in control logic, 129 s
