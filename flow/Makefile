@@ -27,17 +27,23 @@ INPUTS_synth := $(FLOW)/synth.tcl $(DESIGN_JSON) $(RTL_FILES)
 INPUTS_floorplan := $(FLOW)/etching_acd/floorplan.tcl $(COMMON)
 INPUTS_pdn := $(FLOW)/etching_acd/pdn.tcl $(COMMON)
 INPUTS_place := $(FLOW)/etching_acd/place.tcl $(FLOW)/lib/checks.tcl $(FLOW)/lib/picture.py $(COMMON)
+INPUTS_scan := $(FLOW)/etching_acd/scan.tcl $(FLOW)/lib/checks.tcl $(COMMON)
+INPUTS_cts := $(FLOW)/etching_acd/clock.tcl $(FLOW)/lib/checks.tcl $(COMMON)
 
 # Each stage also hashes the output of the stage before it
 PREVIOUS_floorplan := synth
 PREVIOUS_pdn := floorplan
 PREVIOUS_place := pdn
+PREVIOUS_scan := place
+PREVIOUS_cts := scan
 OUTPUT_synth := $(BUILD)/synth.v
 OUTPUT_floorplan := $(BUILD)/floorplan.odb
 OUTPUT_pdn := $(BUILD)/pdn.odb
 OUTPUT_place := $(BUILD)/place.odb
+OUTPUT_scan := $(BUILD)/scan.odb
+OUTPUT_cts := $(BUILD)/cts.odb
 
-STAGES := synth floorplan pdn place
+STAGES := synth floorplan pdn place scan cts
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all $(STAGES) clean FORCE
@@ -85,6 +91,15 @@ $(STAMPS)/pdn.done: $(STAMPS)/pdn.sha
 # The placement ends with the checks and fails when one does
 $(STAMPS)/place.done: $(STAMPS)/place.sha
 	$(call run_stage,place,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/place.tcl)
+	@touch $@
+
+# Scan chains and clock trees follow placement, and each ends with the checks
+$(STAMPS)/scan.done: $(STAMPS)/scan.sha
+	$(call run_stage,scan,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/scan.tcl)
+	@touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	$(call run_stage,cts,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/clock.tcl)
 	@touch $@
 
 clean:

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+# Clock insertion and skew check
+
+import argparse
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
+    "typical": ("typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+MACROS = [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+]
+
+# One session a corner, as sign-off times them. The clock wires are
+# estimated on Metal4 and Metal5 as in the clock stage.
+MEASURE = r"""
+read_db {layout}
+foreach lib {{{libraries}}} {{
+  read_liberty $lib
+}}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_rc -clock -layers {{Metal5 Metal4}}
+set ::clock_tree_built 1
+read_sdc {sdc}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *] -filter "lib_pin_name == CLK"] {{
+  set clocks [lmap clock [get_property $pin clocks] {{get_property $clock name}}]
+  if {{"clk" in $clocks}} {{
+    puts "FLOP [get_property $pin arrival_max_rise]"
+  }}
+}}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {{
+  foreach pin [get_pins -of_objects $cell -filter "lib_pin_name =~ *_CLK"] {{
+    if {{[string match *BIST* [get_property $pin lib_pin_name]]}} {{
+      continue
+    }}
+    puts "SRAM [get_full_name $pin] [get_property $pin arrival_max_rise]"
+  }}
+}}
+"""
+
+results = []
+
+
+def report(item, passed, figure):
+    word = "PASS" if passed else "FAIL"
+    results.append(passed)
+    print(f"{word} {item}: {figure}", flush=True)
+
+
+def measure(layout, sdc, corner):
+    cell_suffix, macro_suffix = CORNERS[corner]
+    libraries = [os.path.join(KIT, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{cell_suffix}.lib")]
+    libraries += [os.path.join(KIT, "sg13g2_sram", "lib", f"{name}_{macro_suffix}.lib") for name in MACROS]
+    for path in libraries + [layout, sdc]:
+        if not os.path.isfile(path):
+            raise RuntimeError(f"missing {path}")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(MEASURE.format(layout=layout, sdc=sdc, libraries=" ".join(libraries)))
+    try:
+        run = subprocess.run(["openroad", "-exit", "-no_splash", "-threads", "2", script.name],
+                             capture_output=True, text=True, timeout=1800)
+    finally:
+        os.unlink(script.name)
+    flops = []
+    srams = {}
+    for line in run.stdout.splitlines():
+        fields = line.split()
+        if fields and fields[0] == "FLOP":
+            flops.append(float(fields[1]))
+        elif fields and fields[0] == "SRAM":
+            srams[fields[1]] = float(fields[2])
+    if run.returncode != 0 or not flops:
+        tail = "\n".join((run.stdout + run.stderr).splitlines()[-5:])
+        raise RuntimeError(f"openroad exit {run.returncode}, {len(flops)} flops read:\n{tail}")
+    return flops, srams
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Measures CLK insertion, skew and the SRAM lead at every corner.")
+    parser.add_argument("layout", help="OpenROAD database after the clock tree")
+    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "func.sdc"))
+    parser.add_argument("--insertion", type=float, default=3.0, help="largest CLK insertion in ns")
+    parser.add_argument("--skew", type=float, default=0.6, help="largest skew over the CLK flops in ns")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+    arguments = parser.parse_args()
+
+    for corner in arguments.corners:
+        print(f"measuring {corner} corner", flush=True)
+        try:
+            flops, srams = measure(os.path.abspath(arguments.layout), os.path.abspath(arguments.sdc), corner)
+        except Exception as error:
+            report(f"{corner} measurement", False, str(error))
+            continue
+        latest = max(flops)
+        earliest = min(flops)
+        mean = sum(flops) / len(flops)
+        report(f"{corner} CLK insertion", latest <= arguments.insertion,
+               f"{latest:.3f} ns largest, {mean:.3f} ns mean over {len(flops)} flops (at most {arguments.insertion})")
+        report(f"{corner} CLK skew", latest - earliest <= arguments.skew,
+               f"{latest - earliest:.3f} ns ({earliest:.3f} to {latest:.3f}, at most {arguments.skew})")
+
+        # SRAM clock pins lead on purpose and stay out of the skew figure
+        if srams:
+            leads = {pin: mean - arrival for pin, arrival in srams.items()}
+            low = min(leads, key=leads.get)
+            high = max(leads, key=leads.get)
+            print(f"INFO {corner} SRAM lead over the mean flop arrival: {leads[low]:.3f} ns ({low}) to "
+                  f"{leads[high]:.3f} ns ({high}), {len(leads)} clock pins", flush=True)
+        else:
+            report(f"{corner} SRAM clock pins", False, "none found")
+
+    passed = sum(results)
+    print(f"{passed} passed, {len(results) - passed} failed", flush=True)
+    sys.exit(0 if results and all(results) else 1)
+
+
+main()
