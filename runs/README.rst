@@ -98,3 +98,13 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
      - -
      - -
      - 30 of 30 caught, 19 of 20 in control logic, 129 s
+   * - cts-1
+     - e91243e
+     - scan chains and clock trees
+     - +0.069
+     - 0.000
+     - +0.046 (fast)
+     - -
+     - -
+     - 1,010,624
+     - cts-1.rst
