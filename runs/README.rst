@@ -108,3 +108,13 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
      - -
      - 1,010,624
      - cts-1.rst
+   * - cts-2
+     - 984140d with a synthesis change (not committed)
+     - clock trees, gates on clock ports only
+     - +0.107
+     - 0.000
+     - +0.044 (fast)
+     - -
+     - -
+     - 1,013,580
+     - cts-2.rst
