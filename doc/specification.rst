@@ -146,7 +146,7 @@ Synthesis gates register banks that share an enable in the same way. The SRAMs s
 free-running ``clk``, and their enables are gated instead.
 
 The CLK tree is a trunk along the band from the ``clk`` pin in the middle of the band's west
-edge, with balanced branches into the channels and corners. In the plan's outline the farthest
+edge, with balanced branches into the channels and corners. In the first outline the farthest
 sink was about 1,880 + 640 = 2,520 um of tree away, which estimated at 2.6 to 2.9 ns of insertion
 against the limit of 3.0 ns. In the trial outline it is about 2,038 + 680 = 2,718 um, which
 scales to 2.8 to 3.1 ns, so the insertion limit is at risk and the trunk must be built with

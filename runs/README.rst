@@ -30,7 +30,7 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
      - synth-1.rst
    * - place-1
      - b7c14d4
-     - placement, plan outline
+     - placement, first outline
      - -3.419
      - -65.802
      - not timed

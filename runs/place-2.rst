@@ -1,19 +1,19 @@
 Runs place-1 and place-2: the placed trial
 ==========================================
 
-Run place-1 is the first placement of the full RTL in the plan's outline (commit b7c14d4).
+Run place-1 is the first placement of the full RTL in the first outline (commit b7c14d4).
 Run place-2 is the closed trial at commit 327e127, ``make -C flow synth floorplan pdn place`` at
 8 threads, slow corner, 5% OCV, 0.26 ns setup uncertainty, scan flops and clock gates in. The
 layout picture of place-2 is ``runs/pictures/place-2.png``.
 
 The first placed trial of the full RTL (``NUM_STATES`` = 4) missed setup by 3.42 ns at the slow
-corner, and four plan regions were above the 70% density limit. This run closes the trial at
+corner, and four floorplan regions were above the 70% density limit. This run closes the trial at
 placement with a new outline, timing repair in the place stage and two RTL changes.
 
 Cause
 -----
 
-The outline was sized for the plan's estimate of 660,000 um2 of cells, but the trial placed
+The outline was sized for the first estimate of 660,000 um2 of cells, but the trial placed
 886,900 um2. Utilization was 75.3% against 56%, and the band, the east end and both east corners
 ran at 88 to 94%. The placer then packed cells far above its 0.60 target, and the place stage ran
 only ``repair_design``, which left weak gates on long wires. The worst path ran from
@@ -33,9 +33,9 @@ and ``repair_design`` built its fanout tree 16 levels deep. The FIFO loop was se
 Fix
 ---
 
-* The core is sized by the plan's rule from the measured 887,000 um2: 1,181,081 + 1.79 x
+* The core is sized by the specification's rule from the measured 887,000 um2: 1,181,081 + 1.79 x
   887,000 um2 at a ratio of 1.5, which gives 2,037.60 x 1,357.02 um. The phase table and the east
-  end scale with the core width. The channels, corridors and stacks keep their plan sizes.
+  end scale with the core width. The channels, corridors and stacks keep their specified sizes.
 * The place stage sets ``set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5`` before
   placement, runs ``repair_timing -setup`` after ``repair_design`` and then legalizes.
   ``repair_design`` also gets a 10% capacitance margin, because a phase table output pin

@@ -4,7 +4,7 @@ Run synth-1: trial synthesis and the number of trellis states
 Commit b7c14d4, ``make -C flow synth PARAMETERS=NUM_STATES=N`` for N of 4, 8 and 16, one
 Yosys job each, slow-corner Liberty, 8.51 ns.
 
-The plan estimated about 32,000 cells at 8 states and allowed 4 to 16 states, to be set to the
+The specification estimated about 32,000 cells at 8 states and allowed 4 to 16 states, to be set to the
 value that brings the count nearest 32,000. Logic cells are every cell of the synthesized
 netlist but buffers and ties, as the sign-off size check counts them.
 
@@ -40,6 +40,6 @@ own synthesis, against 8,500 planned) and the joint detector (6,700 at 4 states,
 close to half of the standard-cell area. The size limit of the sign-off configuration (1.5
 times 64,000) holds at every size.
 
-The outline of the plan was sized for 660,000 um2 of cells. The first placement of this
+The first outline was sized for 660,000 um2 of cells. The first placement of this
 netlist measured 887,000 um2, so the trial outline is derived from the measured area with the
-plan's own formula (see the placement record).
+specification's own formula (see the placement record).
