@@ -21,8 +21,9 @@ MACROS = [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
 ]
 
-# One session a corner, as sign-off times them. The clock wires are
-# estimated on Metal4 and Metal5 as in the clock stage.
+# One session a corner, as sign-off times them. Before routing, the clock
+# wires are estimated on Metal4 and Metal5 as in the clock stage; a routed
+# database is read with its extracted parasitics.
 MEASURE = r"""
 read_db {layout}
 foreach lib {{{libraries}}} {{
@@ -33,7 +34,8 @@ set_wire_rc -clock -layers {{Metal5 Metal4}}
 set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+{detour}
+{parasitics}
 
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *] -filter "lib_pin_name == CLK"] {{
   set clocks [lmap clock [get_property $pin clocks] {{get_property $clock name}}]
@@ -51,24 +53,78 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {{
 }}
 """
 
+# Put the first CLK flop behind a chain of buffers, for the bad-input test
+DETOUR = r"""
+set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *] -filter "lib_pin_name == CLK"] {{
+  if {{"clk" in [lmap clock [get_property $clock_pin clocks] {{get_property $clock name}}]}} {{
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    lassign [$inst getLocation] x y
+    $pin disconnect
+    for {{set index 0}} {{$index < {count}}} {{incr index}} {{
+      set stage [odb::dbInst_create $block $buffer detour_$index]
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      [$stage findITerm A] connect $net
+      set net [odb::dbNet_create $block detour_net_$index]
+      [$stage findITerm X] connect $net
+    }}
+    $pin connect $net
+    puts "DETOUR [$inst getName] behind {count} buffers"
+    break
+  }}
+}}
+"""
+
+PENDING_FILE = os.path.join(ROOT, "signoff", "pending")
+PENDING_PREFIX = "clock_report."
 results = []
+open_items = []
 
 
-def report(item, passed, figure):
-    word = "PASS" if passed else "FAIL"
+def read_pending():
+    rows = {}
+    if os.path.exists(PENDING_FILE):
+        for line in open(PENDING_FILE):
+            if line.startswith(PENDING_PREFIX):
+                key, _, reason = line.rstrip("\n").partition(" ")
+                rows[key[len(PENDING_PREFIX):]] = reason.strip()
+    return rows
+
+
+pending = read_pending()
+pending_used = set()
+
+
+def report(item, passed, figure, key=None):
+    # a miss listed in signoff/pending stays open, as in sign-off
+    if passed:
+        word = "PASS"
+    elif key in pending:
+        word = "OPEN"
+        pending_used.add(key)
+        open_items.append(item)
+        passed = True
+    else:
+        word = "FAIL"
     results.append(passed)
     print(f"{word} {item}: {figure}", flush=True)
 
 
-def measure(layout, sdc, corner):
+def measure(layout, sdc, corner, spef, detour):
     cell_suffix, macro_suffix = CORNERS[corner]
     libraries = [os.path.join(KIT, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{cell_suffix}.lib")]
     libraries += [os.path.join(KIT, "sg13g2_sram", "lib", f"{name}_{macro_suffix}.lib") for name in MACROS]
-    for path in libraries + [layout, sdc]:
+    for path in libraries + [layout, sdc] + ([spef] if spef else []):
         if not os.path.isfile(path):
             raise RuntimeError(f"missing {path}")
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(MEASURE.format(layout=layout, sdc=sdc, libraries=" ".join(libraries)))
+        script.write(MEASURE.format(layout=layout, sdc=sdc, libraries=" ".join(libraries),
+                                    parasitics=f"read_spef {spef}" if spef else "estimate_parasitics -placement",
+                                    detour=DETOUR.format(count=detour) if detour else ""))
     try:
         run = subprocess.run(["openroad", "-exit", "-no_splash", "-threads", "2", script.name],
                              capture_output=True, text=True, timeout=1800)
@@ -95,12 +151,18 @@ def main():
     parser.add_argument("--insertion", type=float, default=3.0, help="largest CLK insertion in ns")
     parser.add_argument("--skew", type=float, default=0.6, help="largest skew over the CLK flops in ns")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+    parser.add_argument("--spef", help="extracted parasitics of a routed database")
+    parser.add_argument("--detour", type=int, default=0,
+                        help="put one CLK flop behind this many extra buffers (a bad input, which must fail)")
     arguments = parser.parse_args()
+    if arguments.detour:
+        pending.clear()
 
     for corner in arguments.corners:
         print(f"measuring {corner} corner", flush=True)
         try:
-            flops, srams = measure(os.path.abspath(arguments.layout), os.path.abspath(arguments.sdc), corner)
+            flops, srams = measure(os.path.abspath(arguments.layout), os.path.abspath(arguments.sdc), corner,
+                                   os.path.abspath(arguments.spef) if arguments.spef else None, arguments.detour)
         except Exception as error:
             report(f"{corner} measurement", False, str(error))
             continue
@@ -108,9 +170,10 @@ def main():
         earliest = min(flops)
         mean = sum(flops) / len(flops)
         report(f"{corner} CLK insertion", latest <= arguments.insertion,
-               f"{latest:.3f} ns largest, {mean:.3f} ns mean over {len(flops)} flops (at most {arguments.insertion})")
+               f"{latest:.3f} ns largest, {mean:.3f} ns mean over {len(flops)} flops (at most {arguments.insertion})",
+               "insertion")
         report(f"{corner} CLK skew", latest - earliest <= arguments.skew,
-               f"{latest - earliest:.3f} ns ({earliest:.3f} to {latest:.3f}, at most {arguments.skew})")
+               f"{latest - earliest:.3f} ns ({earliest:.3f} to {latest:.3f}, at most {arguments.skew})", "skew")
 
         # SRAM clock pins lead on purpose and stay out of the skew figure
         if srams:
@@ -122,7 +185,12 @@ def main():
         else:
             report(f"{corner} SRAM clock pins", False, "none found")
 
+    # a pending row under which nothing fails must be removed
+    for key in sorted(set(pending) - pending_used):
+        report(f"pending row {PENDING_PREFIX}{key}", False, "nothing under it fails")
     passed = sum(results)
+    if open_items:
+        print(f"clock report open: {len(open_items)} items listed in signoff/pending", flush=True)
     print(f"{passed} passed, {len(results) - passed} failed", flush=True)
     sys.exit(0 if results and all(results) else 1)
 
