@@ -57,9 +57,15 @@ synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/co
 chformal -remove
 delete t:\$print
 
-# Gate register banks that share an enable
+# Gate register banks that share an enable, only where they are clocked
+# straight from clk or hclk. A gate behind a unit's own gate would put two
+# gates in series and cost 0.4 ns of insertion. This clockgate ignores a
+# partial selection, so the other flops lose their enables first, and
+# opt_dff folds them back before the registers are renamed.
 setattr -set rtl_gate 1 t:sg13g2_slgcp_1
+dffunmap -ce-only w:clk w:hclk %u {%co:+[C]} %n
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 8
+opt_dff
 
 # Put the test enable of each inferred gate on scan_en, because a gate whose
 # test enable is tied low would stop the scan shift.

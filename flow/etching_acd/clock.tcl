@@ -130,7 +130,10 @@ restore_case_ports $held
 detailed_placement
 
 # Build both trees from their pins, at most 8 sinks a buffer (the kit's
-# fanout limit), with a repeater at least every 200 um on the trunks
+# fanout limit), with a repeater at least every 200 um on the trunks. The
+# builder takes clock gates as macro sinks and by default clusters them
+# over 1.4 mm, which then needs delay buffers: keep those clusters to
+# 100 um too.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -tree_buf sg13g2_buf_8 \
@@ -138,6 +141,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 100 \
   -distance_between_buffers 200 \
   -apply_ndr none \
   -repair_clock_nets
@@ -194,15 +199,18 @@ estimate_parasitics -placement
 
 # Take the mean slow-corner arrival at the CLK flops. With both corners
 # loaded the largest arrival of a pin is the slow corner's.
-set sum 0.0
-set count 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *] -filter "lib_pin_name == CLK"] {
-  if {"clk" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *] -filter "lib_pin_name == CLK"] {
+    if {"clk" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
   }
+  return [expr {$sum / $count}]
 }
-set register_arrival [expr {$sum / $count}]
+set register_arrival [mean_register_arrival]
 puts [format "FLOW clk_register_arrival_ns %.3f" $register_arrival]
 
 # Collect the CLK tree nets ahead of the clock gates
@@ -252,8 +260,11 @@ foreach net $tree_nets {
   }
 }
 
-# Give each SRAM a buffer of its own beside its clock pins
+# Give each SRAM a buffer of its own beside its clock pins, fed by a
+# small buffer at the tap. A tap is up to 1 mm from its macro, and that wire
+# hung straight on a tree net made the branch below it up to 0.2 ns late.
 set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set feed_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set macros {}
 foreach pin $sram_pins {
   lassign $pin inst name
@@ -278,13 +289,17 @@ dict for {macro names} $macros {
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  dict set buffers $macro [list $buffer $pin_x $pin_y 0.0]
+  set feed_net [odb::dbNet_create $block "${macro}_clock_feed"]
+  set feed [odb::dbInst_create $block $feed_buffer "${macro}_clock_feed_buffer"]
+  [$feed findITerm X] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  dict set buffers $macro [list $feed $pin_x $pin_y 0.0]
 }
 
-# Hang each buffer on the tap whose estimated lead over the registers is
-# nearest 0.9 ns at the slow corner, counting 0.25 ns for the buffer and
-# 0.5 ps a um of wire; then measure, and pick again twice with the error
-# of the estimate taken out.
+# Hang each feed buffer on the tap whose estimated lead over the registers
+# is nearest 0.9 ns at the slow corner, counting 0.35 ns for both buffers
+# and 0.5 ps a um of wire; then measure against the registers' new mean,
+# and pick again twice with the error of the estimate taken out.
 set lead_target 0.9
 set leads {}
 foreach pass {first second third} {
@@ -298,10 +313,10 @@ foreach pass {first second third} {
       if {$distance > 1000.0} {
         continue
       }
-      set estimate [expr {$register_arrival - $arrival - 0.25 - $distance * 0.0005 + $offset}]
+      set estimate [expr {$register_arrival - $arrival - 0.35 - $distance * 0.0005 + $offset}]
       if {abs($estimate - $lead_target) < $best_error} {
         set best_error [expr {abs($estimate - $lead_target)}]
-        set best [list $net $estimate]
+        set best [list $net $estimate $x $y]
       }
     }
     if {$best eq ""} {
@@ -310,9 +325,12 @@ foreach pass {first second third} {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [lindex $best 0]
+    $buffer setLocation [lindex $best 2] [lindex $best 3]
+    $buffer setPlacementStatus PLACED
     dict set buffers $macro [list $buffer $pin_x $pin_y $offset [lindex $best 1]]
   }
   estimate_parasitics -placement
+  set register_arrival [mean_register_arrival]
   set leads {}
   dict for {macro entry} $buffers {
     lassign $entry buffer pin_x pin_y offset estimate
