@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/etching_acd.toml
 BUILD := build
 
-.PHONY: all model units function mutants synth floorplan pdn place early check test clean
+.PHONY: all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final early check signoff test clean
 
 all: place
 
@@ -25,11 +25,14 @@ units:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
 
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
 # Implementation stages
-synth floorplan pdn place:
+synth floorplan pdn place scan cts grt route eco final:
 	$(MAKE) -C flow $@
 
 # Constraints and taps on the placed database
@@ -42,11 +45,29 @@ check: place
 	  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/place.odb" \
 	  "floorplan check on a bad input: $(PYTHON) tests/floorplan/check_floorplan_test.py"
 
+# The whole block: the flow to GDS, the sign-off command in every mode and
+# at every corner, then the own checks of what it does not measure, each
+# with its run on a bad input
+signoff: final
+	scripts/run_steps.sh signoff \
+	  "sign-off: $(SIGNOFF) run $(CONFIG)" \
+	  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/final.odb" \
+	  "floorplan check on a bad input: $(PYTHON) tests/floorplan/check_floorplan_test.py" \
+	  "clock report: $(PYTHON) scripts/clock_report.py $(BUILD)/flow/final.odb --spef $(BUILD)/flow/final.spef" \
+	  "clock report on a bad input: scripts/expect_fail.sh '^FAIL fast CLK skew' $(PYTHON) scripts/clock_report.py $(BUILD)/flow/final.odb --spef $(BUILD)/flow/final.spef --corners fast --detour 20" \
+	  "scan shift: $(PYTHON) scripts/scan_shift.py $(BUILD)/flow/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt" \
+	  "scan shift on a bad input: scripts/expect_fail.sh '^FAIL chain 0' $(PYTHON) scripts/scan_shift.py $(BUILD)/flow/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt --swap" \
+	  "four-state reset check: $(PYTHON) scripts/four_state.py" \
+	  "four-state reset check on bad inputs: $(PYTHON) tests/four_state/four_state_test.py"
+
 # Everything that CI runs
 test:
 	scripts/run_steps.sh test \
 	  "unit tests: $(MAKE) --no-print-directory units" \
 	  "sources and bench: $(MAKE) --no-print-directory function" \
+	  "coverage: $(MAKE) --no-print-directory coverage" \
+	  "four-state reset check: $(PYTHON) scripts/four_state.py" \
+	  "four-state reset check on bad inputs: $(PYTHON) tests/four_state/four_state_test.py" \
 	  "mutants: $(MAKE) --no-print-directory mutants" \
 	  "flow through placement: $(MAKE) --no-print-directory place" \
 	  "early sign-off: $(MAKE) --no-print-directory early" \

@@ -29,6 +29,10 @@ INPUTS_pdn := $(FLOW)/etching_acd/pdn.tcl $(COMMON)
 INPUTS_place := $(FLOW)/etching_acd/place.tcl $(FLOW)/lib/checks.tcl $(FLOW)/lib/picture.py $(COMMON)
 INPUTS_scan := $(FLOW)/etching_acd/scan.tcl $(FLOW)/lib/checks.tcl $(COMMON)
 INPUTS_cts := $(FLOW)/etching_acd/clock.tcl $(FLOW)/lib/checks.tcl $(COMMON)
+INPUTS_grt := $(FLOW)/etching_acd/route.tcl $(FLOW)/lib/checks.tcl $(COMMON)
+INPUTS_route := $(FLOW)/etching_acd/detail.tcl $(FLOW)/lib/checks.tcl $(COMMON)
+INPUTS_eco := $(FLOW)/etching_acd/eco.tcl $(FLOW)/lib/checks.tcl $(COMMON)
+INPUTS_final := $(FLOW)/etching_acd/final.tcl $(FLOW)/lib/stream.py $(FLOW)/lib/picture.py $(FLOW)/lib/congestion.py $(COMMON)
 
 # Each stage also hashes the output of the stage before it
 PREVIOUS_floorplan := synth
@@ -36,14 +40,22 @@ PREVIOUS_pdn := floorplan
 PREVIOUS_place := pdn
 PREVIOUS_scan := place
 PREVIOUS_cts := scan
+PREVIOUS_grt := cts
+PREVIOUS_route := grt
+PREVIOUS_eco := route
+PREVIOUS_final := eco
 OUTPUT_synth := $(BUILD)/synth.v
 OUTPUT_floorplan := $(BUILD)/floorplan.odb
 OUTPUT_pdn := $(BUILD)/pdn.odb
 OUTPUT_place := $(BUILD)/place.odb
 OUTPUT_scan := $(BUILD)/scan.odb
 OUTPUT_cts := $(BUILD)/cts.odb
+OUTPUT_grt := $(BUILD)/grt.odb
+OUTPUT_route := $(BUILD)/route.odb
+OUTPUT_eco := $(BUILD)/eco.odb
+OUTPUT_final := $(BUILD)/final.odb
 
-STAGES := synth floorplan pdn place scan cts
+STAGES := synth floorplan pdn place scan cts grt route eco final
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all $(STAGES) clean FORCE
@@ -102,5 +114,24 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/clock.tcl)
 	@touch $@
 
+# Global route with repair and antennas, detailed route with fill, and the
+# final database, GDS and pictures
+$(STAMPS)/grt.done: $(STAMPS)/grt.sha
+	$(call run_stage,grt,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/route.tcl)
+	@touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	$(call run_stage,route,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/detail.tcl)
+	@touch $@
+
+# Timing ECO on the routed database, on extracted parasitics
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha
+	$(call run_stage,eco,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/eco.tcl)
+	@touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sha
+	$(call run_stage,final,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/final.tcl)
+	@touch $@
+
 clean:
-	rm -rf $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v $(BUILD)/*.png
+	rm -rf $(STAMPS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v $(BUILD)/*.png $(BUILD)/*.gds

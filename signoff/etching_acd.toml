@@ -3,6 +3,9 @@
 include = "signoff/etching_acd.limits.toml"
 design = "design.json"
 
+# A flat block of 65,000 cells on 2.8 mm2: the tools' time-outs run three times as long
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"

@@ -39,18 +39,19 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW scan_flops $scan_flops"
 
-# Size the core for 56% utilization: the macros' 1,181,081 um2 plus 1.79
-# times the standard-cell area, at a width to height ratio of 1.5, rounded
-# down to whole sites and rows. The cell area is the 887,000 um2 (every cell
-# but fill) that the placed trial of the full RTL measures with scan flops
-# and timing repair. The die extends about 10 um beyond the core all round,
-# rounded up to the same grid because the core origin snaps to it.
+# Size the core for 56% utilization at routing: the macros' 1,181,081 um2
+# plus the standard-cell area over 0.56, at a width to height ratio of
+# 1.5, rounded down to whole sites and rows. The cell area is the
+# 1,017,229 um2 (every cell but fill) of the first routed pass, run
+# route-3, with scan flops, clock trees, repair and antenna diodes. The die
+# extends about 10 um beyond the core all round, rounded up to the same
+# grid because the core origin snaps to it.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set macro_area 1181081.0
-set cell_area 887000.0
-set core_area [expr {$macro_area + 1.79 * $cell_area}]
+set cell_area 1017229.0
+set core_area [expr {$macro_area + $cell_area / 0.56}]
 set core_width [expr {floor(sqrt($core_area * 1.5) / $site_width) * $site_width}]
 set core_height [expr {floor($core_area / $core_width / $row_height) * $row_height}]
 set margin_x [expr {ceil(10.0 / $site_width) * $site_width}]

@@ -54,6 +54,10 @@ def add_layer(name, source, colour, dither, frame=None):
 add_layer("die", "OUTLINE", 0xffffff, 1, 0x000000)
 add_layer("macros", "1000/0", 0xb8c8e8, 0, 0x4060a0)
 add_layer("cells", "1001/0", 0x707070, 0)
+if globals().get("routed"):
+    # Signal wiring in light colours over the cells
+    for layer, colour in (("Metal2", 0x80c0ff), ("Metal3", 0x80e080), ("Metal4", 0xffc080), ("Metal5", 0xff80c0)):
+        add_layer(layer.lower(), layer, colour, 0)
 add_layer("metal5", "Metal5", 0xa040c0, 0)
 add_layer("topmetal1", "TopMetal1", 0xe0a030, 0)
 for layer in ("Metal2.PIN", "Metal3.PIN", "Metal4.PIN", "Metal5.PIN"):

@@ -1,0 +1,90 @@
+# Etching-ACD global routing and repair on routed parasitics
+
+source $::env(FLOW)/lib/stage.tcl
+source $::env(FLOW)/lib/checks.tcl
+source $::env(FLOW)/etching_acd/setup.tcl
+
+# Read the constraints with the tree built, so that the port budgets
+# count from the registers' mean clock arrival
+set ::clock_tree_built 1
+load_stage cts
+set build $::env(BUILD)
+set block [ord::get_db_block]
+
+set_propagated_clock [all_clocks]
+
+# Signals on Metal2 to Metal5, the clock trees on Metal4 and Metal5 as the
+# tree stage estimated them. TopMetal1 and TopMetal2 carry only the grid.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_wire_rc -clock -layers {Metal5 Metal4}
+
+# Keep part of Metal2 and Metal3 for pin access and local wiring. Shares of
+# 0.65, 0.5 and 0.15 left 1,168 overflows after 50 rounds (run route-1).
+set ::grt_adjustments {Metal2 0.45 Metal3 0.30 Metal4 0.10 Metal5 0.10}
+dict for {layer adjustment} $::grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+
+# Repair slew and capacitance on the routed estimate, then hold with the
+# test enables free so that shift paths are repaired too. Setup is left to
+# the extracted timing: the global router's estimate reads it about 0.6 ns
+# worse than it is.
+estimate_parasitics -global_routing
+set held [free_case_ports]
+repair_design -slew_margin 5 -cap_margin 5
+restore_case_ports $held
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+set held [free_case_ports]
+repair_timing -hold -hold_margin 0.03 -verbose
+restore_case_ports $held
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_hold.rpt
+
+# Repair slew and capacitance once more on the new routes. Buffers that the
+# first round put on wires over a macro row were legalized up to 200 um
+# away, which left 26 slew misses of up to 3.7 ns (run route-3).
+estimate_parasitics -global_routing
+set held [free_case_ports]
+repair_design -slew_margin 5 -cap_margin 5
+restore_case_ports $held
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_final.rpt
+
+# Antenna repair waits for the detailed route. Here its 122 diodes left
+# the incremental route too congested to finish (run route-2).
+check_placement -verbose
+global_connect
+
+save_stage grt
+
+# Report timing at both corners on the routed estimate
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $build/reports/grt_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $build/reports/grt_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/grt_electrical.txt
+set lines {}
+foreach corner {slow fast} {
+  lappend lines [format "%-28s %.3f" setup_wns_${corner}_ns [sta::worst_slack -max -corner $corner]]
+  lappend lines [format "%-28s %.3f" setup_tns_${corner}_ns [sta::total_negative_slack -max -corner $corner]]
+  lappend lines [format "%-28s %.3f" hold_wns_${corner}_ns [sta::worst_slack -min -corner $corner]]
+  lappend lines [format "%-28s %.3f" hold_tns_${corner}_ns [sta::total_negative_slack -min -corner $corner]]
+}
+foreach line $lines {
+  puts "FLOW $line"
+}
+write_stage_report grt {*}$lines
+
+if {[check_stage grt] > 0} {
+  exit 1
+}
