@@ -3,9 +3,10 @@ Integration notes
 
 Etching-ACD is delivered as a hard block with its pins on the west, north and east edges (the
 south edge of the south-east corner for the decisions in revision B). The receiver places two
-instances, one for each diversity channel. The die of the placed trial is 2,057.76 x 1,379.70 um,
-with the core about 10 um inside it on every side, as derived in *Etching-ACD specification*,
-section *Floorplan*. The outline is fixed at RTL freeze and may still change until then.
+instances, one for each diversity channel. The die is 2,140.32 x 1,436.40 um,
+with a core of 2,120.16 x 1,413.72 um about 10 um inside it on every side, as derived in
+*Etching-ACD specification*, section *Floorplan*. The outline was fixed at RTL freeze (commit
+984140d) and does not grow afterwards.
 
 Pins
 ----

@@ -148,9 +148,9 @@ free-running ``clk``, and their enables are gated instead.
 The CLK tree is a trunk along the band from the ``clk`` pin in the middle of the band's west
 edge, with balanced branches into the channels and corners. In the first outline the farthest
 sink was about 1,880 + 640 = 2,520 um of tree away, which estimated at 2.6 to 2.9 ns of insertion
-against the limit of 3.0 ns. In the trial outline it is about 2,038 + 680 = 2,718 um, which
-scales to 2.8 to 3.1 ns, so the insertion limit is at risk and the trunk must be built with
-strong buffers on the upper layers. Skew over the CLK flip-flops is at most 0.6 ns, and no buffer drives more than
+against the limit of 3.0 ns. In the outline at RTL freeze it is about 2,120 + 700 = 2,820 um,
+which scales to 2.9 to 3.2 ns, so the insertion limit is at risk and the trunk must be built with
+strong buffers on the upper layers, and with clock gates only where the clock enters. Skew over the CLK flip-flops is at most 0.6 ns, and no buffer drives more than
 8 sinks, the kit's fanout limit. The SRAM clock pins are taken from the tree about 0.9 ns ahead
 of the registers at the slow corner, to meet the SRAM input hold (DR-11), and are left out of the
 skew figure, which the clock report states. The insertion estimate is checked at the first
@@ -373,72 +373,95 @@ die extends about 10 um beyond the core on every side, rounded up to the site (0
 (3.78 um) grid, which gives 10.08 um at the sides and 11.34 um at top and bottom.
 
 The first estimate of 660,000 um2 of cells gave a core of 1,880 x 1,255 um. The placed RTL
-measured 887,000 um2 (run place-1), 1.34 times that, and four regions then exceeded 70%. The
-trial outline is therefore derived by the same rule from the measured area:
-1,181,081 + 1.79 x 887,000 = 2,765,000 um2 at a ratio of 1.5, which is a core of
-2,037.60 x 1,357.02 um (ratio 1.502) and a die of 2,057.76 x 1,379.70 um. It gives 56.1% at
-placement (run place-2). The clock trees and repairs will add cell area, so the outline of the
-frozen RTL is derived again from the first routed pass.
+measured 887,000 um2 (run place-1), 1.34 times that, and four regions then exceeded 70%. A
+trial outline was therefore derived by the same rule from the placed area:
+1,181,081 + 1.79 x 887,000 = 2,765,000 um2 at a ratio of 1.5, a core of 2,037.60 x 1,357.02 um.
+It gave 56.1% at placement (run place-2), and the clock trees, scan and repairs then added 15%
+to the cell area.
 
-The height is the sum of the north stack (2 x 191.34 + 70 = 452.68 um), the band (477.60 um)
+The outline of the frozen RTL comes from the first routed pass (run route-3), whose
+standard-cell area is 1,017,229 um2:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Core area at 56%: 1,181,081 + 1,017,229 / 0.56
+     - 2,997,561 um2
+   * - Width and height at 1.5:1: sqrt(2,997,561 x 1.5) and sqrt(2,997,561 / 1.5)
+     - 2,120.5 x 1,413.6 um
+   * - Core on the site (0.48 um) and row (3.78 um) grid
+     - 2,120.16 x 1,413.72 um = 2,997,313 um2, ratio 1.500
+   * - Die, with 10.08 um at the sides and 11.34 um at top and bottom
+     - 2,140.32 x 1,436.40 um = 3,074,356 um2
+   * - Utilization of run route-3's cells in this core
+     - 1,017,229 / (2,997,313 - 1,181,081) = 56.0%
+
+The die area of 3,074,356 um2 is the goal for ``die_area_um2`` from RTL freeze on; the outline
+does not grow afterwards. The synthesized cells take 46.8% of this core at the floorplan
+(``flow/etching_acd/floorplan.tcl`` report), and the placed range of 45 to 56% applies at
+placement.
+
+The height is the sum of the north stack (2 x 191.34 + 70 = 452.68 um), the band (534.30 um)
 and the south stack (219.77 + 70 + 136.97 = 426.74 um). The width is the 40 um corridor, the
 north stack's four banks with 5 um between them (4 x 416.64 + 3 x 5 = 1,681.56 um, 1,682.52 um
-on the site grid), and the 315.08 um north-east corner. The phase table and the split between
+on the site grid), and the 397.64 um north-east corner. The phase table and the split between
 the band's middle and its east end scale with the core width, while the channels, corridors and
 stacks keep their sizes.
 
 .. code-block:: text
 
-   1357  +--+-----------------------------------------------------+--------+
+   1414  +--+-----------------------------------------------------+--------+
          |  | N1: banks 0-3 (R0, pins down)                       |        |
          |  | north channel, 70 um                                | north- |
          |  | N2: banks 4-7 (MX, pins up)                         | east   |
-    904  +--+----------------------------------------+------------+--------+
-         |                | phase table |            |                     |
-         |                +-------------+            |                     |
-         | band: input registers,                    | band,               |
-         | neighbor tracker, canceller,              | east end            |
-         | desired tracker                           |                     |
-    427  +--+----------------------------------------+----+                |
+    961  +--+----------------------------------------------+------+--------+
+         |                | phase table |                  |               |
+         |                +-------------+                  |               |
+         | band: input registers,                          | band,         |
+         | neighbor tracker, canceller,                    | east end      |
+         | desired tracker                                 |               |
+    427  +--+---------------------------------------------+-+              |
          |  | S2: survivors 0-1 (R0, pins down)           |                |
          |  | south channel, 70 um                        | south-east     |
          |  | S1: delay 0-1 (MX, pins up)                 | corner         |
       0  +--+---------------------------------------------+----------------+
-         0  40            596          1013        1431  1451   1723    2038
+         0  40            621          1037         1451 1489  1723    2120
 
-The picture is not to scale, and the coordinates are core um of the trial outline.
+The picture is not to scale, and the coordinates are core um of the outline at RTL freeze.
 
-.. list-table:: Regions of the trial outline (core um, rounded)
+.. list-table:: Regions of the outline at RTL freeze (core um, rounded)
    :header-rows: 1
 
    * - Region
      - Place
      - Contents
    * - North stack
-     - x 40 to 1,722.5, y 904.3 to 1,357.0
-     - banks 0-3 (R0) on the north edge, the north channel (y 1,095.7 to 1,165.7), banks 4-7
+     - x 40 to 1,722.5, y 961.0 to 1,413.7
+     - banks 0-3 (R0) on the north edge, the north channel (y 1,152.4 to 1,222.4), banks 4-7
        (MX)
    * - South stack
      - x 40 to 1,450.8, y 0 to 426.7
      - delay 0-1 (MX) on the south edge, the south channel (y 219.8 to 289.8), survivors 0-1
        (R0)
    * - West corridors
-     - x 0 to 40, below y 426.7 and above y 904.3
+     - x 0 to 40, below y 426.7 and above y 961.0
      - no cells (a soft placement blockage), only the wires between each channel and the band
    * - Phase table
-     - x 596.2 to 1,012.8, y 780.6 to 899.3
+     - x 620.6 to 1,037.3, y 837.3 to 956.0
      - the table (R0, pins down), 5 um below the north stack, over the canceller
    * - Band, west and middle
-     - x 0 to 1,430.7, y 426.7 to 904.3
+     - x 0 to 1,488.6, y 426.7 to 961.0
      - input registers, neighbor tracker and slicer, canceller, desired tracker
    * - Band, east end
-     - x 1,430.7 to 2,037.6, y 426.7 to 904.3
+     - x 1,488.6 to 2,120.2, y 426.7 to 961.0
      - joint detector, CLK-domain registers
    * - South-east corner
-     - x 1,450.8 to 2,037.6, y 0 to 426.7
+     - x 1,450.8 to 2,120.2, y 0 to 426.7
      - joint detector, formatter, MISR, output registers, decision pins
    * - North-east corner
-     - x 1,722.5 to 2,037.6, y 904.3 to 1,357.0
+     - x 1,722.5 to 2,120.2, y 961.0 to 1,413.7
      - AHB slave and bridge, the AHB pins, the memory window's entry into the north channel
 
 The north channel holds the record's logic and the south channel the delay line and the

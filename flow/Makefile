@@ -21,6 +21,7 @@ CLOCK_PERIOD_NS := $(call design_field,d.get("clocks", [{}])[0].get("period_ns",
 export FLOW BUILD ROOT DESIGN_JSON DESIGN_TOP CLOCK_PERIOD_NS PARAMETERS
 export SDC := $(subst $(space),:,$(strip $(SDC)))
 export TMPDIR := /tmp
+export OPENROAD_EXE := $(OPENROAD)
 
 COMMON := $(FLOW)/lib/stage.tcl $(FLOW)/etching_acd/setup.tcl $(subst :, ,$(SDC))
 INPUTS_synth := $(FLOW)/synth.tcl $(DESIGN_JSON) $(RTL_FILES)
@@ -31,7 +32,7 @@ INPUTS_scan := $(FLOW)/etching_acd/scan.tcl $(FLOW)/lib/checks.tcl $(COMMON)
 INPUTS_cts := $(FLOW)/etching_acd/clock.tcl $(FLOW)/lib/checks.tcl $(COMMON)
 INPUTS_grt := $(FLOW)/etching_acd/route.tcl $(FLOW)/lib/checks.tcl $(COMMON)
 INPUTS_route := $(FLOW)/etching_acd/detail.tcl $(FLOW)/lib/checks.tcl $(COMMON)
-INPUTS_eco := $(FLOW)/etching_acd/eco.tcl $(FLOW)/lib/checks.tcl $(COMMON)
+INPUTS_eco := $(FLOW)/etching_acd/eco.tcl $(FLOW)/etching_acd/extract.tcl $(FLOW)/lib/checks.tcl $(COMMON)
 INPUTS_final := $(FLOW)/etching_acd/final.tcl $(FLOW)/lib/stream.py $(FLOW)/lib/picture.py $(FLOW)/lib/congestion.py $(COMMON)
 
 # Each stage also hashes the output of the stage before it
@@ -124,9 +125,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha
 	$(call run_stage,route,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/detail.tcl)
 	@touch $@
 
-# Timing ECO on the routed database, on extracted parasitics
+# Timing ECO on the routed database in two rounds, each on parasitics
+# extracted in a session of its own
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
-	$(call run_stage,eco,$(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/eco.tcl)
+	$(call run_stage,eco,{ ECO_ROUND=1 $(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/eco.tcl && ECO_ROUND=2 $(OPENROAD) -exit -no_splash $(FLOW)/etching_acd/eco.tcl; })
 	@touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sha

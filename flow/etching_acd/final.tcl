@@ -37,6 +37,11 @@ exec klayout -zz -r $::env(FLOW)/lib/stream.py -rd def=$build/final.def \
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $build/final.spef
+# extract_parasitics alone leaves the timer without parasitics: read them
+# back for each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $build/reports/final_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -format full_clock_expanded \
