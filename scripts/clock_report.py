@@ -23,7 +23,9 @@ MACROS = [
 
 # One session a corner, as sign-off times them. Before routing, the clock
 # wires are estimated on Metal4 and Metal5 as in the clock stage; a routed
-# database is read with its extracted parasitics.
+# database is read with its extracted parasitics: STAGE.spef at typical,
+# and STAGE.slow.spef and STAGE.fast.spef, which the flow writes beside it
+# with the RC corners' capacitance, at slow and fast.
 MEASURE = r"""
 read_db {layout}
 foreach lib {{{libraries}}} {{
@@ -118,6 +120,10 @@ def measure(layout, sdc, corner, spef, detour):
     cell_suffix, macro_suffix = CORNERS[corner]
     libraries = [os.path.join(KIT, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{cell_suffix}.lib")]
     libraries += [os.path.join(KIT, "sg13g2_sram", "lib", f"{name}_{macro_suffix}.lib") for name in MACROS]
+    if spef and corner != "typical":
+        # the slow and fast corners read the files with the capacitance of
+        # their RC corner, written beside the nominal one by the flow
+        spef = spef[:-len(".spef")] + f".{corner}.spef" if spef.endswith(".spef") else spef + f".{corner}"
     for path in libraries + [layout, sdc] + ([spef] if spef else []):
         if not os.path.isfile(path):
             raise RuntimeError(f"missing {path}")
@@ -151,7 +157,7 @@ def main():
     parser.add_argument("--insertion", type=float, default=3.0, help="largest CLK insertion in ns")
     parser.add_argument("--skew", type=float, default=0.6, help="largest skew over the CLK flops in ns")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
-    parser.add_argument("--spef", help="extracted parasitics of a routed database")
+    parser.add_argument("--spef", help="extracted parasitics of a routed database (STAGE.spef; STAGE.slow.spef and STAGE.fast.spef must lie beside it)")
     parser.add_argument("--detour", type=int, default=0,
                         help="put one CLK flop behind this many extra buffers (a bad input, which must fail)")
     arguments = parser.parse_args()

@@ -22,7 +22,6 @@ set output [dict get {1 eco_1 2 eco} $round]
 load_stage $input
 set build $::env(BUILD)
 set block [ord::get_db_block]
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -70,11 +69,15 @@ proc routed_figures {} {
 # Time the routed block on extracted parasitics, as sign-off does. The
 # extraction runs in a session of its own, since it changes the wires that
 # the detailed router reads here.
-set ::env(EXTRACT_STAGE) $input
-exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -exit -no_splash $::env(FLOW)/etching_acd/extract.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$input.spef
+proc extract_and_read {stage} {
+  set ::env(EXTRACT_STAGE) $stage
+  exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -exit -no_splash \
+    $::env(FLOW)/etching_acd/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/$stage.$corner.spef
+  }
 }
+extract_and_read $input
 set before [routed_figures]
 foreach line $before {
   puts "FLOW before $line"
@@ -92,9 +95,25 @@ set setup_margin 0.05
 set hold_margin 0.05
 set setup_misses [expr {min([dict get $::slacks setup_slow], [dict get $::slacks setup_fast]) < $setup_margin}]
 set hold_misses [expr {min([dict get $::slacks hold_slow], [dict get $::slacks hold_fast]) < $hold_margin}]
-set repair [expr {$setup_misses || $hold_misses || $::electrical > 0 || $antennas_before > 0}]
+
+# Register clock pins above 0.19 ns of slew at slow, about 0.135 ns at
+# typical, where sign-off allows 0.150 ns: their tree buffer is upsized
+set clock_slew_limit 0.19
+set upsize {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set slow_clock_drivers {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == CLK"] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set slow_clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+puts "FLOW before clock_slew_drivers [dict size $slow_clock_drivers]"
+set repair [expr {$setup_misses || $hold_misses || $::electrical > 0 || $antennas_before > 0
+                  || [dict size $slow_clock_drivers] > 0}]
 set changed_nets 0
 set rounds 0
+set upsized 0
 if {$repair} {
   # Each cell's master, place and status, to lock the unchanged cells and
   # to find the nets that the repair touches
@@ -106,6 +125,17 @@ if {$repair} {
 
   remove_fillers
   global_route -start_incremental
+  foreach name [dict keys $slow_clock_drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {[dict exists $upsize $master]} {
+      replace_cell $cell [dict get $upsize $master]
+      puts "FLOW clock driver $name $master -> [dict get $upsize $master]"
+      incr upsized
+    } else {
+      puts "FLOW clock driver $name $master has no larger size"
+    }
+  }
   # Slew, capacitance and fanout with the test enables free, so that the
   # scan enable's tree is repaired too; setup in the function mode's case
   # analysis; hold with the test enables free, for the shift paths
@@ -189,15 +219,12 @@ if {$repair && [file exists $build/reports/${output}_drc.rpt]} {
 # Report the repaired timing on a fresh extraction, read back as SPEF,
 # since extract_parasitics alone leaves the timer without parasitics
 set lines [list [format "%-28s %d" eco_nets_rerouted $changed_nets] \
+  [format "%-28s %d" clock_drivers_upsized $upsized] \
   [format "%-28s %d" router_markers $markers] \
   [format "%-28s %d" antenna_rounds $rounds] \
   [format "%-28s %d" antenna_violations $antennas]]
 if {$repair} {
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build/${output}_check.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/${output}_check.spef
-  }
+  extract_and_read $output
   lappend lines {*}[routed_figures]
 } else {
   lappend lines {*}$before

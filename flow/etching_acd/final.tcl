@@ -33,14 +33,15 @@ exec klayout -zz -r $::env(FLOW)/lib/stream.py -rd def=$build/final.def \
   -rd gds=[join $gds_files :] -rd top=$::env(DESIGN_TOP) -rd out=$build/final.gds 2>@1
 
 # Extracted timing at both corners, for the flow's own record; sign-off
-# extracts and times each corner on its own
+# extracts and times each corner on its own. The extraction runs in a
+# session of its own and is read back, since extract_parasitics alone
+# leaves the timer without parasitics.
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/final.spef
-# extract_parasitics alone leaves the timer without parasitics: read them
-# back for each corner
+set ::env(EXTRACT_STAGE) final
+exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -exit -no_splash \
+  $::env(FLOW)/etching_acd/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/final.$corner.spef
 }
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $build/reports/final_paths.txt
