@@ -125,6 +125,14 @@ if {$repair} {
 
   remove_fillers
   global_route -start_incremental
+  # Nets that the repair adds or changes have no extracted wires: estimate
+  # them from the incremental global route, and keep the extraction on
+  # every other net. Without the estimate the repair took each new net as
+  # wireless and put 1x buffers on wires of up to 0.8 pF.
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$input.$corner.spef
+  }
   foreach name [dict keys $slow_clock_drivers] {
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
