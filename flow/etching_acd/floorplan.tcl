@@ -234,7 +234,11 @@ set_io_pin_constraint -pin_names $east -region [format "right:%.2f-%.2f" [expr {
 set north [ports_like ahb_* hclk hresetn]
 set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" [expr {$north_x1 + $halo}] [expr {$core_x1 - 5.0}]]
 
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+# Keep the other west pins 2 um clear of the clk pin: the pin placer does
+# not space them from a pin placed by hand, and two neighbours 0.17 um from
+# it broke M3.b in the routed pass on this outline (run signoff-2a)
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks \
+  -exclude [format "left:%.2f-%.2f" [expr {$band_mid - 2.0}] [expr {$band_mid + 2.0}]]
 
 # Report macros and pins by edge
 set lines {}
