@@ -7,7 +7,12 @@
 #
 # Writes STAGE.spef (nominal) and STAGE.slow.spef and STAGE.fast.spef,
 # with the capacitance 12% above and below nominal: the spread of the
-# maximum and minimum RC corners that sign-off times this kit at.
+# maximum and minimum RC corners that sign-off times this kit at. Then
+# reads the corner files back and writes the stage's extracted figures to
+# reports/STAGE_extracted.txt and, for the ECO, STAGE.extracted.tcl: slack
+# at both corners, slew, capacitance and fanout misses, and the tree
+# buffers that drive register clock pins above 0.19 ns of slew at slow
+# (about 0.135 ns at typical, where sign-off allows 0.150 ns).
 
 source $::env(FLOW)/lib/stage.tcl
 source $::env(FLOW)/etching_acd/setup.tcl
@@ -67,3 +72,73 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   close $file
 }
 puts "FLOW extracted $build/$stage.spef, $stage.slow.spef and $stage.fast.spef"
+
+# Timing on the corner files
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$stage.$corner.spef
+}
+set figures [dict create]
+set lines {}
+foreach corner {slow fast} {
+  foreach {kind flag} {setup -max hold -min} {
+    set slack [sta::worst_slack $flag -corner $corner]
+    dict set figures ${kind}_$corner $slack
+    lappend lines [format "%-28s %.3f" ${kind}_wns_${corner}_ns $slack]
+    lappend lines [format "%-28s %.3f" ${kind}_tns_${corner}_ns [sta::total_negative_slack $flag -corner $corner]]
+  }
+}
+
+# Electrical misses, counted by the VIOLATED lines of the violators' report
+# (the counting commands of this OpenSTA crash on the fanout check)
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set text [sta::redirect_string_end]
+set counts [dict create slew 0 capacitance 0 fanout 0]
+set section ""
+foreach line [split $text "\n"] {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+    set section $kind
+  } elseif {[string match "*(VIOLATED)*" $line]} {
+    if {$section eq ""} {
+      error "a violator before any section of the report: $line"
+    }
+    dict incr counts $section
+  }
+}
+dict for {kind count} $counts {
+  dict set figures ${kind}_violations $count
+  lappend lines [format "%-28s %d" ${kind}_violations $count]
+}
+set report [open $build/reports/${stage}_electrical_extracted.txt w]
+puts $report $text
+close $report
+
+# Tree buffers of register clock pins with too much slew
+set clock_drivers [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == CLK"] {
+  if {[get_property $pin slew_max] > 0.19} {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+dict set figures clock_drivers [dict keys $clock_drivers]
+lappend lines [format "%-28s %d" clock_slew_drivers [dict size $clock_drivers]]
+
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $build/reports/${stage}_extracted_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $build/reports/${stage}_extracted_hold_fast.txt
+report_checks -path_delay min -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $build/reports/${stage}_extracted_hold_slow.txt
+
+set report [open $build/reports/${stage}_extracted.txt w]
+foreach line $lines {
+  puts $report $line
+  puts "FLOW $stage $line"
+}
+close $report
+set file [open $build/$stage.extracted.tcl w]
+puts $file [list set ::extracted $figures]
+close $file

@@ -20,7 +20,10 @@ set_wire_rc -clock -layers {Metal5 Metal4}
 
 # Keep part of Metal2 and Metal3 for pin access and local wiring. Shares of
 # 0.65, 0.5 and 0.15 left 1,168 overflows after 50 rounds (run route-1).
-set ::grt_adjustments {Metal2 0.45 Metal3 0.30 Metal4 0.10 Metal5 0.10}
+# Metal4 and Metal5 carry 10% and 17% of their tracks; at 0.10 on both, 29
+# edges overflowed by one track in the north channel between banks 0 and 1
+# (run route-4), so they keep 0.05.
+set ::grt_adjustments {Metal2 0.45 Metal3 0.30 Metal4 0.05 Metal5 0.05}
 dict for {layer adjustment} $::grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
