@@ -3,6 +3,8 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/etching_acd.toml
+# Extra arguments of the whole sign-off run, such as --record
+SIGNOFF_ARGS ?=
 BUILD := build
 
 .PHONY: all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final early check signoff test clean
@@ -50,7 +52,7 @@ check: place
 # with its run on a bad input
 signoff: final
 	scripts/run_steps.sh signoff \
-	  "sign-off: $(SIGNOFF) run $(CONFIG)" \
+	  "sign-off: $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)" \
 	  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/final.odb" \
 	  "floorplan check on a bad input: $(PYTHON) tests/floorplan/check_floorplan_test.py" \
 	  "clock report: $(PYTHON) scripts/clock_report.py $(BUILD)/flow/final.odb --spef $(BUILD)/flow/final.spef" \

@@ -118,3 +118,73 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
      - -
      - 1,013,580
      - cts-2.rst
+   * - cts-3
+     - 2d46b85
+     - clock trees, gates on clock ports only, clustered within 100 um
+     - +0.132
+     - 0.000
+     - +0.042 (fast)
+     - -
+     - -
+     - 1,011,994
+     - cts-3.rst
+   * - route-1
+     - 2ba5e1f before its layer shares
+     - global route, shares 0.65, 0.50, 0.15
+     - -
+     - -
+     - -
+     - 1,168
+     - -
+     - -
+     - route-1.rst
+   * - route-2
+     - 2ba5e1f before its stage split
+     - global route, shares 0.45, 0.30, 0.10, with antenna repair
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - route-1.rst
+   * - route-3
+     - 2ba5e1f
+     - first routed pass to GDS, trial outline, tree of cts-1
+     - not extracted
+     - -
+     - not extracted
+     - 0
+     - 0 router markers, 1 antenna
+     - 1,017,229
+     - route-3.rst
+   * - signoff-1
+     - 2ba5e1f
+     - whole sign-off run on route-3
+     - -
+     - -
+     - -
+     - -
+     - drc passed
+     - -
+     - signoff-1.rst: SIGNOFF FAIL (antenna, electrical, slack, clocks, record)
+   * - route-4
+     - 3354657 (final stage 1597726)
+     - outline at RTL freeze, tree of cts-3, routed, no ECO
+     - -2.257 (extracted)
+     - -89.900
+     - -0.057 (fast)
+     - 0
+     - 0 router markers, 1 antenna
+     - 1,025,381
+     - route-4.rst
+   * - signoff-2
+     - 1597726
+     - whole sign-off run on route-4
+     - -2.003
+     - -
+     - -0.020 (fast)
+     - -
+     - 2 (M3.b at the clk pin)
+     - -
+     - signoff-2.rst: SIGNOFF FAIL (antenna, drc, slack, clocks, electrical, record)

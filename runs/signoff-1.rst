@@ -34,4 +34,4 @@ Failed:
      - no ``runs/signoff.csv`` yet; it is written by a run with ``--record``
 
 Not applicable: frozen, rebuilt, levels and faults. The item-by-item figures of this run were not
-kept; the figures in ``signoff/pending`` come from run signoff-2 on the outline at RTL freeze.
+kept; the figures in ``signoff/pending`` come from run signoff-3 on the outline at RTL freeze.
