@@ -44,7 +44,7 @@ early: place
 # Floorplan and scan targets on the placed database
 check: place
 	scripts/run_steps.sh check \
-	  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/place.odb" \
+	  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/place.odb --before-scan" \
 	  "floorplan check on a bad input: $(PYTHON) tests/floorplan/check_floorplan_test.py"
 
 # The whole block: the flow to GDS, the sign-off command in every mode and
@@ -55,6 +55,7 @@ signoff: final
 	  "sign-off: $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)" \
 	  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/final.odb" \
 	  "floorplan check on a bad input: $(PYTHON) tests/floorplan/check_floorplan_test.py" \
+	  "floorplan check on a stitched database said to be from before the scan stage: scripts/expect_fail.sh '^FAIL scan chains' $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/final.odb --before-scan" \
 	  "clock report: $(PYTHON) scripts/clock_report.py $(BUILD)/flow/final.odb --spef $(BUILD)/flow/final.spef" \
 	  "clock report on a bad input: scripts/expect_fail.sh '^FAIL fast CLK skew' $(PYTHON) scripts/clock_report.py $(BUILD)/flow/final.odb --spef $(BUILD)/flow/final.spef --corners fast --detour 20" \
 	  "scan shift: $(PYTHON) scripts/scan_shift.py $(BUILD)/flow/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt" \

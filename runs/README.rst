@@ -5,6 +5,10 @@ Each run that decided something has a record in this folder. Figures are at the 
 (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, in mode ``func``. Area is the
 standard-cell area of every cell but fill. A dash marks a figure that the stage does not give.
 
+``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``), run
+signoff-3; the command's check ``record`` compares later runs with it. ``pictures/`` holds the
+layout pictures and routing usage maps that the flow's final stage draws.
+
 .. list-table:: Runs
    :header-rows: 1
 
@@ -188,3 +192,23 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
      - 2 (M3.b at the clk pin)
      - -
      - signoff-2.rst: SIGNOFF FAIL (antenna, drc, slack, clocks, electrical, record)
+   * - route-5
+     - f88dbec, then 3513cc2 from global route
+     - make final from a clean checkout: outline at RTL freeze, routed, two ECO rounds, GDS
+     - -1.429 (extracted)
+     - -34.658
+     - +0.025 (fast)
+     - 0
+     - 0 router markers, 0 antennas
+     - 1,029,990
+     - route-5.rst
+   * - signoff-3
+     - 707ba48
+     - make signoff on route-5: whole sign-off run and the own checks
+     - -1.286
+     - -
+     - +0.064
+     - -
+     - 1 (M2.b)
+     - 1,029,990
+     - signoff-3.rst: SIGNOFF FAIL before the rows (drc, slack, clocks, electrical), 108 min from a clean checkout

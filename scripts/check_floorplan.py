@@ -495,7 +495,7 @@ def clock_root(inst):
     return None
 
 
-def check_chains(block):
+def check_chains(block, before_scan):
     flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
     plain = [inst.getName() for inst in flops if not is_scan_flop(inst.getMaster())]
     report("every flop a scan flop", flops and not plain, f"{len(flops) - len(plain)} of {len(flops)}"
@@ -505,7 +505,15 @@ def check_chains(block):
                     key=lambda term: int(re.search(r"\d+", term.getName()).group()))
     stitched = [term for term in inputs if term.getNet() is not None and loads_through_repeaters(term.getNet())]
     if not stitched:
-        report("scan chains", False, f"not stitched yet (no scan_in of {len(inputs)} reaches a scan flop)")
+        # the scan stage stitches the chains after placement: a database from
+        # before it passes only when it says so, and only with no chain at all
+        report("scan chains", before_scan,
+               f"not stitched (no scan_in of {len(inputs)} reaches a scan flop)"
+               + (", as expected before the scan stage" if before_scan else ""))
+        return
+    if before_scan:
+        report("scan chains", False, f"{len(stitched)} scan inputs reach a flop in a database said to be from "
+               "before the scan stage")
         return
     report("scan chain count", len(inputs) == SCAN_CHAINS and len(stitched) == SCAN_CHAINS,
            f"{len(stitched)} stitched of {len(inputs)} scan inputs (plan {SCAN_CHAINS})")
@@ -561,6 +569,8 @@ def main():
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
                         help="the flow folder whose settings are checked")
     parser.add_argument("--decision-edge", default="east", choices=["east", "south"])
+    parser.add_argument("--before-scan", action="store_true",
+                        help="the database is from before the scan stage, so no chain may be stitched yet")
     arguments = parser.parse_args()
 
     try:
@@ -573,7 +583,7 @@ def main():
         die = check_outline(block, dbu, routed)
         check_macros(block, dbu)
         check_pins(block, dbu, die, arguments.decision_edge)
-        check_chains(block)
+        check_chains(block, arguments.before_scan)
     except Exception as error:
         report("read", False, f"{type(error).__name__}: {error}")
 
