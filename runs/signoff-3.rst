@@ -76,5 +76,5 @@ die-area goal. The command's own clock figures: mean CLK latency 2.350 ns and
 
 With the rows of ``signoff/pending`` in place, ``signoff run --only slack,electrical,clocks,antenna``
 on the same database gave SIGNOFF PARTIAL with slack, clocks and electrical open and antenna
-passed; an ``--only drc`` run to confirm the DRC row was started after it (see the README for
-its result).
+passed, and ``signoff run --only drc`` gave SIGNOFF PARTIAL with drc open under its row. No
+whole run has been made with the rows in place.
