@@ -64,3 +64,15 @@ load_ff = 40
 [[goal]]
 figure = "bench_desired_mbps"
 min = 29.0
+
+# Outline fixed at RTL freeze: 56% utilization of the core less the macros,
+# at 1.5:1, from the first routed pass's standard-cell area
+[[goal]]
+figure = "die_area_um2"
+max = 3074356
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
