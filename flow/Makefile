@@ -23,7 +23,7 @@ export SDC := $(subst $(space),:,$(strip $(SDC)))
 export TMPDIR := /tmp
 export OPENROAD_EXE := $(OPENROAD)
 
-COMMON := $(FLOW)/lib/stage.tcl $(FLOW)/etching_acd/setup.tcl $(subst :, ,$(SDC))
+COMMON := $(FLOW)/lib/stage.tcl $(FLOW)/etching_acd/setup.tcl $(FLOW)/etching_acd/rc.tcl $(subst :, ,$(SDC))
 INPUTS_synth := $(FLOW)/synth.tcl $(DESIGN_JSON) $(RTL_FILES)
 INPUTS_floorplan := $(FLOW)/etching_acd/floorplan.tcl $(COMMON)
 INPUTS_pdn := $(FLOW)/etching_acd/pdn.tcl $(COMMON)

@@ -14,6 +14,9 @@ CORNERS = {
     "typical": ("typ_1p20V_25C", "typ_1p20V_25C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
+RC_SCRIPT = os.path.join(ROOT, "flow", "etching_acd", "rc.tcl")
+# Wire capacitance of each corner against nominal, as in the extraction
+SCALE = {"slow": 1.12, "typical": 1.0, "fast": 0.88}
 MACROS = [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
@@ -22,7 +25,7 @@ MACROS = [
 ]
 
 # One session a corner, as sign-off times them. Before routing, the clock
-# wires are estimated on Metal4 and Metal5 as in the clock stage; a routed
+# wires are estimated on Metal4 and Metal5 with the flow's wire RC; a routed
 # database is read with its extracted parasitics: STAGE.spef at typical,
 # and STAGE.slow.spef and STAGE.fast.spef, which the flow writes beside it
 # with the RC corners' capacitance, at slow and fast.
@@ -31,8 +34,8 @@ read_db {layout}
 foreach lib {{{libraries}}} {{
   read_liberty $lib
 }}
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_wire_rc -clock -layers {{Metal5 Metal4}}
+set rc_corner_scale {{default {scale}}}
+source {rc_script}
 set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
@@ -124,11 +127,11 @@ def measure(layout, sdc, corner, spef, detour):
         # the slow and fast corners read the files with the capacitance of
         # their RC corner, written beside the nominal one by the flow
         spef = spef[:-len(".spef")] + f".{corner}.spef" if spef.endswith(".spef") else spef + f".{corner}"
-    for path in libraries + [layout, sdc] + ([spef] if spef else []):
+    for path in libraries + [layout, sdc, RC_SCRIPT] + ([spef] if spef else []):
         if not os.path.isfile(path):
             raise RuntimeError(f"missing {path}")
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(MEASURE.format(layout=layout, sdc=sdc, libraries=" ".join(libraries),
+        script.write(MEASURE.format(layout=layout, sdc=sdc, rc_script=RC_SCRIPT, scale=SCALE[corner], libraries=" ".join(libraries),
                                     parasitics=f"read_spef {spef}" if spef else "estimate_parasitics -placement",
                                     detour=DETOUR.format(count=detour) if detour else ""))
     try:

@@ -1,6 +1,11 @@
 # Etching-ACD flow setup
 
-set_thread_count 8
+# Thread count, fixed so that runs repeat exactly
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+} else {
+  set_thread_count 8
+}
 
 # Kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -23,8 +28,8 @@ foreach master $macro_masters {
   read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
-# Wire parasitics from the platform's correlation
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Wire parasitics fitted to the extraction
+set rc_script $::env(FLOW)/etching_acd/rc.tcl
 
 # Constraints
 set sdc_files [split $::env(SDC) ":"]
