@@ -16,6 +16,22 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
+# Route Via2 with a Metal2 pad as wide as a Metal2 wire. The kit's Via2
+# pads are 0.21 um wide, so each leaves 5 nm steps on a 0.20 um wire, and
+# the kit's M2.b check reports such a step 45 nm along from a jog's corner
+# on the far side of the wire, which the router does not check (run
+# route-5, one marker). The pads keep the kit's enclosures of 0.005 um at
+# the sides and 0.05 um at the ends.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set via [odb::dbVia_create $block Via2_YX_wire]
+foreach {layer x y} {Metal2 0.1 0.145 Via2 0.095 0.095 Metal3 0.145 0.1} {
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  odb::dbBox_create $via [$tech findLayer $layer] [expr {-$x}] [expr {-$y}] $x $y
+}
+detailed_route_set_default_via Via2_YX_wire
+
 set route_args [list -verbose 1 \
   -output_drc $build/reports/route_drc.rpt]
 detailed_route {*}$route_args

@@ -16,7 +16,6 @@ set_propagated_clock [all_clocks]
 # Signals on Metal2 to Metal5, the clock trees on Metal4 and Metal5 as the
 # tree stage estimated them. TopMetal1 and TopMetal2 carry only the grid.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_wire_rc -clock -layers {Metal5 Metal4}
 
 # Keep part of Metal2 and Metal3 for pin access and local wiring. Shares of
 # 0.65, 0.5 and 0.15 left 1,168 overflows after 50 rounds (run route-1).
@@ -31,23 +30,32 @@ dict for {layer adjustment} $::grt_adjustments {
 pin_access
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 
-# Repair slew and capacitance on the routed estimate, then hold with the
-# test enables free so that shift paths are repaired too. Setup is left to
-# the extracted timing: the global router's estimate reads it about 0.6 ns
-# worse than it is.
+# Repair on the routed estimate, whose layer RC is fitted to the
+# extraction. Only the global routes see the detours around the macro
+# rows: a net that the placement estimate read at 110 fF had 900 fF
+# extracted (runs/rc-1.rst). Slew and capacitance first, with the test
+# enables free so that the scan enable's tree is repaired too.
 estimate_parasitics -global_routing
-set held [free_case_ports]
-repair_design -slew_margin 5 -cap_margin 5
-restore_case_ports $held
 global_route -start_incremental
+set held [free_case_ports]
+repair_design -slew_margin 10 -cap_margin 10
+restore_case_ports $held
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
 
+# Setup in the function mode's case analysis
 estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_setup.rpt
+
+# Hold with the test enables free, so that shift paths are repaired too
+estimate_parasitics -global_routing
+global_route -start_incremental
 set held [free_case_ports]
 repair_timing -hold -hold_margin 0.03 -verbose
 restore_case_ports $held
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_hold.rpt
 
@@ -55,10 +63,10 @@ global_route -end_incremental -congestion_report_file $build/reports/grt_congest
 # first round put on wires over a macro row were legalized up to 200 um
 # away, which left 26 slew misses of up to 3.7 ns (run route-3).
 estimate_parasitics -global_routing
+global_route -start_incremental
 set held [free_case_ports]
 repair_design -slew_margin 5 -cap_margin 5
 restore_case_ports $held
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_final.rpt
 
