@@ -160,8 +160,9 @@ The canceller produces, in every datapath cycle m,
 ``clean[m] = saturate(raw[m - D - 4] - G * A * exp(j * phi[m]))``
 
 where raw[n] is the sample in S in datapath cycle n, D the delay setting, A the neighbor tracker's
-amplitude, G the gain written into the phase table, and phi the regenerated neighbor phase. When
-the canceller is off, the regenerated term is 0 and ``clean`` is the delayed raw sample exactly.
+amplitude while the tracker is locked and 0 while it is not, G the gain written into the phase
+table, and phi the regenerated neighbor phase. When the canceller is off or the tracker unlocked,
+the regenerated term is 0 and ``clean`` is the delayed raw sample exactly.
 ``clean_i`` and ``clean_q`` saturate at -32,768 and +32,767.
 
 The canceller is on while ``CTRL.CANCEL_EN`` and ``CTRL.TABLE_VALID`` are both 1. A CLK reset
@@ -176,6 +177,13 @@ reads the word written D cycles earlier. A fill counter, cleared by ``dp_clear``
 written since, and a read of a word not yet written gives zero, so the delayed samples never come
 from before the clear. The read data go into capture registers with nothing in between, and the
 subtraction stage takes them from there.
+
+The valid bit of the capture registers travels on beside the subtraction and the output register
+and leaves as ``clean_written``, in the cycle of the ``clean`` value that it describes. After a
+clear it is 0 for the first D + 4 datapath cycles (1,027 at the largest D) and 1 from then on
+until the next clear. The desired tracker holds its loops while it is 0 (*Signal trackers*,
+section *Decisions*), because a zero from an unwritten word would wind its gain up. The bit runs
+beside the decision loop and adds no cycle to it.
 
 D ranges from 1 to 1,023. A setting of 0 acts as 1, because it would read the word being written.
 
@@ -326,6 +334,24 @@ cycle y + 5, because the table words already read are still used. A window read 
 while the datapath is stopped overwrites the macro output, so the sample whose table word was
 waiting there is then regenerated as zero.
 
+Neighbor lock
+~~~~~~~~~~~~~
+
+The canceller subtracts the neighbor only while the neighbor tracker is locked. In every
+datapath cycle the amplitude register takes the tracker's ``amplitude`` if the tracker's lock
+flag (``track_lock``) is 1 in that cycle, and 0 if it is 0. The flag of datapath cycle m
+therefore decides the subtraction in ``clean`` of cycle m + 4, and while it stays 0 ``clean`` is
+the delayed sample exactly, as with the canceller off. The flag is sampled in every cycle rather
+than once per ramp, because each sample's subtraction stands alone.
+
+The flag does not enter the decision loop. The snap, the accumulator and the table reads go on
+as before, so a ramp that starts while the tracker is unlocked is regenerated from the right
+phase as soon as the flag rises, and the loop keeps its 8 cycles. The table is read while the
+tracker is unlocked, so a window access is still refused whenever ``CANCEL_EN`` and
+``TABLE_VALID`` are both 1. The neighbor FIFO passes every epoch record whatever the flag, and
+the joint detector applies its own sample of the flag (*Joint detector*, section *Neighbor
+lock*).
+
 Table window
 ~~~~~~~~~~~~
 
@@ -376,6 +402,12 @@ Latencies
    * - neighbor decision in cycle c
      - first changed ``clean``
      - c + 8
+   * - ``track_lock`` in cycle m
+     - ``clean`` with or without the subtraction
+     - m + 4
+   * - ``dp_clear`` in datapath cycle m
+     - first ``clean_written`` at 1
+     - m + D + 5
    * - ``win_req`` in clock cycle w
      - ``win_done`` (both windows)
      - clock cycle w + 4
@@ -505,14 +537,18 @@ accesses aside.
      - in
      - 1, 12, 1, 6, 1
      - neighbor tracker ``epoch``, ``mf_value``, ``slice_bit``, ``slice_soft``, ``epoch_parity``
-   * - ``track_phase``, ``track_freq``, ``track_amplitude``
+   * - ``track_phase``, ``track_freq``, ``track_amplitude``, ``track_lock``
      - in
-     - 16, 16, 16
-     - neighbor tracker ``carrier_phase``, ``carrier_freq``, ``amplitude``
+     - 16, 16, 16, 1
+     - neighbor tracker ``carrier_phase``, ``carrier_freq``, ``amplitude``, ``lock``
    * - ``clean_i``, ``clean_q``
      - out
      - 16, 16
      - to the desired tracker
+   * - ``clean_written``
+     - out
+     - 1
+     - 1 when ``clean`` comes from a delay-line word written since the clear
    * - ``nbr_epoch``, ``nbr_value``, ``nbr_bit``, ``nbr_soft``, ``nbr_parity``
      - out
      - 1, 12, 1, 6, 1
@@ -563,4 +599,14 @@ gives the step that the current inputs decide through ``step()``. ``model/cancel
 once per datapath cycle, with ``clear()`` for a clear cycle and ``window_tick()`` for the table
 window in every clock cycle. ``tests/unit/canceller/run.py`` compares both with the RTL in
 Verilator in every clock cycle, with random and directed stimulus, and prints a line per test and
-the totals.
+the totals. Two of its tests concern the lock flag. In ``cancel_unlocked`` the canceller is on
+and the flag stays 0, and ``clean`` must equal, in every cycle, the model's output for the same
+stimulus with the canceller off. In ``cancel_lock_change`` the flag changes every 10 to 300
+datapath cycles, some changes falling on a neighbor epoch, and the stalls carry a random flag that
+must be ignored. Every ``clean`` value whose flag (four datapath cycles earlier) was 0 must equal
+the delayed sample. The other tests hold the flag at 1.
+
+``cancel_fill`` clears the datapath with D at 1,023, 401, 94, 27, 1 and 0, with the canceller on,
+the flag at 0 and stalls in a quarter of the cycles. After each clear ``clean_written`` must stay
+0 for exactly D + 4 datapath cycles (5 for a setting of 0), with ``clean`` at 0 in all of them,
+and then rise. Every test compares ``clean_written`` with the model.

@@ -601,7 +601,7 @@ is not used. The FIFO side runs in every ``clk`` cycle.
    * - 15
      - desired tracker lock
    * - 14
-     - neighbor tracker lock
+     - neighbor tracker lock, sampled when the word is produced
    * - 13
      - desired hard bit
    * - 12:7
@@ -609,10 +609,18 @@ is not used. The FIFO side runs in every ``clk`` cycle.
    * - 6
      - neighbor hard bit
    * - 5:0
-     - neighbor soft value, 0 when the step had no neighbor epoch
+     - neighbor soft value, 0 when the step had no neighbor epoch or was decided while the
+       neighbor tracker was unlocked
 
 A word with a desired soft value of 0 is an extra word and is counted in ``EXTRA_COUNT``, in
 every mode.
+
+A step decided while the neighbor tracker is unlocked leaves only its main word, with bits 6
+and 5:0 at 0. No counter counts the neighbor bits withheld in such steps, because bit 14 already
+tells the frame synchronizer that the neighbor field carries nothing. ``NEIGHBOR_DROP`` still
+counts the bits beyond the newest three in any step. Bit 14 and the neighbor field can disagree
+for about 40 main words around a change of the lock flag, because the flag is sampled 24 to 31
+steps after the step (*Joint detector*, section *Neighbor lock*).
 
 The detector raises ``nbr_dropped`` for one datapath cycle for each neighbor bit that it drops,
 and the formatter counts it in ``NEIGHBOR_DROP`` in every mode. It counts only in datapath

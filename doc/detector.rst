@@ -82,6 +82,37 @@ nothing is dropped. Above it, for example with the desired signal at 5 Mbit/s an
 tracker set for 29.2 Mbit/s, a step holds 5 or 6 strobes, and you see the loss in the
 ``NEIGHBOR_DROP`` register.
 
+Neighbor lock
+-------------
+
+The detector trusts the neighbor only while the neighbor tracker is locked. It registers the
+tracker's lock flag (``nbr_lock``) in every datapath cycle, and a step samples that register in
+its epoch cycle, so the step uses the flag of the datapath cycle before its desired epoch strobe.
+The register is 0 after a reset or ``dp_clear``, like the tracker's own flag. One sample serves
+the whole step, so a change of the flag takes effect at a step boundary and never in the middle
+of a step.
+
+A step whose sample is 0 is handled exactly as a step with k = 0, whatever number of neighbor
+strobes it holds:
+
+* The crosstalk term g a(n0) is left out and the neighbor distance B is 0, so the branch metrics
+  take no neighbor term.
+* The neighbor field of every state is kept, and each state has two predecessors.
+* The step's strobes are taken out of the window as usual, but none of their bits enters the
+  metric or leaves as a word. ``nbr_dropped`` still counts the strobes beyond the newest three.
+* The step is stored as type 0, so its main word carries ``word_nbit`` = 0 and ``word_nsoft`` = 0
+  and no extra words are sent for it.
+
+While the sample stays 0 the detector's words and tentative decisions are therefore exactly
+those of the same desired epochs with no neighbor strobe at all. The gate acts on the step record
+and on the choice of the crosstalk tap in the epoch cycle, four cycles ahead of the
+add-compare-select cycle, so the one-cycle recursion and its budget (DR-10) stay as they were.
+
+Bit 14 of the output word is the neighbor lock flag of the cycle in which the formatter produces
+the word, 24 to 31 steps after the step. Near a change of lock the two can differ. A main word
+whose neighbor soft value is 0 comes from a step without a neighbor epoch or from a step
+decided while the tracker was unlocked.
+
 Branch metric
 -------------
 
@@ -256,7 +287,10 @@ The word stream carries, for each step in step order:
    the slicer bit and soft value in ``word_nbit`` and ``word_nsoft``.
 #. The main word. ``word_dbit`` is the decided desired bit with ``word_dsoft`` from 1 to 63.
    With k of 1 or more, ``word_nbit`` is the decided newest neighbor bit with ``word_nsoft`` from
-   1 to 63. With k = 0, ``word_nbit`` and ``word_nsoft`` are 0.
+   1 to 63. With k = 0, and in a step decided while the neighbor tracker was unlocked,
+   ``word_nbit`` and ``word_nsoft`` are 0.
+
+Here k is the step type as stored, which is 0 for an unlocked step (see *Neighbor lock*).
 
 The words of one block leave in consecutive cycles.
 
@@ -280,6 +314,9 @@ Latencies
      - 43
    * - ``nbr_epoch`` with three strobes already held in the step
      - ``nbr_dropped`` at 1, for one datapath cycle
+     - 1
+   * - ``nbr_lock`` in datapath cycle x
+     - used by a step whose ``epoch`` is in datapath cycle x + 1
      - 1
 
 ``tentative_bit`` holds its value between valid cycles.
@@ -310,6 +347,10 @@ Ports
      - in
      - 1, 12, 1, 6
      - neighbor strobe from the delay FIFO with its value and slicer decision
+   * - ``nbr_lock``
+     - in
+     - 1
+     - neighbor tracker's lock flag
    * - ``cfg_*``
      - in
      -
@@ -409,6 +450,22 @@ counts as a mismatch.
    * - absent
      - a desired epoch every 23.5 cycles and a neighbor strobe every 4.6, so that steps hold 5
        or 6 strobes, with ``dp_en`` low in 15% of the cycles and a few clears
+   * - unlocked
+     - channel model with neighbor strobes at 0.5 to 1.9 times the desired rate, ``nbr_lock`` at 0
+       throughout, stalls in 10% of the cycles and two clears. The outputs must equal those of
+       the same stimulus without any neighbor strobe, ``nbr_dropped`` aside.
+   * - lock_change
+     - channel model with neighbor strobes at 1.2 to 1.9 times the desired rate and ``nbr_lock``
+       changing every 20 to 400 cycles, some changes in the cycle before an epoch or in the
+       epoch cycle itself, with stalls in 20% of the cycles and three clears
+
+All other cases hold ``nbr_lock`` at 1. The stalls of the two new cases carry random strobes and
+a random ``nbr_lock``, which the unit must ignore. In every case the test also checks the words
+against the step rule of *Neighbor lock* from the stimulus alone: a step sampled unlocked leaves
+one main word with a neighbor soft value of 0 and no extra word, and any other step with k
+strobes leaves min(k, 3) - 1 extra words and a main word whose neighbor soft value is 0 only for
+k = 0. Stretches in which two epochs come closer than 4 datapath cycles are left out of that
+check, because their steps are undefined, so it checks nothing in stalls and clears.
 
 Every case also checks that ``tentative_valid`` follows each epoch by exactly 6 datapath cycles,
 that the path metric spread in the model stays within the bound of *Path metrics*, and that the

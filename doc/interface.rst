@@ -192,6 +192,16 @@ oldest first, and then the step's main word:
   bit of the step with a soft value of at least 1. When no neighbor epoch fell in the step, the
   neighbor bit and soft value are 0.
 
+The neighbor fields carry bits only while the neighbor tracker is locked. A step that the
+detector decides while the tracker is unlocked is sent as a step without a neighbor epoch: its
+main word has a neighbor bit and soft value of 0, and no extra word is sent for it, however many
+neighbor epochs fell in it. No counter counts the neighbor bits withheld this way, because bit 14
+already tells the frame synchronizer that the neighbor field carries nothing. Note that bit 14
+is sampled when the word is produced, 24 to 31 steps after the step was decided, so around each
+change of the flag some main words disagree with their own neighbor field. In the model about
+40 main words do so for each change (37 to 42 in runs with one rise of the flag). Take the
+neighbor soft value, not bit 14, to decide whether a word carries a neighbor bit.
+
 Desired bits therefore appear in the order of the desired epochs and neighbor bits in the order
 of the neighbor epochs. A step carries at most two extra words. More than three neighbor epochs
 in one step occur only above the supported neighbor-to-desired rate ratio of 2, for example when

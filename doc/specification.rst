@@ -134,6 +134,31 @@ The two clocks are asynchronous. The only crossings are the bridge, which carrie
 as a request and acknowledge handshake through two-flop synchronizers with the address, data
 and direction held stable, and a synchronized copy of the CLK reset state in HCLK.
 
+The ``clk`` period must be at most 5/7 of the ``hclk`` period, so with ``hclk`` at 50 MHz you
+must run ``clk`` at 70 MHz or more (14.29 ns). Every bridge signal is a level that stays until
+the other side has answered it, so ordinary accesses complete at any ratio. The limit comes from
+an ``hresetn`` that drops a request which the CLK side has already taken. The CLK side serves
+that access to its end and then acknowledges it only if it still sees a request. If it already
+sees the request of the next access, it acknowledges that one with the old reply, and the next
+access is lost. Counted from the ``hclk`` edge R at which the first request rises, with clock
+periods T_clk and T_hclk:
+
+#. The CLK side takes the request at its first ``clk`` edge c after R, at most T_clk later, and
+   starts the access two ``clk`` edges after c.
+#. A ``MEM_DATA`` access decides its acknowledge 6 ``clk`` cycles after it starts (one for the
+   register access, one for the window request and 4 for the unit's answer), at c + 8 T_clk.
+#. ``hresetn`` falls after c and lasts at least one ``hclk`` cycle, so it is released at
+   R + 2 T_hclk at the earliest. The slave takes the next address phase at the following edge
+   and, once its acknowledge synchronizer has left its reset value, raises the next request two
+   edges later, at R + 5 T_hclk.
+#. The CLK side sees that request at its second ``clk`` edge after it. The old acknowledge is
+   safe if it is decided no later than that edge. The ``clk`` edges fall at c + k T_clk, so this
+   holds for every phase of the clocks when c + 6 T_clk is no later than R + 5 T_hclk. With c up
+   to R + T_clk, this gives 7 T_clk <= 5 T_hclk.
+
+``MEM_DATA`` sets the limit, because a register access ends 5 ``clk`` cycles earlier. At 8.51 ns
+and 20 ns the margin is 100 - 7 x 8.51 = 40.4 ns.
+
 In ``func`` the clocks run at their own periods with ``scan_en`` and ``test_mode`` at 0. In
 ``shift`` both clocks run at 40 ns (25 MHz), ``scan_en`` and ``test_mode`` are 1, and every clock
 gate passes the clock. Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both
@@ -268,6 +293,113 @@ Both trackers work from 4 to 128 samples per bit. The delay line's 1,023 samples
 neighbor down to 335 samples per bit, so the trackers set the lowest rate, 0.92 Mbit/s at one
 sample a cycle. The neighbor's bit rate may be at most twice the desired's, so that a step holds
 at most three neighbor epochs.
+
+Neighbor lock
+-------------
+
+The neighbor may come and go, and the neighbor tracker then follows noise. The block therefore
+uses the neighbor only while the neighbor tracker's lock flag is 1. While it is 0, the joint
+detector handles every step as one without a neighbor epoch, so its branch metrics take no
+neighbor term and its words carry no neighbor bit, and the canceller subtracts nothing. The
+detector samples the flag once per step, from a register of its own, in the cycle of the desired
+epoch. The canceller samples it in every datapath cycle at its amplitude register, outside the
+8-cycle loop. Neither gate adds a cycle to a loop or changes the add-compare-select recursion.
+The details are in *Joint detector*, section *Neighbor lock*, and in *Neighbor canceller and
+sample buffer*, section *Neighbor lock*.
+
+With the flag at 0 the block gives exactly the outputs that it gives with the neighbor tracker
+disabled, which here means its ``LOCK_ON`` and ``LOCK_OFF`` at 0x7FF, out of reach of its lock
+metric. The acceptance figures compare the desired bit errors of the model as designed with
+those of the same samples with the neighbor tracker disabled. ``limits`` has no neighbor at
+all. ``neighbor_leaves`` and ``neighbor_arrives`` have a desired signal and a neighbor at the
+same amplitude, both at 29.2 Mbit/s with carriers at +7 MHz and -7 MHz and an Eb/N0 of 12 dB.
+The neighbor leaves, or arrives, at sample 3,000, and only the main words whose desired bit
+peaks at or after that sample are counted.
+
+.. list-table:: Acceptance figures (desired bit errors)
+   :header-rows: 1
+
+   * - Case
+     - As designed
+     - Tracker disabled
+     - Must hold
+   * - ``limits`` (29.2 Mbit/s, neighbor tracker set for 0.92 Mbit/s, Eb/N0 8 dB)
+     - 24 of 851
+     - 24 of 851
+     - as designed <= disabled
+   * - ``neighbor_leaves``
+     - 0 of 1,189
+     - 0 of 1,189
+     - as designed <= disabled + 8
+   * - ``neighbor_arrives``
+     - 2 of 1,189
+     - 12 of 1,189
+     - as designed <= disabled + 8
+
+The allowance of 8 comes from the model with seeds 19 to 30. After a departure it gives 0 to 6
+errors as designed against 0 disabled, because the canceller subtracts the departed neighbor
+until the lock flag falls. After an arrival it gives 1 to 11 against 4 to 17, never more than
+disabled. In ``limits`` the flag never rises, so both counts are equal. The case generator fails
+if the flag rises in a disabled run.
+
+The 24 errors of ``limits`` fall in the desired tracker's acquisition. The 0.92 Mbit/s setting
+needs a D of 401, so after the clear the desired tracker sees 405 zero samples from unwritten
+delay-line words. It holds its loops on them (*Signal trackers*, section *Decisions*). Without
+that hold its gain wound up from 67,840 to 846,080 and the run gave 363 errors in 767 with any D
+of 94 or more, that is with any neighbor setting below about 4.6 Mbit/s. With the hold the
+acquisition depends only on where it starts. Changing D alone on these samples gives 0 to 28
+errors, all within the first 150 words after the zeros (1 in 944 at the reset D of 27).
+
+Setting up the neighbor tracker
+-------------------------------
+
+A raised neighbor lock flag means that the neighbor tracker has locked onto a signal, not that
+this signal is the neighbor. You must therefore set the neighbor tracker's ``CARRIER_FREQ`` to
+the neighbor's carrier, at least 4 MHz from the desired carrier. Set closer, the tracker locks
+onto the desired signal, and the canceller then subtracts it. The model gives these figures
+with a 29.2 Mbit/s desired signal at +7 MHz, no neighbor, and the neighbor tracker set for
+29.2 Mbit/s at the stated separation (6,000 samples, Eb/N0 12 dB, 0 errors with the tracker
+disabled):
+
+.. list-table:: Neighbor tracker set near the desired carrier
+   :header-rows: 1
+
+   * - Separation
+     - Locked datapath cycles
+     - Desired bit errors
+   * - 0
+     - 5,729
+     - 661 of 1,418
+   * - 0.5 MHz
+     - 4,067
+     - 67 of 1,439
+   * - 1 to 3 MHz
+     - 881 to 3,339
+     - 22 to 38 of 1,439
+   * - 4 to 14 MHz
+     - 0
+     - 0 of 1,439
+
+The separation was measured at 29.2 Mbit/s only. At its reset values the neighbor tracker has a
+``CARRIER_FREQ`` of 0, so a desired signal near the band center attracts it. On the
+``top_rate_offset`` samples (29.3 Mbit/s desired at 40 kHz, no neighbor) it is locked in 4,821
+of 5,001 datapath cycles, and the model gives 20 desired bit errors in 1,195 with the canceller
+off and 231 with it on. Leave ``CTRL.CANCEL_EN`` at 0 until the neighbor tracker is set up.
+
+A neighbor that arrives after the clear is acquired with a low amplitude estimate, because the
+amplitude loop averages evenly only over its first epochs, and these were spent on noise. In
+the model runs of ``neighbor_arrives`` (seeds 19 to 30) the neighbor tracker's ``amplitude`` at
+the end of the run, 5,000 samples after the arrival, is 64 to 90% of the true value, against 96
+to 103% when the neighbor is present from the clear. The canceller then leaves part of the
+neighbor, and the desired bit errors after the arrival are 1 to 11 against 0 to 5.
+
+With no neighbor the neighbor tracker follows noise and the desired signal's spill, and its
+lock metric can come near ``LOCK_ON``. In four model runs of 800,000 samples each (3.2 million
+in all, the ``neighbor_leaves`` settings without the neighbor, seeds 100 to 103) the lock level
+peaked at 163 to 195 against a ``LOCK_ON`` of 256 and the flag never rose, and the desired bit
+errors were 0 in 795,068 words both as designed and with the tracker disabled. A false lock
+would cost desired bits only while it lasts, as in the separation table above. Other settings
+can come closer to ``LOCK_ON``, so raise it if the flag rises without a neighbor.
 
 Memories
 --------

@@ -200,6 +200,20 @@ the delay line holds two records and a chain of ``DECISION_LATENCY`` strobe flop
 decision that arrives in any other cycle is ignored, and an epoch without a decision updates
 no loop.
 
+The desired tracker also holds its loops while its samples are not real. After a clear the
+canceller's delay line reads its unwritten words as zero, so the desired tracker sees D + 4 zero
+samples (405 for the lowest neighbor rate) before the first real one. On them the gain error is
+``AMP_REF`` at every epoch, and a gain loop left running winds up from 67,840 to about 846,080
+before the signal arrives. In the model's ``limits`` run the desired tracker then never
+acquired (363 errors in 767 bits). The input ``sample_written`` therefore comes with each sample, and a decision
+that arrives in a cycle with ``sample_written`` at 0 is ignored like a decision in a wrong cycle.
+No error is registered and no loop, lock metric or error history moves, while the NCOs,
+interpolator, matched filter and slicer run on as usual. The gate is one AND on the decision
+strobe, so no loop latency changes. It releases the loops with the first real sample, so the
+decisions on the few epochs whose windows still hold some zeros are used. In the unit test
+(*Verification*) the values after the zeros then sit within 4% of ``AMP_REF``. The neighbor
+tracker's input is tied to 1.
+
 In the cycle of the decision the error detector computes the errors below and registers them.
 In the next cycle the loops register their scaled steps, and in the cycle after that they
 update their state. Decisions are at least 4 cycles apart, so a loop's state never changes
@@ -271,7 +285,10 @@ Lock detector
 The lock metric follows the lock term with the time constant :math:`2^{LOCK\_SHIFT}` epochs,
 with 8 fraction bits. ``lock`` rises when the metric's integer part reaches ``LOCK_ON`` and
 falls when it drops below ``LOCK_OFF``. Locked, the metric is close to ``AMP_REF``. Without a
-signal, or with the carrier or the timing not acquired, it stays near 0 or below.
+signal, or with the carrier or the timing not acquired, it stays well below ``AMP_REF`` but not
+near 0. A neighbor tracker set for an absent 29.2 Mbit/s neighbor 14 MHz from the desired signal
+peaked at 163 to 195 in 3.2 million samples, against the reset ``LOCK_ON`` of 256
+(*Etching-ACD specification*, section *Setting up the neighbor tracker*).
 
 Choosing the gains
 ~~~~~~~~~~~~~~~~~~
@@ -376,6 +393,11 @@ Ports
      - in
      - 16
      - input sample of this datapath cycle
+   * - ``sample_written``
+     - in
+     - 1
+     - 1 when the sample is real, 0 for a zero from an unwritten delay-line word (desired
+       instance only, neighbor ties 1)
    * - ``decision_valid``, ``decision_bit``
      - in
      - 1
@@ -611,6 +633,16 @@ stated amount.
      -
      -
      -
+   * - ``delay_fill``
+     - as ``desired_29M2``, with 405 zero samples and ``sample_written`` at 0 after the clear
+     - 8 dB
+     - 5.7e-4
+     - 4,943
+
+In ``delay_fill`` the median of ``|mf_value|`` over the first 32 epochs after the zeros must lie
+between half and twice ``AMP_REF``. It is 531 against an ``AMP_REF`` of 512, and 1,896 with a
+model whose loops run on through the zeros, which fails the check. An RTL without the gate fails
+the comparison.
 
 In every case the model and the RTL agree in every cycle, epochs are at least 4 datapath cycles
 apart, ``lock`` holds after acquisition, and ``carrier_freq`` settles within one LSB of the

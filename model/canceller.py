@@ -17,6 +17,7 @@ INPUT_DEFAULTS = {
     "track_phase": 0,
     "track_freq": 0,
     "track_amplitude": 0,
+    "track_lock": 0,
     "cancel_en": 0,
     "table_valid": 0,
     "cfg_delay": 0,
@@ -114,6 +115,8 @@ class Canceller:
         self.residual_q = 0
         self.clean_i = 0
         self.clean_q = 0
+        self.residual_written = 0
+        self.clean_written = 0
         # neighbor FIFO
         self.now = 0
         self.fifo = []
@@ -129,6 +132,7 @@ class Canceller:
         return {
             "clean_i": self.clean_i,
             "clean_q": self.clean_q,
+            "clean_written": self.clean_written,
             "nbr_epoch": self.nbr_epoch,
             "nbr_value": value,
             "nbr_bit": bit,
@@ -256,8 +260,10 @@ class Canceller:
         self.clean_i = saturate(self.residual_i)
         self.clean_q = saturate(self.residual_q)
         self.residual_i, self.residual_q = residual_i, residual_q
+        self.clean_written = self.residual_written
+        self.residual_written = self.captured_delay_valid
         self.scaled = scaled
-        self.amplitude = inputs["track_amplitude"] & 0xFFFF
+        self.amplitude = inputs["track_amplitude"] & 0xFFFF if inputs["track_lock"] else 0
         self.captured_delay_valid = self.read_valid
         self.captured_delay_word = self.read_word
         self.read_valid = written

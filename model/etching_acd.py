@@ -85,6 +85,7 @@ class EtchingAcd:
         self.produced = []
         self.cycle = 0
         self.datapath_cycles = 0
+        self.neighbor_locked_cycles = 0
         self.steps = []
 
     # software side
@@ -193,6 +194,7 @@ class EtchingAcd:
         detector_out = self.detector.outputs()
         if desired_out["epoch"]:
             self.steps.append(self.datapath_cycles)
+        self.neighbor_locked_cycles += neighbor_out["lock"]
 
         self.neighbor.tick({"sample_i": buffer_out["raw_i"], "sample_q": buffer_out["raw_q"]})
         canceller_in = {
@@ -206,6 +208,7 @@ class EtchingAcd:
             "track_phase": neighbor_out["carrier_phase"],
             "track_freq": neighbor_out["carrier_freq"],
             "track_amplitude": neighbor_out["amplitude"],
+            "track_lock": neighbor_out["lock"],
             "cancel_en": (self.ctrl >> 2) & 1,
             "table_valid": (self.ctrl >> 3) & 1,
         }
@@ -213,6 +216,7 @@ class EtchingAcd:
         self.canceller.tick(canceller_in)
         self.desired.tick({"sample_i": canceller_out["clean_i"],
                            "sample_q": canceller_out["clean_q"],
+                           "sample_written": canceller_out["clean_written"],
                            "decision_valid": detector_out["tentative_valid"],
                            "decision_bit": detector_out["tentative_bit"]})
         detector_in = {
@@ -222,6 +226,7 @@ class EtchingAcd:
             "nbr_value": canceller_out["nbr_value"],
             "nbr_bit": canceller_out["nbr_bit"],
             "nbr_soft": canceller_out["nbr_soft"],
+            "nbr_lock": neighbor_out["lock"],
         }
         detector_in.update(self.detector_config)
         self.detector.tick(detector_in)

@@ -95,6 +95,7 @@ class JointDetector:
         self.window_second = 0
         self.window_third = 0
         self.nbr_dropped = 0
+        self.locked = 0
         self.stage = [0] * 8
         self.prior_from_slicer = 0
         self.path_metric = [0] * self.num_states
@@ -382,7 +383,7 @@ class JointDetector:
         """Advance one datapath cycle without dp_clear.
 
         inputs is keyed by port name. A missing cfg_* field takes its reset value, and a missing
-        strobe counts as 0.
+        strobe or nbr_lock counts as 0.
         """
         cfg = dict(CONFIG_RESET)
         cfg.update({name: inputs[name] for name in CONFIG_RESET if name in inputs})
@@ -404,6 +405,9 @@ class JointDetector:
             merged_third = self.window_second
         dropped = int(nbr_epoch and self.window_count == 3)
 
+        # a step sampled unlocked counts no neighbor epoch
+        step_neighbors = merged_count if self.locked else 0
+
         # branch metric stages
         if stage[3] and self.step_count == 0:
             level = [0] * self.units
@@ -411,7 +415,7 @@ class JointDetector:
             level = [magnitude(value, cfg["cfg_metric_shift"]) for value in self.distance]
         next_distance = self._distances()
         next_observation = inputs["mf_value"] & 0xFFF if epoch else self.window_value
-        next_taps = self._next_taps(cfg, stage[1], merged_count == 0)
+        next_taps = self._next_taps(cfg, stage[1], step_neighbors == 0)
         next_branch = self._branches(level)
         next_prior = None
         if self.neighbor_bits == 2 and stage[3] and self.step_count != 0:
@@ -473,8 +477,9 @@ class JointDetector:
         self.window_second = merged_second
         self.window_third = merged_third
         self.nbr_dropped = dropped
+        self.locked = inputs.get("nbr_lock", 0) & 1
         if epoch:
-            self.step_count = merged_count
+            self.step_count = step_neighbors
             self.step_second = merged_second
             self.step_third = merged_third
         self.stage = [0, epoch] + stage[1:7]

@@ -36,6 +36,7 @@ INPUT_DEFAULTS = {
     "sample_q": 0,
     "decision_valid": 0,
     "decision_bit": 0,
+    "sample_written": 1,
 }
 
 REGISTER_FIELDS = {
@@ -502,6 +503,10 @@ class Tracker:
             n["slot_v"] = slot_v
             n["slot_a"] = slot_a
             n["slot_read"] = self.slot_read ^ int(due)
+
+        # Hold the loops while the samples come from unwritten delay-line
+        # words, because these read as zero and would wind the gain up
+        take = take and inputs["sample_written"]
 
         # error detector
         n["err_valid"] = int(bool(take))

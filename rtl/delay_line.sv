@@ -13,7 +13,8 @@ module delay_line (
   input  logic [15:0] raw_q,
 
   output logic [15:0] delayed_i,
-  output logic [15:0] delayed_q
+  output logic [15:0] delayed_q,
+  output logic        delayed_written
 );
 
   logic [9:0]  write_ptr;
@@ -98,5 +99,6 @@ module delay_line (
   assign selected = captured_macro ? captured[1] : captured[0];
   assign delayed_i = captured_valid ? selected[31:16] : 16'd0;
   assign delayed_q = captured_valid ? selected[15:0] : 16'd0;
+  assign delayed_written = captured_valid;
 
 endmodule

@@ -122,6 +122,7 @@ module etching_acd #(
   logic [15:0] cancel_phase;
   logic [15:0] clean_i;
   logic [15:0] clean_q;
+  logic clean_written;
   logic ctrl_cancel_en;
   logic ctrl_record;
   logic ctrl_run;
@@ -367,6 +368,7 @@ module etching_acd #(
     .scan_en          (scan_en),
     .sample_i         (raw_i),
     .sample_q         (raw_q),
+    .sample_written   (1'b1),
     .decision_valid   (1'b0),
     .decision_bit     (1'b0),
     .cfg_carrier_freq (neighbor_carrier_freq),
@@ -418,8 +420,10 @@ module etching_acd #(
     .track_phase     (neighbor_phase),
     .track_freq      (neighbor_freq),
     .track_amplitude (neighbor_amplitude),
+    .track_lock      (neighbor_lock),
     .clean_i         (clean_i),
     .clean_q         (clean_q),
+    .clean_written   (clean_written),
     .nbr_epoch       (nbr_epoch),
     .nbr_value       (nbr_value),
     .nbr_bit         (nbr_bit),
@@ -445,6 +449,7 @@ module etching_acd #(
     .scan_en          (scan_en),
     .sample_i         (clean_i),
     .sample_q         (clean_q),
+    .sample_written   (clean_written),
     .decision_valid   (tentative_valid),
     .decision_bit     (tentative_bit),
     .cfg_carrier_freq (desired_carrier_freq),
@@ -489,6 +494,7 @@ module etching_acd #(
     .nbr_value          (nbr_value),
     .nbr_bit            (nbr_bit),
     .nbr_soft           (nbr_soft),
+    .nbr_lock           (neighbor_lock),
     .cfg_desired_tap0   (det_desired_tap0),
     .cfg_desired_tap1   (det_desired_tap1),
     .cfg_desired_tap2   (det_desired_tap2),

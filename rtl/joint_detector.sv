@@ -15,6 +15,7 @@ module joint_detector #(
   input  logic [11:0] nbr_value,
   input  logic        nbr_bit,
   input  logic [5:0]  nbr_soft,
+  input  logic        nbr_lock,
 
   input  logic [11:0] cfg_desired_tap0,
   input  logic [11:0] cfg_desired_tap1,
@@ -55,6 +56,8 @@ module joint_detector #(
   logic [6:0]  merged_second;
   logic [6:0]  merged_third;
 
+  logic        locked;
+  logic [1:0]  step_neighbors;
   logic [1:0]  step_count;
   logic [6:0]  step_second;
   logic [6:0]  step_third;
@@ -169,10 +172,24 @@ module joint_detector #(
     end
   end
 
+  // Register the neighbor lock, which a step samples once, in its epoch cycle
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+    end else if (dp_clear) begin
+      locked <= 1'b0;
+    end else begin
+      locked <= nbr_lock;
+    end
+  end
+
+  // Count no neighbor epoch in a step sampled unlocked
+  assign step_neighbors = locked ? merged_count : 2'd0;
+
   // Capture the step at the desired epoch
   always_ff @(posedge gclk) begin
     if (epoch) begin
-      step_count <= merged_count;
+      step_count <= step_neighbors;
       step_second <= merged_second;
       step_third <= merged_third;
     end
@@ -198,7 +215,7 @@ module joint_detector #(
     .epoch              (epoch),
     .mf_value           (mf_value),
     .window_value       (window_value),
-    .window_quiet       (merged_count == 2'd0),
+    .window_quiet       (step_neighbors == 2'd0),
     .desired_phase      (stage[1]),
     .sum_phase          (stage[3]),
     .step_count         (step_count),

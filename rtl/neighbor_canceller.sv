@@ -27,10 +27,12 @@ module neighbor_canceller (
   input  logic [15:0] track_phase,
   input  logic [15:0] track_freq,
   input  logic [15:0] track_amplitude,
+  input  logic        track_lock,
 
   // desired tracker
   output logic [15:0] clean_i,
   output logic [15:0] clean_q,
+  output logic        clean_written,
 
   // joint detector
   output logic        nbr_epoch,
@@ -59,6 +61,7 @@ module neighbor_canceller (
   logic [15:0] sin_value;
   logic [15:0] delayed_i;
   logic [15:0] delayed_q;
+  logic        delayed_written;
 
   logic [15:0] amplitude;
   logic [19:0] scaled_i;
@@ -67,6 +70,7 @@ module neighbor_canceller (
   logic [20:0] difference_q;
   logic [18:0] residual_i;
   logic [18:0] residual_q;
+  logic        residual_written;
 
   // datapath clock
   clock_gate u_dp_gate (
@@ -91,17 +95,18 @@ module neighbor_canceller (
 
   // delayed samples
   delay_line u_delay (
-    .clk       (clk),
-    .dp_clk    (dp_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .dp_en     (dp_en),
-    .dp_clear  (dp_clear),
-    .delay     (delay),
-    .raw_i     (raw_i),
-    .raw_q     (raw_q),
-    .delayed_i (delayed_i),
-    .delayed_q (delayed_q)
+    .clk             (clk),
+    .dp_clk          (dp_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .dp_en           (dp_en),
+    .dp_clear        (dp_clear),
+    .delay           (delay),
+    .raw_i           (raw_i),
+    .raw_q           (raw_q),
+    .delayed_i       (delayed_i),
+    .delayed_q       (delayed_q),
+    .delayed_written (delayed_written)
   );
 
   // regenerated phase
@@ -148,6 +153,8 @@ module neighbor_canceller (
   // Q2.14 with the regeneration gain applied, and eight bits of them keep
   // the product error near -40 dB, below what the ramp model of the phase
   // leaves, and the product short enough for one cycle.
+  // An unlocked neighbor tracker gives a zero amplitude, so nothing is
+  // subtracted. The gate sits outside the decision loop.
   always_ff @(posedge dp_clk or negedge rst_n) begin
     if (!rst_n) begin
       amplitude <= 16'd0;
@@ -158,7 +165,7 @@ module neighbor_canceller (
       scaled_i <= 20'd0;
       scaled_q <= 20'd0;
     end else begin
-      amplitude <= track_amplitude;
+      amplitude <= track_lock ? track_amplitude : 16'd0;
       scaled_i <= 20'($signed(cos_value[15:8]) * $signed({1'b0, amplitude[15:4]}));
       scaled_q <= 20'($signed(sin_value[15:8]) * $signed({1'b0, amplitude[15:4]}));
     end
@@ -172,26 +179,34 @@ module neighbor_canceller (
     if (!rst_n) begin
       residual_i <= 19'd0;
       residual_q <= 19'd0;
+      residual_written <= 1'b0;
     end else if (dp_clear) begin
       residual_i <= 19'd0;
       residual_q <= 19'd0;
+      residual_written <= 1'b0;
     end else begin
       residual_i <= difference_i[20:2];
       residual_q <= difference_q[20:2];
+      residual_written <= delayed_written;
     end
   end
 
-  // saturating output register
+  // Saturate into the output register. clean_written marks the samples
+  // taken from delay-line words written since the clear, and the desired
+  // tracker holds its loops without it.
   always_ff @(posedge dp_clk or negedge rst_n) begin
     if (!rst_n) begin
       clean_i <= 16'd0;
       clean_q <= 16'd0;
+      clean_written <= 1'b0;
     end else if (dp_clear) begin
       clean_i <= 16'd0;
       clean_q <= 16'd0;
+      clean_written <= 1'b0;
     end else begin
       clean_i <= saturate(residual_i);
       clean_q <= saturate(residual_q);
+      clean_written <= residual_written;
     end
   end
 

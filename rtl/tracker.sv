@@ -11,6 +11,7 @@ module tracker #(
   input  logic               scan_en,
   input  logic signed [15:0] sample_i,
   input  logic signed [15:0] sample_q,
+  input  logic               sample_written,
   input  logic               decision_valid,
   input  logic               decision_bit,
   input  logic [23:0]        cfg_carrier_freq,
@@ -70,6 +71,7 @@ module tracker #(
   logic signed [11:0] orth;
   logic signed [16:0] amp_sample;
   logic take;
+  logic loop_take;
   logic bit_value;
   logic signed [11:0] rec_u;
   logic signed [11:0] rec_v;
@@ -221,11 +223,15 @@ module tracker #(
     .rec_a          (rec_a)
   );
 
+  // Hold the loops while the samples come from unwritten delay-line words,
+  // because these read as zero and would wind the gain up
+  assign loop_take = take & sample_written;
+
   error_detector u_error_detector (
     .clk         (gclk),
     .rst_n       (rst_n),
     .clear       (dp_clear),
-    .take        (take),
+    .take        (loop_take),
     .bit_value   (bit_value),
     .rec_u       (rec_u),
     .rec_v       (rec_v),

@@ -23,6 +23,7 @@ module canceller_tb;
   logic [15:0] track_phase;
   logic [15:0] track_freq;
   logic [15:0] track_amplitude;
+  logic        track_lock;
   logic        cancel_en;
   logic        table_valid;
   logic [9:0]  cfg_delay;
@@ -37,6 +38,7 @@ module canceller_tb;
   logic [31:0] win_rdata;
   logic [15:0] clean_i;
   logic [15:0] clean_q;
+  logic        clean_written;
   logic        nbr_epoch;
   logic [11:0] nbr_value;
   logic        nbr_bit;
@@ -64,8 +66,10 @@ module canceller_tb;
     .track_phase     (track_phase),
     .track_freq      (track_freq),
     .track_amplitude (track_amplitude),
+    .track_lock      (track_lock),
     .clean_i         (clean_i),
     .clean_q         (clean_q),
+    .clean_written   (clean_written),
     .nbr_epoch       (nbr_epoch),
     .nbr_value       (nbr_value),
     .nbr_bit         (nbr_bit),
@@ -82,19 +86,20 @@ module canceller_tb;
 
   // unpack one cycle of stimulus
   always_comb begin
-    rst_n = row[189];
-    dp_en = row[188];
-    dp_clear = row[187];
-    raw_i = row[186:171];
-    raw_q = row[170:155];
-    track_epoch = row[154];
-    track_value = row[153:142];
-    track_bit = row[141];
-    track_soft = row[140:135];
-    track_parity = row[134];
-    track_phase = row[133:118];
-    track_freq = row[117:102];
-    track_amplitude = row[101:86];
+    rst_n = row[190];
+    dp_en = row[189];
+    dp_clear = row[188];
+    raw_i = row[187:172];
+    raw_q = row[171:156];
+    track_epoch = row[155];
+    track_value = row[154:143];
+    track_bit = row[142];
+    track_soft = row[141:136];
+    track_parity = row[135];
+    track_phase = row[134:119];
+    track_freq = row[118:103];
+    track_amplitude = row[102:87];
+    track_lock = row[86];
     cancel_en = row[85];
     table_valid = row[84];
     cfg_delay = row[83:74];
@@ -120,8 +125,9 @@ module canceller_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       row = stimulus[cycle];
       #1;
-      $display("%0d %h %h %h %h %h %h %h %h %h %h", cycle, clean_i, clean_q, nbr_epoch,
-               nbr_value, nbr_bit, nbr_soft, nbr_parity, win_done, win_error, win_rdata);
+      $display("%0d %h %h %h %h %h %h %h %h %h %h %h", cycle, clean_i, clean_q, nbr_epoch,
+               nbr_value, nbr_bit, nbr_soft, nbr_parity, win_done, win_error, win_rdata,
+               clean_written);
       #4;
       clk = 1'b1;
       #5;

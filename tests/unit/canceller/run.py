@@ -30,11 +30,11 @@ CANCEL_FIELDS = [
     ("rst_n", 1), ("dp_en", 1), ("dp_clear", 1), ("raw_i", 16), ("raw_q", 16),
     ("track_epoch", 1), ("track_value", 12), ("track_bit", 1), ("track_soft", 6),
     ("track_parity", 1), ("track_phase", 16), ("track_freq", 16), ("track_amplitude", 16),
-    ("cancel_en", 1), ("table_valid", 1), ("cfg_delay", 10), ("cfg_deviation", 16),
+    ("track_lock", 1), ("cancel_en", 1), ("table_valid", 1), ("cfg_delay", 10), ("cfg_deviation", 16),
     ("cfg_phase", 16), ("win_req", 1), ("win_write", 1), ("win_addr", 8), ("win_wdata", 32),
 ]
 CANCEL_OUTPUTS = ["clean_i", "clean_q", "nbr_epoch", "nbr_value", "nbr_bit", "nbr_soft",
-                  "nbr_parity", "win_done", "win_error", "win_rdata"]
+                  "nbr_parity", "win_done", "win_error", "win_rdata", "clean_written"]
 
 SRAM_MODELS = {
     "sample_buffer": ["RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"],
@@ -352,7 +352,8 @@ TABLE = phase_table.table_words(gain=1.0)
 
 
 def canceller_base(seed, delay, deviation=0x0800, phase=0):
-    stimulus = Stimulus(rst_n=0, cfg_delay=delay, cfg_deviation=deviation, cfg_phase=phase)
+    stimulus = Stimulus(rst_n=0, cfg_delay=delay, cfg_deviation=deviation, cfg_phase=phase,
+                        track_lock=1)
     stimulus.hold(3)
     stimulus.hold(2, rst_n=1)
     for address, word in enumerate(TABLE):
@@ -590,6 +591,101 @@ def test_cancel_channel(seed):
     return stimulus.rows, start + len(stimulus.rows[start:]) // 2, delay
 
 
+def test_cancel_unlocked(seed):
+    stimulus, rng = canceller_base(seed, delay=45, deviation=0x0B00, phase=0x1234)
+    stimulus.hold(1, cancel_en=1, table_valid=1, track_lock=0)
+    tracker = Tracker(rng, (4, 12))
+    datapath_cycles(stimulus, rng, tracker, 6000, clear_rate=0.001)
+    return stimulus.rows
+
+
+def test_cancel_fill(seed):
+    stimulus, rng = canceller_base(seed, delay=1023, deviation=0x0C00)
+    stimulus.hold(1, cancel_en=1, table_valid=1, track_lock=0)
+    tracker = Tracker(rng, (4, 10))
+    for delay in (1023, 401, 94, 27, 1, 0):
+        stimulus.hold(2, cfg_delay=delay)
+        stimulus.pulse(dp_en=1, dp_clear=1)
+        datapath_cycles(stimulus, rng, tracker, 2 * max(delay, 1) + 200)
+    return stimulus.rows
+
+
+def fill_figures(rows, model_trace):
+    """Datapath cycles after each clear until clean_written rises, and the nonzero values in them.
+
+    Returns (delay, count, nonzero) for every clear followed by the rise.
+    """
+    figures = []
+    count = None
+    nonzero = 0
+    delay = None
+    for row, out in zip(rows, model_trace):
+        if not row.get("rst_n", 1) or not row.get("dp_en"):
+            continue
+        if row.get("dp_clear"):
+            count, nonzero, delay = 0, 0, row["cfg_delay"]
+            continue
+        if count is None:
+            continue
+        if out["clean_written"]:
+            figures.append((delay, count, nonzero))
+            count = None
+            continue
+        count += 1
+        nonzero += int(out["clean_i"] != 0 or out["clean_q"] != 0)
+    return figures
+
+
+def test_cancel_lock_change(seed):
+    stimulus, rng = canceller_base(seed, delay=33, deviation=0x0C00)
+    stimulus.hold(1, cancel_en=1, table_valid=1)
+    tracker = Tracker(rng, (4, 10))
+    countdown = rng.randrange(10, 300)
+    for _ in range(12000):
+        if rng.random() >= 0.75:
+            # a stall, with a lock value that must be ignored
+            stimulus.pulse(dp_en=0, dp_clear=0, track_lock=rng.randrange(2))
+            continue
+        changes = dict(dp_en=1, dp_clear=int(rng.random() < 0.001),
+                       raw_i=rng.randrange(-12000, 12000) & 0xFFFF,
+                       raw_q=rng.randrange(-12000, 12000) & 0xFFFF)
+        changes.update(tracker.step())
+        countdown -= 1
+        if countdown <= 0 and (changes["track_epoch"] or rng.random() < 0.5):
+            changes["track_lock"] = 1 - stimulus.state["track_lock"]
+            countdown = rng.randrange(10, 300)
+        stimulus.hold(1, **changes)
+    stimulus.hold(1, dp_en=0, dp_clear=0)
+    return stimulus.rows
+
+
+def lock_figures(rows, model_trace):
+    """Compare clean with the same stimulus and the canceller off.
+
+    The lock flag of datapath cycle m decides clean of cycle m + 4, so every value whose flag
+    was 0 must equal the canceller-off value. Returns the cycles that break this and the
+    cycles with the flag at 1 in which something was subtracted, and the cycles checked with
+    the flag at 0.
+    """
+    off_trace, _ = run_canceller_model([dict(row, cancel_en=0) for row in rows])
+    steps = [index for index, row in enumerate(rows) if row.get("rst_n", 1) and row.get("dp_en")]
+    broken = 0
+    subtracted = 0
+    checked = 0
+    for first in range(len(steps) - 3):
+        window = steps[first:first + 4]
+        if any(rows[index].get("dp_clear") for index in window) or window[-1] + 1 >= len(rows):
+            continue
+        shown = window[-1] + 1
+        same = all(model_trace[shown][port] == off_trace[shown][port] for port in ("clean_i", "clean_q"))
+        if rows[window[0]]["track_lock"]:
+            subtracted += int(not same)
+        else:
+            broken += int(not same)
+            checked += 1
+    return broken, subtracted, checked
+
+
 CANCEL_TESTS = {
     "cancel_off": test_cancel_off,
     "cancel_on": test_cancel_on,
@@ -698,7 +794,48 @@ def main():
         run_one(name, "sample_buffer", buffer_check(test))
     for name, test in CANCEL_TESTS.items():
         run_one(name, "canceller", canceller_check(test))
+    def lock_check(test):
+        def check(binary, build_dir, name):
+            rows = test(args.seed)
+            rtl = simulate(binary, rows, CANCEL_FIELDS, CANCEL_OUTPUTS, build_dir, name)
+            model, _ = run_canceller_model(rows)
+            same = compare(name, rtl, model, CANCEL_OUTPUTS)
+            broken, subtracted, checked = lock_figures(rows, model)
+            if broken:
+                print(f"  {broken} cycles subtract while the lock was 0")
+            locked = any(row.get("dp_en") and row.get("track_lock") and not row.get("dp_clear")
+                         for row in rows)
+            idle = locked and subtracted == 0
+            if idle:
+                print("  nothing was subtracted while the lock was 1")
+            note = (f"{len(rows)} cycles, {subtracted} cycles subtracted while locked, "
+                    f"{broken} of {checked} while unlocked")
+            return same and broken == 0 and not idle, note
+        return check
+
     run_one("cancel_regeneration", "canceller", regeneration_check)
+    run_one("cancel_unlocked", "canceller", lock_check(test_cancel_unlocked))
+    run_one("cancel_lock_change", "canceller", lock_check(test_cancel_lock_change))
+
+    def fill_check(binary, build_dir, name):
+        rows = test_cancel_fill(args.seed)
+        rtl = simulate(binary, rows, CANCEL_FIELDS, CANCEL_OUTPUTS, build_dir, name)
+        model, _ = run_canceller_model(rows)
+        same = compare(name, rtl, model, CANCEL_OUTPUTS)
+
+        # expect DELAY + 4 unwritten samples after each clear, all of them zero
+        figures = fill_figures(rows, rtl)
+        wrong = [(delay, count, nonzero) for delay, count, nonzero in figures
+                 if count != canceller_model.effective_delay(delay) + 4 or nonzero]
+        for delay, count, nonzero in wrong:
+            print(f"  DELAY {delay}: {count} unwritten samples, {nonzero} of them not zero")
+        complete = len(figures) == 6
+        if not complete:
+            print(f"  {len(figures)} of 6 clears reached a written sample")
+        shown = ", ".join(f"{delay}: {count}" for delay, count, _ in figures)
+        return same and not wrong and complete, f"{len(rows)} cycles, unwritten samples after a clear by DELAY {shown}"
+
+    run_one("cancel_fill", "canceller", fill_check)
     run_one("cancel_channel", "canceller", channel_check)
 
     print(f"{passed} passed, {failed} failed")

@@ -27,6 +27,7 @@ module joint_detector_tb #(
   logic [11:0] nbr_value;
   logic        nbr_bit;
   logic [5:0]  nbr_soft;
+  logic        nbr_lock;
   logic [11:0] cfg_desired_tap0;
   logic [11:0] cfg_desired_tap1;
   logic [11:0] cfg_desired_tap2;
@@ -60,6 +61,7 @@ module joint_detector_tb #(
     .nbr_value          (nbr_value),
     .nbr_bit            (nbr_bit),
     .nbr_soft           (nbr_soft),
+    .nbr_lock           (nbr_lock),
     .cfg_desired_tap0   (cfg_desired_tap0),
     .cfg_desired_tap1   (cfg_desired_tap1),
     .cfg_desired_tap2   (cfg_desired_tap2),
@@ -91,6 +93,7 @@ module joint_detector_tb #(
     {cfg_desired_tap0, cfg_desired_tap1, cfg_desired_tap2, cfg_desired_cross} = value[123:76];
     {cfg_neighbor_tap0, cfg_neighbor_tap1, cfg_neighbor_tap2, cfg_neighbor_cross} = value[75:28];
     {cfg_metric_shift, cfg_soft_shift} = value[27:22];
+    nbr_lock = value[21];
   endtask
 
   initial begin

@@ -112,7 +112,7 @@ def build_rows(rnd, cycles, cfg, desired_times, neighbor_times, channel=None, en
             row = dict(cfg)
         row.update(rst_n=0 if cycle < 3 or cycle in reset_times else 1, dp_en=1, dp_clear=0,
                    epoch=0, mf_value=rnd.randrange(4096), nbr_epoch=0, nbr_value=rnd.randrange(4096),
-                   nbr_bit=rnd.randrange(2), nbr_soft=rnd.randrange(64))
+                   nbr_bit=rnd.randrange(2), nbr_soft=rnd.randrange(64), nbr_lock=1)
         if cycle in clear_times:
             row["dp_clear"] = 1
         elif rnd.random() > enable:
@@ -252,10 +252,60 @@ def case_absent(rnd, cycles):
     return build_rows(rnd, cycles, cfg, desired, neighbor, enable=0.85, clear_times=clears), None
 
 
+def case_unlocked(rnd, cycles):
+    cfg = channel_config(rnd)
+    channel = Channel(rnd, cfg, 60)
+    bit = rnd.uniform(4.3, 6.0)
+    desired = schedule(rnd, cycles, bit, 0.3, 4)
+    neighbor = schedule(rnd, cycles, bit / rnd.uniform(0.5, 1.9), 0.5, 2)
+    clears = {rnd.randrange(cycles // 4, cycles) for _ in range(2)}
+    rows = build_rows(rnd, cycles, cfg, desired, neighbor, channel, clear_times=clears)
+    for row in rows:
+        row["nbr_lock"] = 0
+    return insert_stalls(rnd, rows, 0.1), None
+
+
+def case_lock_change(rnd, cycles):
+    cfg = channel_config(rnd)
+    channel = Channel(rnd, cfg, 60)
+    bit = rnd.uniform(4.3, 6.0)
+    desired = schedule(rnd, cycles, bit, 0.3, 4)
+    neighbor = schedule(rnd, cycles, bit / rnd.uniform(1.2, 1.9), 0.5, 2)
+    clears = {rnd.randrange(cycles // 4, cycles) for _ in range(3)}
+    rows = build_rows(rnd, cycles, cfg, desired, neighbor, channel, clear_times=clears)
+
+    # change the lock at random, some changes just before or on an epoch
+    epochs = sorted(desired)
+    lock = 0
+    change = rnd.randrange(20, 400)
+    for cycle, row in enumerate(rows):
+        if cycle == change:
+            lock = 1 - lock
+            change = cycle + rnd.randrange(20, 400)
+            if rnd.random() < 0.4:
+                later = [epoch for epoch in epochs if epoch > change]
+                if later:
+                    change = later[0] - rnd.randrange(2)
+        row["nbr_lock"] = lock
+    return insert_stalls(rnd, rows, 0.2), None
+
+
+def insert_stalls(rnd, rows, rate):
+    """Add cycles with dp_en at 0 between the rows, with inputs that must be ignored."""
+    stalled = []
+    for row in rows:
+        while row["rst_n"] and rnd.random() < rate:
+            stalled.append(dict(row, dp_en=0, dp_clear=0, epoch=rnd.randrange(2),
+                                nbr_epoch=rnd.randrange(2), nbr_lock=rnd.randrange(2)))
+        stalled.append(row)
+    return stalled
+
+
 CASES = {
     "clean": case_clean, "crowded": case_crowded, "typical": case_typical, "random": case_random, "stalls": case_stalls, "clears": case_clears,
     "silent": case_silent, "dense": case_dense, "fast": case_fast, "extremes": case_extremes,
-    "config": case_config, "absent": case_absent,
+    "config": case_config, "absent": case_absent, "unlocked": case_unlocked,
+    "lock_change": case_lock_change,
 }
 
 
@@ -328,6 +378,26 @@ def check_latency(rows, expected):
     return errors
 
 
+def sent_in_locked_steps(rows, channel):
+    """The sent neighbor bits whose step sampled the lock at 1, in order."""
+    kept = []
+    pending = []
+    locked = 0
+    strobe = 0
+    for row in rows:
+        if not row["rst_n"] or not row["dp_en"]:
+            continue
+        if row["nbr_epoch"]:
+            pending.append(channel.neighbor_sent[strobe])
+            strobe += 1
+        if row["epoch"]:
+            if locked:
+                kept += pending
+            pending = []
+        locked = row["nbr_lock"]
+    return kept
+
+
 def check_decisions(rows, expected, channel):
     """Count decided bits that differ from the sent bits of a clean channel."""
     desired = []
@@ -338,10 +408,81 @@ def check_decisions(rows, expected, channel):
                 desired.append(out["word_dbit"])
             if out["word_nsoft"]:
                 neighbor.append(out["word_nbit"])
+    neighbor_sent = sent_in_locked_steps(rows, channel)
     errors = sum(a != b for a, b in zip(desired, channel.desired_sent))
-    errors += sum(a != b for a, b in zip(neighbor, channel.neighbor_sent))
-    short = len(desired) < len(channel.desired_sent) - 40 or len(neighbor) < len(channel.neighbor_sent) - 80
+    errors += sum(a != b for a, b in zip(neighbor, neighbor_sent))
+    short = len(desired) < len(channel.desired_sent) - 40 or len(neighbor) < len(neighbor_sent) - 80
     return errors + int(short)
+
+
+def check_steps(rows, expected):
+    """Count steps whose words break the lock rule, from the stimulus alone.
+
+    A step sampled unlocked leaves one main word with a neighbor soft value of 0 and no extra
+    word. Any other step with k neighbor epochs leaves min(k, 3) - 1 extra words, then a main
+    word whose neighbor soft value is 0 only for k = 0. Stretches between clears in which two
+    epochs come closer than 4 datapath cycles are skipped, because their steps are undefined.
+    """
+    errors = 0
+    checked = 0
+    steps = []
+    words = []
+    crowded = False
+
+    def settle():
+        nonlocal errors, checked
+        if crowded:
+            return
+        position = 0
+        for sampled, count in steps:
+            extra = min(count, 3) - 1 if sampled and count >= 2 else 0
+            group = words[position:position + extra + 1]
+            if len(group) < extra + 1:
+                # a clear may cut a step after some of its extra words
+                errors += int(any(word["word_dsoft"] != 0 for word in group))
+                position += len(group)
+                break
+            position += extra + 1
+            main = group[-1]
+            extras_ok = all(word["word_dsoft"] == 0 for word in group[:-1])
+            main_ok = main["word_dsoft"] != 0 and (main["word_nsoft"] == 0) == (not sampled or count == 0)
+            errors += int(not (extras_ok and main_ok))
+            checked += 1
+        errors += int(position != len(words))
+
+    locked = 0
+    strobes = 0
+    since_epoch = 4
+    for row, out in zip(rows, expected):
+        if not row["rst_n"] or (row["dp_en"] and row["dp_clear"]):
+            settle()
+            steps, words, crowded = [], [], False
+            locked = 0
+            strobes = 0
+            since_epoch = 4
+            continue
+        if not row["dp_en"]:
+            continue
+        since_epoch += 1
+        strobes += row["nbr_epoch"]
+        if row["epoch"]:
+            crowded = crowded or since_epoch < 4
+            since_epoch = 0
+            steps.append((locked, strobes))
+            strobes = 0
+        locked = row["nbr_lock"]
+        if out["word_valid"]:
+            words.append(out)
+    settle()
+    return errors, checked
+
+
+def check_unlocked(rows, expected, num_states):
+    """Count cycles that differ from the same stimulus without neighbor strobes."""
+    silent = [dict(row, nbr_epoch=0) for row in rows]
+    reference = expected_rows(silent, num_states)[0]
+    return sum(any(out[name] != other[name] for name in out if name != "nbr_dropped")
+               for out, other in zip(expected, reference))
 
 
 def pack_stimulus(row):
@@ -353,7 +494,8 @@ def pack_stimulus(row):
         value = value << 12 | (row[name] & 0xFFF)
     value = value << 3 | (row["cfg_metric_shift"] & 7)
     value = value << 3 | (row["cfg_soft_shift"] & 7)
-    return value << 22
+    value = value << 1 | (row["nbr_lock"] & 1)
+    return value << 21
 
 
 def pack_expected(out):
@@ -447,11 +589,13 @@ def main():
             miscounted = abs(dropped - count_dropped(rows))
             late = check_latency(rows, expected)
             wrong = check_decisions(rows, expected, channel) if channel and name in ("clean", "crowded") else 0
+            broken, steps = check_steps(rows, expected)
+            differ = check_unlocked(rows, expected, num_states) if name == "unlocked" else 0
             folder = work / f"{name}_{num_states}"
             write_case(folder, rows, expected)
             result = run_bench(bench, folder, seed, args.icarus)
             ok = (result is not None and result[1] == 0 and result[0] == len(rows) and spread_ok
-                  and late == 0 and wrong == 0 and miscounted == 0)
+                  and late == 0 and wrong == 0 and miscounted == 0 and broken == 0 and differ == 0)
             passed += int(ok)
             failed += int(not ok)
             status = "passed" if ok else "FAILED"
@@ -460,8 +604,11 @@ def main():
             spread += f", {late} late tentative decisions" if late else ""
             spread += f", {wrong} wrong decisions" if wrong else ""
             spread += f", {miscounted} neighbor drops miscounted" if miscounted else ""
+            spread += f", {broken} steps against the lock rule" if broken else ""
+            spread += f", {differ} cycles unlike the run without strobes" if differ else ""
             print(f"{name} at {num_states} states: {len(rows)} cycles, {words} words ({extra} extra, "
-                  f"{dropped} neighbor bits dropped), {detail}{spread}: {status}", flush=True)
+                  f"{dropped} neighbor bits dropped), {steps} steps checked for the lock rule, "
+                  f"{detail}{spread}: {status}", flush=True)
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

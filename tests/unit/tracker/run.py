@@ -49,6 +49,9 @@ CASES = [
     {"name": "latency_1", "own": False, "rate": 0.5 * DESIRED_RATE, "ppm": -50.0,
      "carrier": -60e3, "guess": 0.0, "ebn0": 8.0, "cycles": 120000, "other": None,
      "latency": 1},
+    {"name": "delay_fill", "own": False, "rate": DESIRED_RATE, "ppm": 50.0,
+     "carrier": 80e3, "guess": 0.0, "ebn0": 8.0, "cycles": 60000, "other": None,
+     "fill": 405},
 ]
 
 AMPLITUDE = 5000.0
@@ -141,6 +144,10 @@ def run_model(case, folder, seed):
         clear = datapath == CLEAR_AT
         inputs = {"sample_i": int(sample_i[datapath]) & 0xFFFF,
                   "sample_q": int(sample_q[datapath]) & 0xFFFF}
+
+        # feed zeros from unwritten delay-line words after the clear
+        if CLEAR_AT < datapath <= CLEAR_AT + case.get("fill", 0):
+            inputs = {"sample_i": 0, "sample_q": 0, "sample_written": 0}
         if not case["own"]:
             answer = answers.pop(datapath, None)
             if answer is not None and rnd.random() > 0.01:
@@ -155,7 +162,7 @@ def run_model(case, folder, seed):
             epochs.append((datapath, signed(out["mf_value"], 12), out["lock"],
                            out["amplitude"], signed(out["carrier_freq"], 16)))
         word = ((1 << 39) | (int(clear) << 38) | (inputs.get("decision_valid", 0) << 37)
-                | (inputs.get("decision_bit", 0) << 36)
+                | (inputs.get("decision_bit", 0) << 36) | (inputs.get("sample_written", 1) << 35)
                 | (inputs["sample_i"] << 16) | inputs["sample_q"])
         stimulus.append(word)
         if clear:
@@ -173,7 +180,8 @@ def run_model(case, folder, seed):
     (folder / "count.hex").write_text("%08x\n" % cycles)
     (folder / "stimulus.hex").write_text("".join("%010x\n" % w for w in stimulus))
     (folder / "expected.hex").write_text("".join("%018x\n" % w for w in expected))
-    return {"wanted": wanted, "carrier": carrier, "epochs": epochs, "last_clear": last_clear}
+    return {"wanted": wanted, "carrier": carrier, "epochs": epochs, "last_clear": last_clear,
+            "amp_ref": config["cfg_amp_ref"]}
 
 
 def run_rtl(binary, folder):
@@ -226,6 +234,15 @@ def functional_checks(case, record):
         return checks
     if "half_period" in case:
         return checks
+    if "fill" in case:
+        # A gain wound up on the zeros puts the first values near full scale
+        # (median about 1,900 against 531 in the model when the loops run on)
+        written = CLEAR_AT + case["fill"] + 40
+        first = sorted(abs(e[1]) for e in [e for e in epochs if e[0] > written][:32])
+        median = first[len(first) // 2]
+        reference = record["amp_ref"]
+        checks.append(("median |mf_value| %d over the first 32 epochs after the fill, AMP_REF %d"
+                       % (median, reference), reference // 2 <= median <= 2 * reference))
     wanted = record["wanted"]
     start = int(round(record["last_clear"] / wanted.samples_per_bit))
     errors, total = bit_errors(epochs, wanted.bits, start)

@@ -12,6 +12,7 @@ module tracker_tb;
   logic dp_clear;
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
+  logic sample_written;
   logic decision_valid;
   logic decision_bit;
 
@@ -62,6 +63,7 @@ module tracker_tb;
     .scan_en          (1'b0),
     .sample_i         (sample_i),
     .sample_q         (sample_q),
+    .sample_written   (sample_written),
     .decision_valid   (decision_valid),
     .decision_bit     (decision_bit),
     .cfg_carrier_freq (cfg_carrier_freq),
@@ -140,6 +142,7 @@ module tracker_tb;
     dp_clear = 1'b0;
     sample_i = '0;
     sample_q = '0;
+    sample_written = 1'b1;
     decision_valid = 1'b0;
     decision_bit = 1'b0;
     repeat (3) @(negedge clk);
@@ -153,6 +156,7 @@ module tracker_tb;
       dp_clear = stimulus[cycle][38];
       decision_valid = stimulus[cycle][37];
       decision_bit = stimulus[cycle][36];
+      sample_written = stimulus[cycle][35];
       sample_i = stimulus[cycle][31:16];
       sample_q = stimulus[cycle][15:0];
       if (actual !== expected[cycle]) begin
