@@ -93,8 +93,8 @@
       "+test=top_rate_offset",
       "+test=canceller_alignment",
       "+test=neighbor_absent",
-      "+test=sample_gaps",
-      "+test=record_replay"
+      "+test=record_replay",
+      "+test=slow_clk"
     ]
   },
   "spec": "doc/specification.rst",

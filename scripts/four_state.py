@@ -37,12 +37,23 @@ DATA = {
     "scan_out": "used in shift mode only",
 }
 
-# Reads that the bench makes, each must end OKAY with known data
-READS = ["ID", "CTRL"]
+# Cases of the bench: idle after both resets, then rst_n alone and hresetn
+# alone, each while the datapath runs and a replay is busy
+CASES = ["idle", "clk_reset", "hclk_reset"]
 
-OUTPUT_LINE = re.compile(r"OUTPUT (\w+) samples (\d+) unknown (\d+) first (-?[\d.]+) "
+# Reads that the bench makes in each case, each must end OKAY with known data.
+# STATUS is read before the reset and must show the replay busy.
+READS = {
+    "idle": ["ID", "CTRL"],
+    "clk_reset": ["STATUS", "ID", "CTRL"],
+    "hclk_reset": ["STATUS", "ID", "CTRL"],
+}
+
+OUTPUT_LINE = re.compile(r"OUTPUT (\w+) (\w+) samples (\d+) unknown (\d+) first (-?[\d.]+) "
                          r"qualified (\d+) qualified_unknown (\d+)$")
-READ_LINE = re.compile(r"READ (\w+) address ([0-9a-f]{3}) cycles (\d+) readyout (\S) resp (\S) data (\S{8})$")
+READ_LINE = re.compile(r"READ (\w+) (\w+) address ([0-9a-f]{3}) cycles (\d+) readyout (\S) resp (\S) "
+                       r"data (\S{8})$")
+WRITE_LINE = re.compile(r"WRITE (\w+) address ([0-9a-f]{3}) cycles (\d+) readyout (\S) resp (\S)$")
 
 results = []
 
@@ -52,29 +63,34 @@ def report(item, passed, figure):
     print(f"{'PASS' if passed else 'FAIL'} {item}: {figure}", flush=True)
 
 
-def judge_output(name, samples, unknown, first, qualified, qualified_unknown):
+def judge_output(case, name, samples, unknown, first, qualified, qualified_unknown):
+    item = f"{case} {name}"
     figure = f"{unknown} of {samples} samples unknown"
     if unknown:
         figure += f", first at {first:.3f} ns"
     if name in CONTROL:
-        report(name, samples > 0 and unknown == 0, figure)
+        report(item, samples > 0 and unknown == 0, figure)
     elif name == "scan_out":
-        report(name, True, figure + " (" + DATA[name] + ")")
+        report(item, True, figure + " (" + DATA[name] + ")")
     else:
         figure += f", {qualified_unknown} of {qualified} qualified samples unknown"
-        report(name, qualified_unknown == 0, figure)
+        report(item, qualified_unknown == 0, figure)
 
 
-def judge_read(label, cycles, readyout, resp, data):
+def judge_read(case, label, cycles, readyout, resp, data):
     figure = f"readyout {readyout} resp {resp} data 0x{data} after {cycles} hclk cycles"
-    report(f"read {label}", readyout == "1" and resp == "0" and re.fullmatch(r"[0-9a-f]{8}", data) is not None, figure)
+    passed = readyout == "1" and resp == "0" and re.fullmatch(r"[0-9a-f]{8}", data) is not None
+    if passed and label == "STATUS":
+        passed = int(data, 16) & 1 == 1
+        figure += ", replay busy" if passed else ", replay not busy"
+    report(f"{case} read {label}", passed, figure)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Checks that no control output of the top is unknown after reset.")
     parser.add_argument("--source", default=ROOT, help="folder with design.json and the RTL it lists")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "four_state", "run"))
-    parser.add_argument("--timeout", type=float, default=120.0, help="seconds for each of compile and simulation")
+    parser.add_argument("--timeout", type=float, default=300.0, help="seconds for each of compile and simulation")
     arguments = parser.parse_args()
 
     source = os.path.abspath(arguments.source)
@@ -126,16 +142,21 @@ def main():
                 line = line.strip()
                 output = OUTPUT_LINE.match(line)
                 read = READ_LINE.match(line)
+                write = WRITE_LINE.match(line)
                 if line.startswith("PROGRESS "):
                     print("  " + line[len("PROGRESS "):], flush=True)
-                elif output and output.group(1) in CONTROL.keys() | DATA.keys() and output.group(1) not in seen:
-                    name = output.group(1)
-                    seen.add(name)
-                    judge_output(name, int(output.group(2)), int(output.group(3)), float(output.group(4)),
-                                 int(output.group(5)), int(output.group(6)))
-                elif read and read.group(1) in READS and "read " + read.group(1) not in seen:
-                    seen.add("read " + read.group(1))
-                    judge_read(*read.group(1, 3, 4, 5, 6))
+                elif (output and output.group(1) in CASES and output.group(2) in CONTROL.keys() | DATA.keys()
+                      and " ".join(output.group(1, 2)) not in seen):
+                    seen.add(" ".join(output.group(1, 2)))
+                    judge_output(output.group(1), output.group(2), int(output.group(3)), int(output.group(4)),
+                                 float(output.group(5)), int(output.group(6)), int(output.group(7)))
+                elif (read and read.group(2) in READS.get(read.group(1), [])
+                      and f"{read.group(1)} read {read.group(2)}" not in seen):
+                    seen.add(f"{read.group(1)} read {read.group(2)}")
+                    judge_read(*read.group(1, 2, 4, 5, 6, 7))
+                elif write:
+                    report(f"{write.group(1)} write {write.group(2)}", False,
+                           f"readyout {write.group(4)} resp {write.group(5)} after {write.group(3)} hclk cycles")
                 elif line.startswith("DONE "):
                     done = True
                 elif line.startswith("TIMEOUT "):
@@ -144,9 +165,10 @@ def main():
                     report("simulation log", False, f"unexpected line '{line}'")
         status = process.wait()
         timer.cancel()
-        for item in list(CONTROL) + list(DATA) + ["read " + label for label in READS]:
-            if item not in seen:
-                report(item, False, f"absent from {log}")
+        for case in CASES:
+            for item in list(CONTROL) + list(DATA) + ["read " + label for label in READS[case]]:
+                if f"{case} {item}" not in seen:
+                    report(f"{case} {item}", False, f"absent from {log}")
         if status < 0:
             raise RuntimeError(f"vvp stopped after {arguments.timeout:.0f} s, see {log}")
         if status != 0:

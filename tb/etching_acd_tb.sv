@@ -13,6 +13,7 @@ module etching_acd_tb;
   int    seed = 1;
   real   clk_period = 8.51;
   real   hclk_period = 20.0;
+  real   clk_offset = 0.0;
   time   run_limit_ns = 3_000_000;
 
   // clocks and CLK reset
@@ -114,26 +115,53 @@ module etching_acd_tb;
     .dec_ready    (dec_ready)
   );
 
-  // clock generators
+  // The slowest clk that the bridge allows is 5/7 of the hclk period. These
+  // two periods are exactly 7 to 5 on the 1 ps grid, so the phases repeat.
+  localparam real SLOW_HCLK_NS = 20.006;
+  localparam real SLOW_CLK_NS = 14.290;
+
+  // clock periods and generators
   initial begin
-    if ($value$plusargs("period_ns=%f", clk_period))
-      $display("clk period %0.3f ns", clk_period);
-    forever begin
-      #(clk_period / 2.0);
-      clk = ~clk;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("hclk_period_ns=%f", hclk_period));
+    if (test == "slow_clk") begin
+      hclk_period = SLOW_HCLK_NS;
+      clk_period = SLOW_CLK_NS;
+      void'($value$plusargs("slow_period_ns=%f", clk_period));
+      // place a clk edge 1 ps ahead of the hclk edge of every fifth cycle
+      clk_offset = 3.301 + hclk_period / 2.0 - 0.001 - clk_period / 2.0;
     end
+    $display("clk period %0.3f ns, hclk period %0.3f ns", clk_period, hclk_period);
+    fork
+      begin
+        if (clk_offset > 0.0)
+          #(clk_offset);
+        forever begin
+          #(clk_period / 2.0);
+          clk = ~clk;
+        end
+      end
+      begin
+        // An offset of 3,301 ps keeps hclk edges off clk edges, which fall on multiples of 5 ps.
+        #(3.301);
+        forever begin
+          #(hclk_period / 2.0);
+          hclk = ~hclk;
+        end
+      end
+    join
   end
 
-  initial begin
-    if ($value$plusargs("hclk_period_ns=%f", hclk_period))
-      $display("hclk period %0.3f ns", hclk_period);
-    // An offset of 3,301 ps keeps hclk edges off clk edges, which fall on multiples of 5 ps.
-    #(3.301);
-    forever begin
-      #(hclk_period / 2.0);
-      hclk = ~hclk;
-    end
-  end
+  // last rising edges, for placing a transfer against both clocks
+  realtime clk_rise = 0.0;
+  realtime hclk_rise = 0.0;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  always @(posedge hclk)
+    hclk_rise = $realtime;
 
   // ------------------------------------------------------------------
   // case files
@@ -1228,6 +1256,12 @@ module etching_acd_tb;
              meta[META_NEIGHBOR_DROP]);
   endtask
 
+  // Run the case again with gaps, from a new reset, because all twelve runs are in use.
+  task automatic run_neighbor_slow();
+    run_case(case_name == "" ? "neighbor_slow" : case_name, 0);
+    run_case(case_name == "" ? "neighbor_slow" : case_name, 35);
+  endtask
+
   // Run the limits case after it, from a new reset, because all twelve runs are in use.
   task automatic run_neighbor_absent();
     run_case(case_name == "" ? "neighbor_absent" : case_name, 0);
@@ -1359,6 +1393,131 @@ module etching_acd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // the slowest clk against hclk
+
+  // hclk edge among the next ones that the following clk edge trails most
+  task automatic pick_request_edge(input int from, input int number, output realtime request_edge,
+                                   output realtime first_clk);
+    realtime candidate;
+    realtime next_clk;
+    request_edge = 0.0;
+    first_clk = 0.0;
+    for (int k = from; k < from + number; k++) begin
+      candidate = hclk_rise + k * hclk_period;
+      next_clk = clk_rise + ($floor((candidate - clk_rise) / clk_period) + 1.0) * clk_period;
+      if (next_clk - candidate < 0.0005)
+        next_clk += clk_period;
+      if (next_clk - candidate > first_clk - request_edge) begin
+        request_edge = candidate;
+        first_clk = next_clk;
+      end
+    end
+  endtask
+
+  // A MEM_DATA write whose request the CLK side took at the last clk edge
+  // before hresetn falls is still served, 6 clk cycles long, when the next
+  // request arrives. Its acknowledge must come before the CLK side sees that
+  // request, or the next write gets it and is lost.
+  task automatic slow_hclk_reset(input int trial, input int position);
+    int slot;
+    logic [11:0] address;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    realtime request_edge;
+    realtime first_clk;
+    realtime fall;
+
+    address = 12'h200 + 12'(trial);
+    old_word = $urandom();
+    new_word = ~old_word;
+    u_ahb.write_ok(REG_MEM_ADDR, address);
+    u_ahb.write_ok(REG_MEM_DATA, old_word);
+    u_ahb.write_ok(REG_MEM_ADDR, address);
+    u_ahb.drain();
+
+    // The request rises two hclk edges after the master drives the address.
+    @(posedge hclk);
+    #(1ps);
+    pick_request_edge(8, 10, request_edge, first_clk);
+    while ($realtime < request_edge - 3.0 * hclk_period - 0.0005)
+      @(posedge hclk);
+    #(1ps);
+    u_ahb.issue(REG_MEM_DATA, 1'b1, new_word, slot);
+
+    // hresetn between the clk edge that takes the request and the next hclk edge
+    case (position)
+      0:       fall = first_clk + 0.001;
+      1:       fall = (first_clk + request_edge + hclk_period) / 2.0;
+      default: fall = request_edge + hclk_period - 0.001;
+    endcase
+    #(fall - $realtime);
+    if (u_ahb.data_slot != slot)
+      fail($sformatf("slow_clk trial %0d: the write is not in its data phase at %0t", trial, $time));
+    $display("%0t: hresetn falls %0.3f ns after the request, %0.3f ns after the clk edge that took it",
+             $time, fall - request_edge, fall - first_clk);
+    u_ahb.reset_assert();
+
+    // release at the next hclk edge but one, with a write in its address phase
+    @(posedge hclk);
+    #(1ps);
+    u_ahb.issue(REG_REPLAY_WORDS, 1'b1, 32'h0000_5100 + trial, slot);
+    u_ahb.reset_release(1);
+    u_ahb.wait_slot(slot);
+    if (u_ahb.op_resp[slot] != RESP_OKAY)
+      fail($sformatf("slow_clk trial %0d: write in the first cycle after hresetn answered %0d", trial,
+                     u_ahb.op_resp[slot]));
+    u_ahb.expect_read(REG_REPLAY_WORDS, 32'h0000_5100 + trial);
+
+    // the write in flight took effect once
+    u_ahb.expect_read(REG_MEM_ADDR, address + 1);
+    u_ahb.write_ok(REG_MEM_ADDR, address);
+    u_ahb.read_ok(REG_MEM_DATA, data);
+    if (data != new_word)
+      fail($sformatf("slow_clk trial %0d: word 0x%08h after the write in flight, expected 0x%08h", trial, data,
+                     new_word));
+  endtask
+
+  task automatic run_slow_clk();
+    logic [31:0] pattern [16];
+
+    load_case(case_name == "" ? "replay_signature" : case_name);
+    bring_up();
+
+    // the specification gives wait states only at 117.5 and 50 MHz
+    u_ahb.timing_check = 0;
+    $display("%0t: clk at %0.4f of the hclk period", $time, clk_period / hclk_period);
+
+    $display("%0t: registers", $time);
+    check_reset_values("after reset");
+    check_field_bits();
+    check_read_only();
+    back_to_back();
+    expect_fast_error(12'h0FC, 1'b0, 3'd2, "unmapped read");
+
+    $display("%0t: memory window", $time);
+    for (int i = 0; i < 16; i++)
+      pattern[i] = $urandom();
+    u_ahb.write_ok(REG_MEM_ADDR, 32'h0000_0FF8);
+    for (int i = 0; i < 16; i++)
+      u_ahb.write_ok(REG_MEM_DATA, pattern[i]);
+    u_ahb.expect_read(REG_MEM_ADDR, 32'h0000_0008);
+    u_ahb.write_ok(REG_MEM_ADDR, 32'h0000_0FF8);
+    for (int i = 0; i < 16; i++)
+      u_ahb.expect_read(REG_MEM_DATA, pattern[i]);
+    load_table();
+    u_ahb.write_ok(REG_MEM_ADDR, MEM_TABLE | 32'h080);
+    u_ahb.expect_read(REG_MEM_DATA, table_words[128]);
+    u_ahb.expect_read(REG_MEM_DATA, table_words[129]);
+
+    $display("%0t: hresetn with a MEM_DATA write in flight", $time);
+    for (int trial = 0; trial < 9; trial++)
+      slow_hclk_reset(trial, trial % 3);
+    u_ahb.expect_read(REG_MEM_ADDR, 32'h0000_0209);
+    check_id();
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection and watchdog
 
   initial begin
@@ -1384,9 +1543,10 @@ module etching_acd_tb;
       "ahb":              run_ahb();
       "backpressure":     run_backpressure();
       "neighbor_fast",
-      "neighbor_slow",
       "top_rate_offset":  run_case(case_name == "" ? test : case_name, 0);
+      "neighbor_slow":    run_neighbor_slow();
       "sample_gaps":      run_case(case_name == "" ? "neighbor_slow" : case_name, 35);
+      "slow_clk":         run_slow_clk();
       "neighbor_absent":  run_neighbor_absent();
       "canceller_alignment": run_canceller_alignment();
       "record_replay":    run_record_replay();

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Four-state check on faulty copies of the RTL
 
+import argparse
 import json
 import os
 import re
@@ -10,7 +11,6 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 CHECK = os.path.join(ROOT, "scripts", "four_state.py")
-WORK = os.path.join(ROOT, "build", "four_state", "faults")
 
 
 def run_check(source, work, path=None):
@@ -28,28 +28,45 @@ def run_check(source, work, path=None):
     return result.returncode, items
 
 
-# Remove one assignment from the reset branches of a file
-def drop_reset(text, reset, assignment):
-    line = re.compile(r"^[ \t]*" + re.escape(assignment) + r"[ \t]*\n", re.M)
+# Replace one assignment in the reset branches of a file, or remove it
+def edit_reset(text, reset, assignment, replacement=""):
+    line = re.compile(r"^([ \t]*)" + re.escape(assignment) + r"[ \t]*\n", re.M)
     edited = ""
     position = 0
-    removed = 0
+    changed = 0
     for start in (found.end() for found in re.finditer(re.escape(f"if (!{reset}) begin"), text)):
         end = text.index("end else", start)
-        branch, count = line.subn("", text[start:end])
+        branch, count = line.subn(lambda found: found.group(1) + replacement + "\n" if replacement else "",
+                                  text[start:end])
         edited += text[position:start] + branch
         position = end
-        removed += count
-    if removed != 1:
-        raise RuntimeError(f"'{assignment}' found {removed} times in the reset branches")
+        changed += count
+    if changed != 1:
+        raise RuntimeError(f"'{assignment}' found {changed} times in the reset branches")
     return edited + text[position:]
+
+
+# Replace one line of a file
+def edit_line(text, line, replacement):
+    if text.count(line) != 1:
+        raise RuntimeError(f"'{line.strip()}' found {text.count(line)} times")
+    return text.replace(line, replacement)
 
 
 FAULTS = [
     ("dec_valid without reset", "rtl/output_formatter.sv",
-     lambda text: drop_reset(text, "rst_n", "dec_valid <= 1'b0;"), None, "dec_valid"),
+     lambda text: edit_reset(text, "rst_n", "dec_valid <= 1'b0;"), None, "idle dec_valid"),
     ("ahb_readyout without reset", "rtl/ahb_slave.sv",
-     lambda text: drop_reset(text, "hresetn", "ahb_readyout <= 1'b1;"), None, "ahb_readyout"),
+     lambda text: edit_reset(text, "hresetn", "ahb_readyout <= 1'b1;"), None, "idle ahb_readyout"),
+    ("dec_valid reset to unknown", "rtl/output_formatter.sv",
+     lambda text: edit_reset(text, "rst_n", "dec_valid <= 1'b0;", "dec_valid <= 1'bx;"), None,
+     "clk_reset dec_valid"),
+    ("ahb_readyout reset to unknown", "rtl/ahb_slave.sv",
+     lambda text: edit_reset(text, "hresetn", "ahb_readyout <= 1'b1;", "ahb_readyout <= 1'bx;"), None,
+     "hclk_reset ahb_readyout"),
+    ("replay from words never written", "rtl/replay_control.sv",
+     lambda text: edit_line(text, "      read_addr <= replay_addr;\n", "      read_addr <= replay_addr ^ 12'h800;\n"),
+     None, "clk_reset dec_data"),
     ("truncated output formatter", "rtl/output_formatter.sv",
      lambda text: text[:len(text) // 2], None, "simulation"),
     ("no iverilog on the path", None, None, "/nonexistent", "simulation"),
@@ -78,17 +95,20 @@ def make_copy(folder, name, edit):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Runs the four-state check on faulty copies of the RTL.")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "four_state", "faults"))
+    work = os.path.abspath(parser.parse_args().work)
     passed = 0
     failed = 0
-    os.makedirs(WORK, exist_ok=True)
+    os.makedirs(work, exist_ok=True)
 
     # check the RTL as it is
     print(f"checking the RTL in {ROOT}", flush=True)
-    _, clean = run_check(ROOT, os.path.join(WORK, "clean"))
+    _, clean = run_check(ROOT, os.path.join(work, "clean"))
 
     # check each faulty copy
     for name, path, edit, search_path, item in FAULTS:
-        folder = os.path.join(WORK, re.sub(r"\W+", "_", name))
+        folder = os.path.join(work, re.sub(r"\W+", "_", name))
         print(f"checking with {name}", flush=True)
         try:
             make_copy(os.path.join(folder, "source"), path, edit)
