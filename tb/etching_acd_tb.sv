@@ -195,17 +195,37 @@ module etching_acd_tb;
     $fclose(fd);
   endtask
 
+  // Count the values of a hex file. Verilator turns an X preset into a random
+  // value, so a short file is found by counting, not by unknown entries.
+  function automatic int count_values(input string path);
+    int fd;
+    int values;
+    logic [31:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    values = 0;
+    while ($fscanf(fd, "%h", value) == 1)
+      values++;
+    $fclose(fd);
+    return values;
+  endfunction
+
+  // stop at once when a case file holds fewer values than the bench reads
+  task automatic require_values(input string path, input int wanted);
+    int found;
+    found = count_values(path);
+    if (found < wanted) begin
+      fail($sformatf("%s holds %0d values, %0d needed", path, found, wanted));
+      finish_bench();
+    end
+  endtask
+
   task automatic load_case(input string name);
     case_dir = {"tests/cases/", name, "/"};
     require_file({case_dir, "meta.hex"});
-    for (int i = 0; i < META_LINES; i++)
-      meta[i] = 32'hx;
+    require_values({case_dir, "meta.hex"}, META_LINES);
     $readmemh({case_dir, "meta.hex"}, meta);
-    for (int i = 0; i < META_LINES; i++)
-      if ($isunknown(meta[i])) begin
-        fail($sformatf("%smeta.hex has no line %0d", case_dir, i));
-        finish_bench();
-      end
 
     sample_count = meta[META_SAMPLES];
     word_count = meta[META_WORDS];
@@ -1262,16 +1282,19 @@ module etching_acd_tb;
     run_case(case_name == "" ? "neighbor_slow" : case_name, 35);
   endtask
 
-  // Run the limits case after it, from a new reset, because all twelve runs are in use.
-  task automatic run_neighbor_absent();
-    run_case(case_name == "" ? "neighbor_absent" : case_name, 0);
-    if (case_name == "")
-      run_case("limits", 0);
-  endtask
-
   // desired bit errors of the main words against the transmitted bits
   logic [1:0]  truth [u_sink.MAX_WORDS];
   logic [31:0] figure [3];
+
+  // read the transmitted bits and the case's error figures
+  task automatic load_figures();
+    require_file({case_dir, "truth.hex"});
+    require_file({case_dir, "figure.hex"});
+    require_values({case_dir, "truth.hex"}, meta[META_MAIN_WORDS]);
+    require_values({case_dir, "figure.hex"}, 3);
+    $readmemh({case_dir, "truth.hex"}, truth);
+    $readmemh({case_dir, "figure.hex"}, figure);
+  endtask
 
   task automatic count_errors(output int errors, output int checked);
     int main_index;
@@ -1297,10 +1320,7 @@ module etching_acd_tb;
     int checked_off;
 
     load_case(case_name == "" ? "canceller_alignment" : case_name);
-    require_file({case_dir, "truth.hex"});
-    require_file({case_dir, "figure.hex"});
-    $readmemh({case_dir, "truth.hex"}, truth);
-    $readmemh({case_dir, "figure.hex"}, figure);
+    load_figures();
     bring_up();
     configure();
 
@@ -1328,6 +1348,101 @@ module etching_acd_tb;
       fail($sformatf("canceller off: %0d errors, the case gives %0d", errors_off, figure[1]));
     if (errors_off <= errors)
       fail($sformatf("the canceller removes nothing: %0d errors without it, %0d with it", errors_off, errors));
+  endtask
+
+  // With the neighbor tracker disabled no word may carry a neighbor field or the neighbor lock flag.
+  task automatic check_unlocked_words(input string what);
+    int flagged;
+    flagged = 0;
+    for (int i = 0; i < u_sink.received && i < u_sink.MAX_WORDS; i++)
+      if (u_sink.taken[i][14] || neighbor_soft(u_sink.taken[i]) != 0 || desired_soft(u_sink.taken[i]) == 0)
+        flagged++;
+    if (flagged != 0)
+      fail($sformatf("%s: %0d words carry a neighbor field or lock flag with the tracker disabled", what, flagged));
+  endtask
+
+  function automatic int locked_words();
+    int locked;
+    locked = 0;
+    for (int i = 0; i < u_sink.received && i < u_sink.MAX_WORDS; i++)
+      if (u_sink.taken[i][14])
+        locked++;
+    return locked;
+  endfunction
+
+  // The specification lets a case with a neighbor that leaves or arrives give
+  // up to 8 desired bit errors more than with the neighbor tracker disabled.
+  localparam int LOCK_ALLOWANCE = 8;
+
+  // desired bit errors as designed and with the neighbor tracker disabled, from a new reset
+  task automatic run_lock_case(input string name, input int allowance);
+    int errors;
+    int checked;
+    int errors_off;
+    int checked_off;
+    int locked;
+
+    load_case(name);
+    load_figures();
+    bring_up();
+    configure();
+
+    // as designed, every word as the model gives it
+    run_live(0, u_sink.READY_MOSTLY);
+    if (u_sink.position != word_count)
+      fail($sformatf("%s: %0d of %0d words checked", name, u_sink.position, word_count));
+    if (u_sink.main_received != meta[META_MAIN_WORDS])
+      fail($sformatf("%s: %0d main words, expected %0d", name, u_sink.main_received, meta[META_MAIN_WORDS]));
+    expect_counters(meta[META_EXTRA], 0, 0, name, meta[META_NEIGHBOR_DROP]);
+    count_errors(errors, checked);
+    locked = locked_words();
+    $display("%s: %0d desired bit errors in %0d main words, %0d words with the neighbor lock flag",
+             name, errors, checked, locked);
+    $display("FIGURE %s_bit_errors %0d", name, errors);
+    if (errors != figure[0] || checked != figure[2])
+      fail($sformatf("%s: %0d errors in %0d words, the case gives %0d in %0d", name, errors, checked,
+                     figure[0], figure[2]));
+
+    // Run the samples again with the neighbor tracker disabled. Where its lock
+    // flag never rises, the words must be those of the case.
+    stop_live();
+    clear_counters();
+    u_ahb.write_ok(REG_NEIGHBOR_LOCK, LOCK_DISABLED);
+    run_live(0, u_sink.READY_MOSTLY, 0, 0, locked == 0 ? u_sink.CHECK_EXACT : u_sink.CHECK_COUNT);
+    check_unlocked_words(name);
+    expect_counters(0, 0, 0, {name, " disabled"}, meta[META_NEIGHBOR_DROP]);
+    count_errors(errors_off, checked_off);
+    $display("%s disabled: %0d desired bit errors in %0d main words, the case gives %0d", name, errors_off,
+             checked_off, figure[1]);
+    $display("FIGURE %s_disabled_bit_errors %0d", name, errors_off);
+    if (errors_off != figure[1] || checked_off != figure[2])
+      fail($sformatf("%s disabled: %0d errors in %0d words, the case gives %0d in %0d", name, errors_off,
+                     checked_off, figure[1], figure[2]));
+
+    // the acceptance rule of the specification
+    $display("%s: %0d errors as designed against %0d disabled, at most %0d more allowed", name, errors,
+             errors_off, allowance);
+    if (errors > errors_off + allowance)
+      fail($sformatf("%s: %0d desired bit errors as designed, more than %0d disabled plus %0d", name, errors,
+                     errors_off, allowance));
+  endtask
+
+  // Run the lock cases after the main case, each from a new reset, because all twelve runs are in use.
+  task automatic run_canceller_cases();
+    run_canceller_alignment();
+    if (case_name == "") begin
+      run_lock_case("neighbor_leaves", LOCK_ALLOWANCE);
+      run_lock_case("neighbor_arrives", LOCK_ALLOWANCE);
+    end
+  endtask
+
+  // Run the limits cases after the main case, each from a new reset.
+  task automatic run_neighbor_absent();
+    run_case(case_name == "" ? "neighbor_absent" : case_name, 0);
+    if (case_name == "") begin
+      run_lock_case("limits", 0);
+      run_case("limits_forced_lock", 0);
+    end
   endtask
 
   // samples recorded live, with RUN at 0, replayed as the case's record
@@ -1548,7 +1663,11 @@ module etching_acd_tb;
       "sample_gaps":      run_case(case_name == "" ? "neighbor_slow" : case_name, 35);
       "slow_clk":         run_slow_clk();
       "neighbor_absent":  run_neighbor_absent();
-      "canceller_alignment": run_canceller_alignment();
+      "canceller_alignment": run_canceller_cases();
+      "limits":           run_lock_case("limits", 0);
+      "neighbor_leaves",
+      "neighbor_arrives": run_lock_case(test, LOCK_ALLOWANCE);
+      "limits_forced_lock": run_case("limits_forced_lock", 0);
       "record_replay":    run_record_replay();
       default:            fail($sformatf("unknown run %s", test));
     endcase

@@ -18,6 +18,10 @@ package etching_acd_tb_pkg;
   localparam logic [11:0] REG_NEIGHBOR_DROP = 12'h02C;
   localparam logic [11:0] REG_MEM_ADDR     = 12'h0F0;
   localparam logic [11:0] REG_MEM_DATA     = 12'h0F4;
+  localparam logic [11:0] REG_NEIGHBOR_LOCK = 12'h074;
+
+  // neighbor LOCK_ON and LOCK_OFF out of reach of the lock metric
+  localparam logic [31:0] LOCK_DISABLED    = 32'h07FF_07FF;
 
   // CTRL fields
   localparam logic [31:0] CTRL_RUN         = 32'h1;
