@@ -1,22 +1,18 @@
 # Etching-ACD timing ECO on the routed database
 #
-# One round: time the routed database on extracted parasitics (in a session
-# of its own, flow/etching_acd/extract.tcl), and where anything misses,
-# upsize the tree buffers of slow register clock pins, repair slew,
-# capacitance and setup, then hold, place the new and resized cells with
-# every other cell locked, unroute the nets whose pins changed, route them
-# again globally and in detail, repair antennas and fill the rows again.
-# Round 1 reads the routed database and writes eco_1; round 2 reads eco_1
-# and writes eco. A round with nothing to repair passes its database
-# through.
+# One round: extract the routed database in a session of its own
+# (flow/etching_acd/extract.tcl), read its corner files here, and where
+# anything misses, upsize the tree buffers of slow register clock pins,
+# repair slew, capacitance and setup, then hold, on those parasitics,
+# place the new and resized cells with every other cell locked, unroute
+# the nets whose pins changed, route them again globally and in detail,
+# repair antennas and fill the rows again. Round 1 reads the routed
+# database and writes eco_1; round 2 reads eco_1 and writes eco. A round
+# with nothing to repair passes its database through.
 #
-# The repair itself runs on estimates from the incremental global route:
-# OpenROAD cannot mix them with read parasitics (EST-0104), and on read
-# parasitics alone it took each new net as wireless and put 1x buffers on
-# wires of up to 0.8 pF. The estimates read the slew of long nets lower
-# than the extraction (3 slew misses at global route, 163 extracted on the
-# outline at RTL freeze), so the repair keeps wide margins, and the next
-# round's extraction judges it.
+# The repair reads the extraction for every routed net and the global
+# route's estimate, with the layer RC fitted to the extraction, for the
+# nets that it creates. The next round's extraction judges them.
 
 source $::env(FLOW)/lib/stage.tcl
 source $::env(FLOW)/lib/checks.tcl
@@ -31,10 +27,12 @@ set output [dict get {1 eco_1 2 eco} $round]
 load_stage $input
 set build $::env(BUILD)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_wire_rc -clock -layers {Metal5 Metal4}
+# Keep the route stage's Via2, which the database holds
+detailed_route_set_default_via Via2_YX_wire
 # The global route stage's layer shares, so that the new routes keep its
 # room for pin access
 foreach {layer adjustment} {Metal2 0.45 Metal3 0.30 Metal4 0.05 Metal5 0.05} {
@@ -86,9 +84,7 @@ if {$repair} {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # Tree buffers of register clock pins with too much slew, one size up,
-  # before the estimate (a cell replaced after it left the estimator
-  # inconsistent, EST-0104)
+  # Tree buffers of register clock pins with too much slew, one size up
   set upsize {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   foreach name [dict get $before clock_drivers] {
     set cell [get_cells $name]
@@ -102,25 +98,133 @@ if {$repair} {
     }
   }
 
-  # The estimate comes from the global routes that the database keeps
+  # Parasitics: the extraction's corner files for every routed net, and
+  # the incremental global route's estimate for the nets that the repair
+  # creates. Estimating first and reading the SPEF over it keeps both; on
+  # the SPEF alone the repair took each new net as wireless (EST-0027) and
+  # hung small buffers on long wires, which made setup worse by 1.6 ns
+  # (run route-6, first ECO).
   remove_fillers
+
+  # Route every net globally again in later rounds. The guides kept in the
+  # database are those of the last global route, so the nets that the
+  # previous round changed have none to their new pins, and the repair
+  # stopped on them (RSZ-0074, run route-7).
+  if {$round > 1} {
+    global_route -congestion_report_file $build/reports/${output}_congestion_start.rpt
+  }
   global_route -start_incremental
   estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$input.$corner.spef
+  }
 
-  # Slew and capacitance with 30% margin, since the estimate reads long
-  # nets low, and with the test enables free, so that the scan enable's
-  # tree is repaired too; setup in the function mode's case analysis with
-  # 0.3 ns margin; hold with the test enables free, for the shift paths,
-  # with 0.1 ns margin (the estimate read fast hold 0.09 ns above the
-  # extraction at the routed outline)
+  # Buffer SRAM outputs over their capacitance limit at the pin. The
+  # repair below leaves a macro's output net as it is.
+  set sram_buffers 0
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set sram_pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+u_macro/[AB]_DOUT\[\d+\])\s.*\(VIOLATED\)} $line -> name]} {
+      lappend sram_pins $name
+    }
+  }
+
+  # The buffer command legalizes each buffer and crashed with the legalizer
+  # not yet set up: a first legalization of the placed rows sets it up and
+  # moves nothing
+  detailed_placement
+  foreach name $sram_pins {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    # just outside the macro's pin edge, where the legalizer finds a row
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    if {[$box yCenter] - [$macro yMin] < [$macro yMax] - [$box yCenter]} {
+      set y [expr {[$macro yMin] / double($dbu) - 3.0}]
+    } else {
+      set y [expr {[$macro yMax] / double($dbu) + 3.0}]
+    }
+    set location [list [expr {[$box xCenter] / double($dbu)}] $y]
+    # name the buffer and its net: without names the command crashed
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
+      -buffer_name eco${round}_sram_out_$sram_buffers -net_name eco${round}_sram_out_net_$sram_buffers
+    incr sram_buffers
+  }
+  puts "FLOW eco sram_output_buffers $sram_buffers"
+
+  # Slew and capacitance with 10% margin, with the test enables free, so
+  # that the scan enable's tree is repaired too; setup in the function
+  # mode's case analysis with 0.1 ns margin; hold with the test enables
+  # free, for the shift paths, with 0.05 ns margin
   set held [free_case_ports]
-  repair_design -slew_margin 30 -cap_margin 30
+  repair_design -slew_margin 10 -cap_margin 10
   restore_case_ports $held
+
+  # Split the routed nets whose loads still see too much slew. The repair
+  # can resize the driver of a net that has read parasitics but cannot
+  # buffer it (RSZ-0075), which left SRAM data inputs at up to 1.8 ns
+  # against 0.6 ns (run route-7). One buffer takes the violating loads of a
+  # net, halfway between the driver and them, or just outside an SRAM's
+  # pin edge when they are SRAM pins.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set split_loads [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend split_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set split_buffers 0
+  dict for {net_name loads} $split_loads {
+    set net [get_nets $net_name]
+    set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]]
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      set iterm [sta::sta_to_db_pin $load]
+      set box [$iterm getBBox]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro [[$iterm getInst] getBBox]
+        set load_y [expr {[$box yCenter] - [$macro yMin] < [$macro yMax] - [$box yCenter]
+                          ? [$macro yMin] - 3.0 * $dbu : [$macro yMax] + 3.0 * $dbu}]
+      } else {
+        set load_y [$box yCenter]
+      }
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + $load_y}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set x [expr {($x + [[$driver getBBox] xCenter]) / 2.0}]
+      set y [expr {($y + [[$driver getBBox] yCenter]) / 2.0}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco${round}_split_$split_buffers -net_name eco${round}_split_net_$split_buffers
+    incr split_buffers
+  }
+  puts "FLOW eco split_buffers $split_buffers"
+  if {$split_buffers > 0} {
+    set held [free_case_ports]
+    repair_design -slew_margin 10 -cap_margin 10
+    restore_case_ports $held
+  }
   if {$setup_misses || $electrical > 0} {
-    repair_timing -setup -setup_margin 0.3 -verbose
+    repair_timing -setup -setup_margin 0.1 -verbose
   }
   set held [free_case_ports]
-  repair_timing -hold -hold_margin 0.1 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
   restore_case_ports $held
 
   # Only new and resized cells move: lock every other placed cell, place,
