@@ -7,7 +7,7 @@ CONFIG := signoff/etching_acd.toml
 SIGNOFF_ARGS ?=
 BUILD := build
 
-.PHONY: all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final early check signoff test clean
+.PHONY: all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final revb early revb-early check signoff views test clean FORCE
 
 all: place
 
@@ -37,9 +37,42 @@ mutants:
 synth floorplan pdn place scan cts grt route eco final:
 	$(MAKE) -C flow $@
 
+# Revision B: the ECO on a copy of the base revision's final database into
+# build/revb. It runs again only when the content of its inputs changes.
+REVB := $(BUILD)/revb
+REVB_CONFIG := signoff/etching_acd_revb.toml
+REVB_INPUTS := $(BUILD)/flow/final.odb $(BUILD)/flow/final.slow.spef $(BUILD)/flow/final.fast.spef \
+  eco/revb/eco.tcl eco/revb/port_timing.tcl eco/revb/pin_order.txt eco/revb/func.sdc \
+  flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/etching_acd/setup.tcl \
+  flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl
+
+revb: $(REVB)/stamps/eco.done
+
+$(REVB)/stamps/eco.sha: final FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(REVB_INPUTS) | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revb: inputs changed"; fi
+
+$(REVB)/stamps/eco.done: $(REVB)/stamps/eco.sha
+	@mkdir -p $(REVB)/logs $(REVB)/reports
+	cp $(BUILD)/flow/final.odb $(REVB)/base.odb
+	@echo "revb: ECO started"
+	@start=$$(date +%s); \
+	FLOW=$(abspath flow) ECO=$(abspath eco/revb) BUILD=$(abspath $(REVB)) BASE=$(abspath $(BUILD)/flow) \
+	  SDC=$(abspath eco/revb/func.sdc) DESIGN_TOP=etching_acd TMPDIR=/tmp \
+	  openroad -exit -no_splash eco/revb/eco.tcl > $(REVB)/logs/eco.log 2>&1; status=$$?; \
+	grep '^FLOW' $(REVB)/logs/eco.log | sed 's/^FLOW/revb:/'; \
+	echo "revb: ECO took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+	@touch $@
+
 # Constraints and taps on the placed database
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/place.odb --out $(BUILD)/signoff/early
+
+# Revision B's constraints on the placed database of the base revision
+revb-early: place
+	$(SIGNOFF) run $(REVB_CONFIG) --early $(BUILD)/flow/place.odb --out $(BUILD)/signoff/revb_early -D build=$(BUILD)
 
 # Floorplan and scan targets on the placed database
 check: place
@@ -50,7 +83,7 @@ check: place
 # The whole block: the flow to GDS, the sign-off command in every mode and
 # at every corner, then the own checks of what it does not measure, each
 # with its run on a bad input
-signoff: final
+signoff: final revb
 	scripts/run_steps.sh signoff \
 	  "sign-off: $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)" \
 	  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/final.odb" \
@@ -61,7 +94,26 @@ signoff: final
 	  "scan shift: $(PYTHON) scripts/scan_shift.py $(BUILD)/flow/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt" \
 	  "scan shift on a bad input: scripts/expect_fail.sh '^FAIL chain 0' $(PYTHON) scripts/scan_shift.py $(BUILD)/flow/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt --swap" \
 	  "four-state reset check: $(PYTHON) scripts/four_state.py" \
-	  "four-state reset check on bad inputs: $(PYTHON) tests/four_state/four_state_test.py"
+	  "four-state reset check on bad inputs: $(PYTHON) tests/four_state/four_state_test.py" \
+	  "revision B sign-off: $(SIGNOFF) run $(REVB_CONFIG) $(SIGNOFF_ARGS) -D build=$(BUILD)" \
+	  "revision B floorplan check: $(PYTHON) scripts/check_floorplan.py $(REVB)/final.odb --decision-edge south" \
+	  "revision B clock report: $(PYTHON) scripts/clock_report.py $(REVB)/final.odb --sdc eco/revb/func.sdc --spef $(REVB)/final.spef" \
+	  "revision B scan shift with the base chains: $(PYTHON) scripts/scan_shift.py $(REVB)/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt" \
+	  "revision B budgets: $(PYTHON) scripts/check_revb_budgets.py eco/revb/func.sdc --layout $(REVB)/final.odb" \
+	  "revision B budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(REVB)/final.odb"
+
+# Hand-off views of each revision into build/views/REVISION. Revision B
+# joins once its ECO has written build/revb/final.odb.
+REVISIONS ?= base $(if $(wildcard $(BUILD)/revb/final.odb),revb)
+VIEWS_FROM_base := $(BUILD)/flow
+VIEWS_FROM_revb := $(BUILD)/revb
+VIEWS_CONFIG_base := signoff/etching_acd.toml
+VIEWS_CONFIG_revb := signoff/etching_acd_revb.toml
+
+views: final
+	$(foreach revision,$(REVISIONS),$(MAKE) --no-print-directory -C flow/views REVISION=$(revision) \
+	  FROM=$(abspath $(VIEWS_FROM_$(revision))) OUT=$(abspath $(BUILD)/views/$(revision)) \
+	  CONFIG=$(abspath $(VIEWS_CONFIG_$(revision))) &&) true
 
 # Everything that CI runs
 test:
@@ -74,8 +126,11 @@ test:
 	  "mutants: $(MAKE) --no-print-directory mutants" \
 	  "flow through placement: $(MAKE) --no-print-directory place" \
 	  "early sign-off: $(MAKE) --no-print-directory early" \
-	  "floorplan check: $(MAKE) --no-print-directory check"
+	  "floorplan check: $(MAKE) --no-print-directory check" \
+	  "revision B early sign-off: $(MAKE) --no-print-directory revb-early" \
+	  "revision B budgets: $(PYTHON) scripts/check_revb_budgets.py eco/revb/func.sdc --layout $(BUILD)/flow/place.odb" \
+	  "revision B budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(BUILD)/flow/place.odb"
 
 clean:
 	$(MAKE) -C flow clean
-	rm -rf $(BUILD)/signoff
+	rm -rf $(BUILD)/signoff $(REVB)

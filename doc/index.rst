@@ -17,3 +17,4 @@ clocked at 117.5 MHz. The receiver carries two instances, one for each diversity
    test_plan
    design_review
    integration
+   revision_b

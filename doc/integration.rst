@@ -31,8 +31,12 @@ Pins
 All pins sample or launch on the rising edge of their clock. Pins on the west and east edges
 are on Metal3, and those on the north edge (and the south edge in revision B) on Metal4. Scan
 chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. The full port list is in *Ports
-and registers*, section *Ports*. Revision B places the decision pins in the frame synchronizer's
-pin order, which is still to be written.
+and registers*, section *Ports*.
+
+Revision B places the decision pins on the south edge in the frame synchronizer's order, from
+west to east ``dec_ready``, ``dec_valid``, then ``dec_data[15]`` down to ``dec_data[0]``. They are
+0.20 x 0.72 um Metal4 pins 1.92 um apart, centred from x 2,064.00 to 2,096.64 um of the die,
+between the ``VSS`` and ``VDD`` straps there (*Revision B*, section *Pin order*).
 
 Clocks and resets
 -----------------
@@ -41,7 +45,10 @@ You must supply the following:
 
 * ``clk`` at 117.5 MHz (8.51 ns). Inside the block its insertion delay is at most 3.0 ns and its
   skew at most 0.6 ns, to match the port timing of the neighbors.
-* ``hclk`` at 50 MHz (20 ns), asynchronous to ``clk``.
+* ``hclk`` at 50 MHz (20 ns), asynchronous to ``clk``. The ``clk`` period must be at most 5/7
+  of the ``hclk`` period (``clk`` at 70 MHz or more with ``hclk`` at 50 MHz). A slower ``clk``
+  can lose the first access after an ``hresetn``, as *Etching-ACD specification*, section
+  *Clocks and modes*, derives.
 * ``rst_n``, active low, asserted and released at any time. The block synchronizes its release.
 * ``hresetn``, active low, asserted at any time and released synchronously to ``hclk``, because
   it resets the AHB slave directly. Hold ``ahb_trans`` at IDLE while it is asserted.
@@ -84,16 +91,65 @@ of the chip's limit, and the drop in the top's grid adds to it.
 Hand-off views
 --------------
 
-Both revisions are delivered with the following views, all built by the Makefile from a clean
-checkout:
+Both revisions are delivered with the same set of views. ``make views`` builds them from the
+final database, after the flow's ``make final``, into ``build/views/base/`` and, once the ECO
+has written ``build/revb/final.odb``, into ``build/views/revb/``. One Makefile under
+``flow/views/`` builds either revision, so you can also choose them with ``REVISIONS`` (for
+example ``make views REVISIONS=revb``). The views are built, never committed.
 
-* GDS
-* LEF abstract
-* Liberty timing models at the slow (1.08 V, 125 C) and fast (1.32 V) corners
-* netlist
-* SPEF
-* SDC for each mode (``func`` and ``shift``)
-* the decision pin order of each revision
+.. list-table:: Views of each revision
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``etching_acd.gds``
+     - the final layout, copied from the flow
+   * - LEF abstract
+     - ``etching_acd.lef``
+     - outline, signal pins, the ``VDD`` and ``VSS`` straps on TopMetal1, and an obstruction over
+       the block on Metal1 to TopMetal1, which leaves TopMetal2 to your grid
+   * - Liberty, slow
+     - ``etching_acd_slow_1p08V_125C.lib``
+     - timing model at 1.08 V and 125 C, from the slow parasitics
+   * - Liberty, fast
+     - ``etching_acd_fast_1p32V_m40C.lib``
+     - timing model at 1.32 V and -40 C, from the fast parasitics
+   * - Netlist
+     - ``etching_acd.v``
+     - every logic cell, without fill, antenna diodes or supply pins, for simulation and for
+       timing with the Liberty models
+   * - Physical netlist
+     - ``etching_acd.physical.v``
+     - every instance with its ``VDD`` and ``VSS`` pins, fill and antenna diodes included, for
+       LVS and for flat timing with the SPEF, which names the diodes' pins
+   * - SPEF
+     - ``etching_acd.slow.spef``, ``etching_acd.fast.spef``
+     - the extracted parasitics at the maximum and minimum RC corners
+   * - SDC
+     - ``etching_acd.func.sdc``, ``etching_acd.shift.sdc``
+     - the sign-off constraints of each mode, taken from the revision's sign-off configuration
+   * - Pins
+     - ``etching_acd.pins.txt``
+     - every signal pin with its edge, direction, layer and centre, each edge listed from its
+       west or south end
+
+Each Liberty model is written in an OpenROAD session with only its own corner loaded, because
+with both corners loaded the fast model takes the slow clock-to-output times. It models the
+``func`` mode. The constraints are the sign-off ones without the port driving cell, so the
+arcs do not contain the delay of a driver that your own level will add. The models carry no
+OCV derate, because the model writer leaves the constraints' derates out, so your level applies
+its own. Clock-to-output arcs include the clock insertion inside the block.
+
+The SDC files source the sign-off command's SDC helper, which places each port budget at the
+mean clock arrival of the registers. You need that helper to read them in your own tools.
+
+The revision B pin order is the frame synchronizer's, committed in ``eco/revb/pin_order.txt``.
+The base revision's decision pins are where the pin placer put them on the east edge, and its
+pin list gives them. *Revision B*, section *ECO plan*, describes the move. ``make revb`` builds
+revision B's database into ``build/revb/`` from the base revision's, and ``make views`` then
+writes its views too.
 
 Revision B changes only the decision pins and their nets. It keeps the outline, the other pins
 and the clock tree, and its netlist is proved equivalent to the frozen RTL.
@@ -101,6 +157,6 @@ and the clock tree, and its netlist is proved equivalent to the frozen RTL.
 Not yet delivered
 -----------------
 
-No routed database exists yet, so none of the views above is delivered, and neither revision
-has passed sign-off. The frame synchronizer's pin order for revision B is still to be written.
-The clock insertion of 2.6 to 2.9 ns is an estimate until the first clock tree run.
+Neither revision has passed sign-off, so the views of both come from databases with open
+sign-off items. The clock insertion of 2.6 to 2.9 ns is an estimate until the first clock tree
+run.

@@ -145,7 +145,8 @@ mean clock arrival at its registers. Every port is driven by ``sg13g2_buf_4`` an
 
 The AHB ports, ``hclk`` and ``hresetn`` lie in the north-east corner. The decision ports lie on
 the east edge near the south-east corner, and in revision B on the south edge of that corner in
-the frame synchronizer's pin order, which is still to be fixed.
+the frame synchronizer's order, from west to east ``dec_ready``, ``dec_valid``, then
+``dec_data[15]`` down to ``dec_data[0]`` (*Revision B*, section *Pin order*).
 
 Sample input
 ------------

@@ -474,8 +474,8 @@ takes 0.46 ns from clock to output (with the 5% derate) and 0.37 ns of setup.
      - 8.51 - 3.40 - 0.26 (revision B: 8.51 - 4.25 - 0.26)
      - 4.85 ns (4.00 ns) for clock to output and wire
    * - ``dec_ready``, used live
-     - as the decision output
-     - 4.85 ns (4.00 ns) to the FIFO pointer and output registers
+     - 8.51 - 3.40 - 0.26 - 0.80 - 0.30 (revision B: 8.51 - 4.25 - 0.26 - 0.80 - 0.30)
+     - 3.75 ns (2.90 ns) for wire and logic to the output FIFO's clock-gate enables
    * - AHB inputs and outputs
      - 20 - 9.0 - 0.26, both revisions
      - 10.74 ns, including the live address-phase decode
@@ -485,10 +485,17 @@ no logic in between. The kit's slow Liberty gives a clock-to-output time of 6.38
 512x32), 6.56 ns (2P 512x32), 5.13 ns (1P 256x32) and 5.25 ns (2P 256x32) at the smallest clock
 slew, and 6.62 ns for the 2P 512x32 at the tree's slew, which is the worst case. The hold
 margin assumes the shortest register-to-SRAM path of about 0.30 ns at slow and
-0.14 ns at fast, and a delay cell is added on any SRAM input that still lacks margin. Samples
-are registered at the pin before any logic and every output comes straight from a register, so
-the base revision already meets the revision B budgets. Port budgets count from the mean clock
-arrival at the registers.
+0.14 ns at fast, and a delay cell is added on any SRAM input that still lacks margin. Port
+budgets count from the mean clock arrival at the registers.
+
+Samples are registered at the pin before any logic and every output comes straight from a
+register, so those ports meet the revision B budgets in the base revision too. ``dec_ready`` is
+different, because the block uses it live. Its binding endpoints are the enables of the 48
+clock gates of the output FIFO, and a clock gate takes the clock before the tree that it gates,
+about 0.80 ns ahead of the mean arrival at slow, with a setup time of 0.30 ns. The gates and
+logic from the pin to these enables therefore have 2.90 ns in revision B, against the 3.75 ns
+of the base revision, and the revision B ECO sizes that fan-out to fit (*Revision B*, section
+*ECO plan*).
 
 At the first placed trial, with scan flops, clock gates, OCV and uncertainty in, the worst setup
 slack must be within 5% of the period (-0.43 ns). Long paths are then fixed in the RTL until it

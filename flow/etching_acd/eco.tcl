@@ -106,13 +106,6 @@ if {$repair} {
   # (run route-6, first ECO).
   remove_fillers
 
-  # Route every net globally again in later rounds. The guides kept in the
-  # database are those of the last global route, so the nets that the
-  # previous round changed have none to their new pins, and the repair
-  # stopped on them (RSZ-0074, run route-7).
-  if {$round > 1} {
-    global_route -congestion_report_file $build/reports/${output}_congestion_start.rpt
-  }
   global_route -start_incremental
   estimate_parasitics -global_routing
   foreach corner {slow fast} {
@@ -160,8 +153,14 @@ if {$repair} {
   # that the scan enable's tree is repaired too; setup in the function
   # mode's case analysis with 0.1 ns margin; hold with the test enables
   # free, for the shift paths, with 0.05 ns margin
+  # In a second round the global router can miss a pin of a net that the
+  # first round changed (EST-0026), and the repair then stops on that net
+  # (RSZ-0074, run route-7). The round goes on without that repair, and its
+  # extraction shows what is left.
   set held [free_case_ports]
-  repair_design -slew_margin 10 -cap_margin 10
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10} error]} {
+    puts "FLOW eco repair_design stopped: $error"
+  }
   restore_case_ports $held
 
   # Split the routed nets whose loads still see too much slew. The repair
@@ -217,14 +216,20 @@ if {$repair} {
   puts "FLOW eco split_buffers $split_buffers"
   if {$split_buffers > 0} {
     set held [free_case_ports]
-    repair_design -slew_margin 10 -cap_margin 10
+    if {[catch {repair_design -slew_margin 10 -cap_margin 10} error]} {
+      puts "FLOW eco repair_design stopped: $error"
+    }
     restore_case_ports $held
   }
   if {$setup_misses || $electrical > 0} {
-    repair_timing -setup -setup_margin 0.1 -verbose
+    if {[catch {repair_timing -setup -setup_margin 0.1 -verbose} error]} {
+      puts "FLOW eco repair_timing -setup stopped: $error"
+    }
   }
   set held [free_case_ports]
-  repair_timing -hold -hold_margin 0.05 -verbose
+  if {[catch {repair_timing -hold -hold_margin 0.05 -verbose} error]} {
+    puts "FLOW eco repair_timing -hold stopped: $error"
+  }
   restore_case_ports $held
 
   # Only new and resized cells move: lock every other placed cell, place,

@@ -1,0 +1,137 @@
+# Etching-ACD sign-off, revision B
+
+include = "signoff/etching_acd.limits.toml"
+design = "design.json"
+
+# A flat block of 65,000 cells on 2.8 mm2: the tools' time-outs run three times as long
+patience = 3
+
+# Build folder, which -D build=FOLDER can move
+[vars]
+build = "build"
+
+[files]
+synth = "$build/flow/synth.v"
+odb = "$build/revb/final.odb"
+gds = "$build/revb/final.gds"
+
+# Modes, with revision B's sample, decision and dec_ready budgets in func.
+# The locked limits hold those ports to 3.40 ns and bind first, so
+# scripts/check_revb_budgets.py holds the SDC to 4.70 and 4.25 ns.
+[[mode]]
+name = "func"
+sdc = ["eco/revb/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/revb/shift.sdc"]
+
+# Port budgets that the specification leaves to the block
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# CLK reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that rst_n resets every CLK flop directly, and the tester holds it high while it shifts"
+
+# Register access bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.request", "u_cdc_bridge.echo"]
+reason = "the HCLK request flag and the echoed CLK state reach CLK through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.done", "u_cdc_bridge.armed"]
+reason = "the acknowledge and the synchronized copy of the CLK reset state reach HCLK through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_addr", "u_cdc_bridge.held_write", "u_cdc_bridge.held_wdata"]
+reason = "the held access stays unchanged from the request until the acknowledge, and the CLK side captures it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.reply_error", "u_cdc_bridge.reply_rdata"]
+reason = "the held reply stays unchanged until the next request, and the HCLK side loads it only on the synchronized acknowledge"
+
+# Unused AHB-Lite inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "the slave takes every beat of a burst as a single transfer and ignores the protection signals, as AHB-Lite allows"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are inserted and stitched after synthesis"
+
+# The ECO against the base revision's final database
+[frozen]
+start = "$build/flow/final.odb"
+keep = ["logic", "clock_tree", "outline", "pins", "placement"]
+# The decision pins, then the port buffers and the sized cells of the
+# dec_ready fan-out that had to leave their place, as the ECO's report
+# build/revb/reports/eco_changes.txt lists them for the base of run revb-1
+except = [
+  "dec_ready", "dec_valid", "dec_data*", "_117846_", "_120955_", "_120965_", "_120967_",
+  "_120974_", "_121038_", "_121040_", "_121042_", "_121044_", "_121046_", "_121048_", "_121050_",
+  "_121057_", "_121066_", "_121951_", "_121980_", "_121990_", "_122292_", "_122761_", "_123264_",
+  "_123580_", "_123900_", "_124043_", "_124332_", "_216482_", "_216494_", "_216511_", "_216517_",
+  "_216525_", "_216535_", "_216547_", "_216555_", "_216557_", "_216559_", "_216563_", "_216569_",
+  "_216883_", "input16568", "output16639", "output16640", "output16641", "output16642",
+  "output16643", "output16644", "output16645", "output16646", "output16647", "output16648",
+  "output16649", "output16650", "output16651", "output16652", "output16653", "output16654",
+  "output16655", "place12939", "rebuffer21916", "rebuffer21918", "rebuffer21919",
+  "rebuffer21921"
+]
+reason = "revision B moves the decision pins to the south edge and their port buffers beside them, and sizes the dec_ready fan-out, whose grown cells take the nearest room in the fill"
+
+# Cells added and moved, at most 2% of the base revision's placed cells
+[[goal]]
+figure = "revb_disturbed_pct"
+value = "100.0 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 2.0
