@@ -145,3 +145,197 @@ A second review found six more cases, which are fixed in the design as follows.
      - The slave is reset directly by ``hresetn``, which the top releases synchronously to
        ``hclk``.
      - bench runs ``ahb`` and ``resets``, first access after ``hresetn``
+
+Review of the first full pass
+-----------------------------
+
+The routed block of run route-5 was reviewed against the sign-off of run signoff-3. Each finding
+below has its run or test. Figures name their runs, which are recorded in ``runs/``.
+
+.. list-table:: Findings of the review of the first full pass
+   :header-rows: 1
+   :widths: 6 8 40 34 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - FP-1
+     - high
+     - Long nets were left unbuffered: setup -1.286 ns at slow on 58 endpoints, 69 slew and
+       33, 21 and 5 capacitance misses. Placement, clock-tree and ECO repairs ran on wire
+       estimates that read these nets at 0.12 to 0.5 of their extracted capacitance.
+     - The flow's layer and via RC are fitted to the extraction, setup is repaired on the
+       global routes, which take the detours round the macro rows, and the ECO repairs on the
+       extracted parasitics.
+     - runs rc-1 (estimated against extracted delay of the 20 longest nets), route-6, route-7
+   * - FP-2
+     - high
+     - CLK skew 0.735 ns at slow against 0.6 ns, with the capture-gate branch of
+       ``u_sample_buffer.captured`` last and one clock pin at 211.84 ps of slew at typical.
+     - Open, see ``signoff/pending``.
+     - ``scripts/clock_report.py``, sign-off check ``clocks``
+   * - FP-3
+     - high
+     - With the neighbor tracker enabled and no neighbor in the samples (case ``limits``),
+       363 of 767 desired decisions were wrong. The cause was not the neighbor: a delay of 401
+       gave the desired tracker 405 zero samples after a clear, and its gain loop wound up on
+       them.
+     - While the neighbor tracker is unlocked the detector takes no neighbor term and the
+       canceller subtracts nothing, and the desired tracker holds its loops on delay-line words
+       not written since the clear. ``limits`` gives 24 of 851 both ways.
+     - unit tests ``unlocked``, ``lock_change``, ``delay_fill``, ``cancel_fill``; cases
+       ``limits``, ``neighbor_leaves``, ``neighbor_arrives``
+   * - FP-4
+     - medium
+     - A mutant that adds writes to delay-line macro 1 survived.
+     - Not closed. The mutant writes the same sample to the same address that the next
+       datapath cycle writes, so no port shows it, and the sign-off command refuses a bench
+       that looks inside the design (``bench/inside``). It stays a listed miss.
+     - mutants (listed miss)
+   * - FP-5
+     - medium
+     - The four-state check ran with the block idle.
+     - It also asserts ``rst_n`` alone and ``hresetn`` alone with samples recorded and a
+       replay busy, and checks every control output through the reset and after it.
+     - ``scripts/four_state.py`` (26 of 26), ``tests/four_state/four_state_test.py``
+   * - FP-6
+     - medium
+     - The bridge needs ``clk`` faster than ``hclk`` by an unstated ratio.
+     - The ``clk`` period must be at most 5/7 of the ``hclk`` period, derived in
+       *Etching-ACD specification*, section *Clocks and modes*.
+     - bench run ``slow_clk`` at exactly 5/7, which fails 10 ps beyond it
+   * - FP-7
+     - low
+     - One M2.b marker at (2075.52, 805.81) um. The kit's Via2 has a Metal2 pad 0.21 um wide on
+       a 0.20 um wire, and the deck reports the 5 nm step 45 nm from a jog's corner.
+     - The router uses a Via2 whose Metal2 pad is as wide as the wire.
+     - sign-off ``drc`` on run route-6: no M2.b marker
+   * - FP-8
+     - low
+     - ``make signoff`` ran in three invocations.
+     - Not closed in this pass; see the README.
+     - none yet
+
+Review of the neighbor-lock change
+----------------------------------
+
+The change of FP-3 was reviewed before the closure runs by a reviewer who had no part in it.
+
+.. list-table:: Findings of the review of the neighbor-lock change
+   :header-rows: 1
+   :widths: 6 8 40 34 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - NL-1
+     - high
+     - The first acceptance figure could not fail: in ``limits`` the lock never rises, so the
+       runs with the tracker enabled and disabled were equal by construction, and the errors
+       had another cause.
+     - The cause was found and fixed (FP-3), and the figure is taken on a neighbor leaving and
+       a neighbor arriving at supported rates as well.
+     - cases ``neighbor_leaves``, ``neighbor_arrives``, ``limits``
+   * - NL-2
+     - high
+     - The change edits the RTL after its freeze.
+     - The freeze moves to the commit of the change, and the flow and revision B run again on
+       it.
+     - runs route-7 and later
+   * - NL-3
+     - medium
+     - *Ports and registers* and the decision word's table did not say what a word carries
+       while the neighbor tracker is unlocked.
+     - Both documents state it. No counter counts the withheld neighbor bits, because the lock
+       flag in the word already says that the field carries none.
+     - documents
+   * - NL-4
+     - medium
+     - A raised lock flag does not mean that a neighbor is present: set near the desired
+       carrier, the neighbor tracker locks onto the desired signal, and the canceller then
+       removes it.
+     - The neighbor tracker must be set at least 4 MHz from the desired carrier, stated with
+       its figures in *Neighbor tracker*. No logic checks it.
+     - model figures in the document
+   * - NL-5
+     - medium
+     - A neighbor arriving mid-run locks with its amplitude estimate short of the true value.
+     - Stated with its figures (64 to 90% of the true amplitude in the model) as a known
+       behavior. No change.
+     - case ``neighbor_arrives``
+   * - NL-6
+     - low
+     - The lock flag in a word is the flag when the word is produced, not when its step was
+       decided, so about 40 words around each lock change disagree with their neighbor field.
+     - Stated in *Ports and registers*. No change.
+     - documents
+   * - NL-7
+     - low
+     - With no neighbor the lock level came near ``LOCK_ON`` in a long noise run.
+     - The measured peak and false-lock rate are stated, with the advice to raise ``LOCK_ON``
+       if the flag rises with no neighbor.
+     - model runs in the document
+
+Review of the revision B plan
+-----------------------------
+
+The ECO plan of *Revision B* was reviewed before its script was written, by a reviewer who had
+no part in it, with the routed base database of run route-5 at hand.
+
+.. list-table:: Findings of the review of the revision B plan
+   :header-rows: 1
+   :widths: 6 8 40 34 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RB-1
+     - medium
+     - The plan's port figures were timed with both corners in one session, which picks another
+       reference register for the mean clock arrival than sign-off does. ``dec_ready`` at
+       4.25 ns missed by 0.103 ns on the base, not 0.301 ns, and by about 0.68 ns with the pins
+       moved.
+     - Port timing is taken one corner a session (``eco/revb/port_timing.tcl``), and the ECO
+       sizes the ``dec_ready`` fan-out one drive step.
+     - run revb-1: ``dec_ready`` +0.380 ns at slow, +0.281 ns hold at fast
+   * - RB-2
+     - medium
+     - The specification said that the base already met the revision B budgets and gave
+       ``dec_ready`` 4.00 ns to the FIFO. Its path ends at 48 clock-gate enables clocked
+       0.80 ns early, which leaves 2.90 ns.
+     - The derivation is in *Etching-ACD specification*, section *Timing budgets*, and the false
+       claim is gone.
+     - run revb-1
+   * - RB-3
+     - low
+     - ``dec_data[5]`` lay under the ``VDD`` TopMetal1 strap, whose via stack blocks its
+       Metal4 track.
+     - The group ends 70 tracks inside the core's east edge, between the straps, and
+       ``eco/revb/pin_order.tcl`` stops on a pin under a strap.
+     - ``pin_order.tcl`` seen to stop at 42 tracks
+   * - RB-4
+     - low
+     - The plan's hold reasoning was wrong: 12 of the 16 data registers come closer to their
+       port buffer.
+     - Reasoning and figures corrected.
+     - run revb-1: outputs +0.154 ns hold at fast
+   * - RB-5
+     - low
+     - Three antenna diodes on ``dec_data`` nets beside the old port buffers were left out of
+       the plan.
+     - They are removed with the old routes, and antenna repair places what the new routes
+       need. The ECO's report counts them.
+     - run revb-1
+   * - RB-6
+     - low
+     - The plan did not say how room is made for moved and grown cells, and a refill of the
+       whole block would touch about half of its instances.
+     - Only the fill under moved, added and grown cells is removed and refilled, and the ECO's
+       report counts it apart.
+     - run revb-1

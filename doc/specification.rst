@@ -6,8 +6,10 @@ signal and its neighbor in the adjacent channel. It takes complex samples from t
 down-converter on the west edge, tracks both signals, decides both bit streams jointly in a
 reduced-state trellis, and sends the decisions to the frame synchronizer on the east edge (on
 the south edge in revision B). You configure it over an AHB-Lite slave on the north edge. The
-block is flat, with one top module (``etching_acd``), about 32,000 standard cells and 13 SRAM
-macros, and runs at 117.5 MHz.
+block is flat, with one top module (``etching_acd``), about 56,000 logic cells and 13 SRAM
+macros, and runs at 117.5 MHz. The plan estimated 32,000 cells before trial synthesis; the
+count of 56,062 logic cells is that of the final RTL's synthesis (run route-7), with about
+69,000 standard cells in the routed block once scan, clock trees and repair buffers are in.
 
 Function
 --------

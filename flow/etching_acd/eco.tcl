@@ -213,6 +213,27 @@ if {$repair} {
       -buffer_name eco${round}_split_$split_buffers -net_name eco${round}_split_net_$split_buffers
     incr split_buffers
   }
+  # Split the loads of a driver over the fanout limit in two. A repair that
+  # stopped (above) can leave one, such as a fanout buffer of the first
+  # round that a later buffer gave a ninth load (run route-7).
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\d+\s+\d+\s+.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $name]]
+    set loads [lsort -real -index 1 [lmap load [get_pins -of_objects $net -filter "direction == input"] {
+      list $load [[[sta::sta_to_db_pin $load] getBBox] xCenter] [[[sta::sta_to_db_pin $load] getBBox] yCenter]
+    }]]
+    set half [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x [expr {([join [lmap load $half {lindex $load 1}] +]) / double([llength $half]) / $dbu}]
+    set y [expr {([join [lmap load $half {lindex $load 2}] +]) / double([llength $half]) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [lmap load $half {lindex $load 0}] \
+      -location [list $x $y] -buffer_name eco${round}_split_$split_buffers -net_name eco${round}_split_net_$split_buffers
+    incr split_buffers
+  }
   puts "FLOW eco split_buffers $split_buffers"
   if {$split_buffers > 0} {
     set held [free_case_ports]
