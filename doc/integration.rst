@@ -158,5 +158,8 @@ Not yet delivered
 -----------------
 
 Neither revision has passed sign-off, so the views of both come from databases with open
-sign-off items. The clock insertion of 2.6 to 2.9 ns is an estimate until the first clock tree
-run.
+sign-off items. On the routed base of run route-7 the block meets setup and hold at every
+corner, but CLK insertion is 3.176 ns at slow against the 3.0 ns that the neighbors' port timing
+assumes, and the skew over the flip-flops is 0.988 ns at slow. Until the tree is closed, allow
+for that insertion when you balance the clocks at the top. Ten register clock pins exceed the
+kit's clock slew at typical and one SRAM output its load limit (run signoff-5).

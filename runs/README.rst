@@ -212,3 +212,73 @@ layout pictures and routing usage maps that the flow's final stage draws.
      - 1 (M2.b)
      - 1,029,990
      - signoff-3.rst: SIGNOFF FAIL before the rows (drc, slack, clocks, electrical), 108 min from a clean checkout
+   * - rc-1
+     - 41c0668
+     - estimated against extracted wire delay on route-5's routed database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rc-1.rst
+   * - route-6
+     - 41c0668 and d339f53, RTL of 984140d
+     - make final on the fitted wire RC, ECO on extraction alone (not committed)
+     - -0.094 (extracted)
+     - -0.237
+     - +0.050 (fast)
+     - 0
+     - 0 router markers, 0 antennas
+     - 1,028,026
+     - route-6.rst
+   * - signoff-4
+     - 41c0668 and d339f53
+     - sign-off --only the layout and timing checks on route-6
+     - -0.001
+     - -
+     - +0.075
+     - -
+     - 0 (M2.b gone)
+     - 1,028,026
+     - route-6.rst: SIGNOFF FAIL (drc on the stale M2.b row, electrical), slack and clocks open
+   * - route-7
+     - bffad0a (RTL freeze), ECO of 383c784 to 3239d37
+     - make final on the final RTL; ECO on the extraction, round 2 by hand
+     - +0.293 (extracted)
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - 0 router markers, 0 antennas
+     - 1,034,974
+     - route-7.rst
+   * - signoff-5
+     - 3a221ef on route-7
+     - whole sign-off run on route-7 (not ``make signoff``)
+     - met
+     - 0.000
+     - met
+     - -
+     - see signoff-5 in route-7.rst
+     - 1,034,974
+     - route-7.rst: clocks and electrical open
+   * - revb-1
+     - d2c0d91 on route-6's base
+     - revision B ECO, sign-off --only the layout and timing checks
+     - base's -0.001
+     - -
+     - +0.075
+     - 0
+     - not run
+     - 60 cells moved
+     - revb-1.rst
+   * - revb-2
+     - 3239d37 on route-7's base
+     - revision B ECO, sign-off --only the layout and timing checks
+     - met
+     - 0.000
+     - met
+     - 0
+     - 0
+     - 55 moved, 1 added
+     - revb-2.rst: SIGNOFF FAIL on the base's clock slew and SRAM load, and on a goal --only left unmeasured

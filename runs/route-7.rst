@@ -96,3 +96,45 @@ register mean at 2.2 ns. Insertion and skew stay open, and the SRAM leads spread
 The floorplan check passed every item and the scan shift passed 9 of 9 on the final database.
 The picture is ``runs/pictures/route-7.png``, the usage map ``route-7-congestion.png`` (highest
 0.91, 180 of 7,776 tiles above 0.70, 2 above 0.90).
+
+Sign-off of the final database (run signoff-5)
+-----------------------------------------------
+
+``signoff run signoff/etching_acd.toml`` (every check) in a clone of commit 3a221ef whose build
+folder held this run's databases, with the pending rows of this record's first draft. SIGNOFF
+FAIL: 26 checks passed; electrical and record failed, clocks open.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed, 1667 s
+   PASS  lvs          13 of 13 items passed, 688 s
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_sample_buffer.g_bank[0].u_sram.u_macro/A_DOUT[22] 64.77 fF (at most 64)
+   fail pending/capacitance/*/typ_1p20V_25C: nothing fails under the pending row ...: remove the row
+   fail slew/func/typ_1p20V_25C: 348.69 ps (at most 150), u_canceller.scaled_q[4]$_DFF_PN0_/CLK; 10 of 6365 pins over
+   fail setup_slack_ns: 0.4831, recorded as -1.2855 (within 0.17)
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Setup, worst of every mode and corner
+     - +0.483 ns (``return_bank[1]`` to ``win_rdata[21]``)
+   * - Hold, worst of every mode and corner
+     - +0.076 ns
+   * - Port skew, ``clk`` / ``hclk``, slow
+     - 0.226 / 0.052 ns
+   * - IR drop, ``VDD`` / ``VSS``
+     - 0.120% / 0.117%
+   * - Power, typical, workload
+     - 50.38 mW
+   * - Cells, buffers and ties aside
+     - 55,993
+   * - Bench, gate simulation, coverage, mutants
+     - 16 of 16; 24 of 24; 99.129% and 98.769%; passed
+
+The stale rows for capacitance at typical and fast are gone from ``signoff/pending``, the row at
+slow now names the one SRAM output, and the clock-slew row the 10 pins. The record check fails
+because ``runs/signoff.csv`` still holds run signoff-3's figures; it is written again with
+``--record`` at the closing ``make signoff``.

@@ -115,18 +115,17 @@ start = "$build/flow/final.odb"
 keep = ["logic", "clock_tree", "outline", "pins", "placement"]
 # The decision pins, then the port buffers and the sized cells of the
 # dec_ready fan-out that had to leave their place, as the ECO's report
-# build/revb/reports/eco_changes.txt lists them for the base of run revb-1
+# build/revb/reports/eco_changes.txt lists them for the base of run route-7 (run revb-2)
 except = [
-  "dec_ready", "dec_valid", "dec_data*", "_117846_", "_120955_", "_120965_", "_120967_",
-  "_120974_", "_121038_", "_121040_", "_121042_", "_121044_", "_121046_", "_121048_", "_121050_",
-  "_121057_", "_121066_", "_121951_", "_121980_", "_121990_", "_122292_", "_122761_", "_123264_",
-  "_123580_", "_123900_", "_124043_", "_124332_", "_216482_", "_216494_", "_216511_", "_216517_",
-  "_216525_", "_216535_", "_216547_", "_216555_", "_216557_", "_216559_", "_216563_", "_216569_",
-  "_216883_", "input16568", "output16639", "output16640", "output16641", "output16642",
-  "output16643", "output16644", "output16645", "output16646", "output16647", "output16648",
-  "output16649", "output16650", "output16651", "output16652", "output16653", "output16654",
-  "output16655", "place12939", "rebuffer21916", "rebuffer21918", "rebuffer21919",
-  "rebuffer21921"
+  "dec_ready", "dec_valid", "dec_data*", "_115934_", "_115967_", "_115969_", "_115971_",
+  "_115973_", "_118940_", "_118951_", "_119005_", "_119008_", "_119012_", "_120889_",
+  "_121209_", "_121367_", "_121999_", "_122174_", "_122175_", "_122502_", "_216151_",
+  "_216159_", "_216163_", "_216182_", "_216186_", "_216612_", "_216613_", "input16873",
+  "output16944", "output16945", "output16946", "output16947", "output16948", "output16949",
+  "output16950", "output16951", "output16952", "output16953", "output16954", "output16955",
+  "output16956", "output16957", "output16958", "output16959", "output16960", "place12264",
+  "place12354", "place12401", "place12502", "place12507", "place12508", "place12513",
+  "place12514", "place12570", "place12623", "place12624", "place13203", "rebuffer22306"
 ]
 reason = "revision B moves the decision pins to the south edge and their port buffers beside them, and sizes the dec_ready fan-out, whose grown cells take the nearest room in the fill"
 
