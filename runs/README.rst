@@ -282,3 +282,13 @@ layout pictures and routing usage maps that the flow's final stage draws.
      - 0
      - 55 moved, 1 added
      - revb-2.rst: SIGNOFF FAIL on the base's clock slew and SRAM load, and on a goal --only left unmeasured
+   * - cts-4
+     - this record's commit, on route-5's scan database
+     - clock stage balanced by branch, then global and detailed route; no ECO
+     - -3.820 (routed, before ECO)
+     - -
+     - -0.048 (fast, before ECO)
+     - 0
+     - -
+     - 1,013,435 (clock stage)
+     - cts-4.rst
