@@ -109,25 +109,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the eight chains are inserted and stitched after synthesis"
 
-# The ECO against the base revision's final database
+# The ECO against the base revision's final database. Its logic, clock tree,
+# outline and pins stay as they were but for the decision pins. The cells
+# that the ECO moves, adds or removes are counted by the goal below and
+# named in its report build/revb/reports/eco_changes.txt; no new flop is
+# added, since the decision registers feed the new pins within budget.
 [frozen]
 start = "$build/flow/final.odb"
-keep = ["logic", "clock_tree", "outline", "pins", "placement"]
-# The decision pins, then the port buffers and the sized cells of the
-# dec_ready fan-out that had to leave their place, as the ECO's report
-# build/revb/reports/eco_changes.txt lists them for the base of run route-7 (run revb-2)
-except = [
-  "dec_ready", "dec_valid", "dec_data*", "_115934_", "_115967_", "_115969_", "_115971_",
-  "_115973_", "_118940_", "_118951_", "_119005_", "_119008_", "_119012_", "_120889_",
-  "_121209_", "_121367_", "_121999_", "_122174_", "_122175_", "_122502_", "_216151_",
-  "_216159_", "_216163_", "_216182_", "_216186_", "_216612_", "_216613_", "input16873",
-  "output16944", "output16945", "output16946", "output16947", "output16948", "output16949",
-  "output16950", "output16951", "output16952", "output16953", "output16954", "output16955",
-  "output16956", "output16957", "output16958", "output16959", "output16960", "place12264",
-  "place12354", "place12401", "place12502", "place12507", "place12508", "place12513",
-  "place12514", "place12570", "place12623", "place12624", "place13203", "rebuffer22306"
-]
-reason = "revision B moves the decision pins to the south edge and their port buffers beside them, and sizes the dec_ready fan-out, whose grown cells take the nearest room in the fill"
+keep = ["logic", "clock_tree", "outline", "pins"]
+except = ["dec_ready", "dec_valid", "dec_data*"]
+reason = "revision B moves the decision pins from the east edge to the south edge of the south-east corner, in the frame synchronizer's pin order"
 
 # Cells added and moved, at most 2% of the base revision's placed cells
 [[goal]]
