@@ -60,6 +60,7 @@ proc figure_lines {figures} {
     lappend lines [format "%-28s %d" ${kind}_violations [dict get $figures ${kind}_violations]]
   }
   lappend lines [format "%-28s %d" clock_slew_drivers [llength [dict get $figures clock_drivers]]]
+  lappend lines [format "%-28s %d" sram_outputs_near_limit [dict get $figures sram_outputs_near_limit]]
   return $lines
 }
 
@@ -72,6 +73,7 @@ set hold_misses [expr {min([dict get $before hold_slow], [dict get $before hold_
 set electrical [expr {[dict get $before slew_violations] + [dict get $before capacitance_violations]
                       + [dict get $before fanout_violations]}]
 set repair [expr {$setup_misses || $hold_misses || $electrical > 0 || $antennas_before > 0
+                  || [dict get $before sram_outputs_near_limit] > 0
                   || [llength [dict get $before clock_drivers]] > 0}]
 set changed_nets 0
 set rounds 0
@@ -112,17 +114,13 @@ if {$repair} {
     read_spef -corner $corner $build/$input.$corner.spef
   }
 
-  # Buffer SRAM outputs over their capacitance limit at the pin. The
-  # repair below leaves a macro's output net as it is.
+  # Buffer SRAM outputs within 10% of their capacitance limit at slow
+  # (sram_outputs_near_limit in flow/lib/checks.tcl); the repair below
+  # leaves a macro's output net as it is
   set sram_buffers 0
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set sram_pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+u_macro/[AB]_DOUT\[\d+\])\s.*\(VIOLATED\)} $line -> name]} {
-      lappend sram_pins $name
-    }
+  set sram_pins [sram_outputs_near_limit slow]
+  foreach name $sram_pins {
+    puts "FLOW eco sram_output $name"
   }
 
   # The buffer command legalizes each buffer and crashed with the legalizer

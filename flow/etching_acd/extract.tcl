@@ -16,6 +16,7 @@
 
 source $::env(FLOW)/lib/stage.tcl
 source $::env(FLOW)/etching_acd/setup.tcl
+source $::env(FLOW)/lib/checks.tcl
 
 set ::clock_tree_built 1
 set stage $::env(EXTRACT_STAGE)
@@ -125,6 +126,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *
 }
 dict set figures clock_drivers [dict keys $clock_drivers]
 lappend lines [format "%-28s %d" clock_slew_drivers [dict size $clock_drivers]]
+
+# SRAM outputs within 10% of their capacitance limit at slow
+set near [sram_outputs_near_limit slow]
+dict set figures sram_outputs_near_limit [llength $near]
+lappend lines [format "%-28s %d" sram_outputs_near_limit [llength $near]]
 
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $build/reports/${stage}_extracted_paths.txt
