@@ -44,7 +44,7 @@ REVB_CONFIG := signoff/etching_acd_revb.toml
 REVB_INPUTS := $(BUILD)/flow/final.odb $(BUILD)/flow/final.slow.spef $(BUILD)/flow/final.fast.spef \
   eco/revb/eco.tcl eco/revb/port_timing.tcl eco/revb/pin_order.txt eco/revb/func.sdc \
   flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/etching_acd/setup.tcl \
-  flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl
+  flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl flow/lib/sram_outputs.tcl
 
 revb: $(REVB)/stamps/eco.done
 

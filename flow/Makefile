@@ -32,8 +32,8 @@ INPUTS_scan := $(FLOW)/etching_acd/scan.tcl $(FLOW)/lib/checks.tcl $(COMMON)
 INPUTS_cts := $(FLOW)/etching_acd/clock.tcl $(FLOW)/lib/checks.tcl $(COMMON)
 INPUTS_grt := $(FLOW)/etching_acd/route.tcl $(FLOW)/lib/checks.tcl $(COMMON)
 INPUTS_route := $(FLOW)/etching_acd/detail.tcl $(FLOW)/lib/checks.tcl $(COMMON)
-INPUTS_eco := $(FLOW)/etching_acd/eco.tcl $(FLOW)/etching_acd/extract.tcl $(FLOW)/lib/checks.tcl $(COMMON)
-INPUTS_final := $(FLOW)/etching_acd/final.tcl $(FLOW)/etching_acd/extract.tcl $(FLOW)/lib/checks.tcl $(FLOW)/lib/stream.py $(FLOW)/lib/picture.py $(FLOW)/lib/congestion.py $(COMMON)
+INPUTS_eco := $(FLOW)/etching_acd/eco.tcl $(FLOW)/etching_acd/extract.tcl $(FLOW)/lib/sram_outputs.tcl $(FLOW)/lib/checks.tcl $(COMMON)
+INPUTS_final := $(FLOW)/etching_acd/final.tcl $(FLOW)/etching_acd/extract.tcl $(FLOW)/lib/sram_outputs.tcl $(FLOW)/lib/stream.py $(FLOW)/lib/picture.py $(FLOW)/lib/congestion.py $(COMMON)
 
 # Each stage also hashes the output of the stage before it
 PREVIOUS_floorplan := synth

@@ -16,6 +16,7 @@
 
 source $::env(FLOW)/lib/stage.tcl
 source $::env(FLOW)/lib/checks.tcl
+source $::env(FLOW)/lib/sram_outputs.tcl
 source $::env(FLOW)/etching_acd/setup.tcl
 
 # Read the constraints with the tree built, so that the port budgets
@@ -115,7 +116,7 @@ if {$repair} {
   }
 
   # Buffer SRAM outputs within 10% of their capacitance limit at slow
-  # (sram_outputs_near_limit in flow/lib/checks.tcl); the repair below
+  # (sram_outputs_near_limit in flow/lib/sram_outputs.tcl); the repair below
   # leaves a macro's output net as it is
   set sram_buffers 0
   set sram_pins [sram_outputs_near_limit slow]

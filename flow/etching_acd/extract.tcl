@@ -16,7 +16,7 @@
 
 source $::env(FLOW)/lib/stage.tcl
 source $::env(FLOW)/etching_acd/setup.tcl
-source $::env(FLOW)/lib/checks.tcl
+source $::env(FLOW)/lib/sram_outputs.tcl
 
 set ::clock_tree_built 1
 set stage $::env(EXTRACT_STAGE)
