@@ -7,7 +7,7 @@ CONFIG := signoff/etching_acd.toml
 SIGNOFF_ARGS ?=
 BUILD := build
 
-.PHONY: all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final revb early revb-early check signoff views test clean FORCE
+.PHONY: all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final revb early revb-early check signoff signoff-base signoff-revb views test clean FORCE
 
 all: place
 
@@ -82,8 +82,22 @@ check: place
 
 # The whole block: the flow to GDS, the sign-off command in every mode and
 # at every corner, then the own checks of what it does not measure, each
-# with its run on a bad input
-signoff: final revb
+# with its run on a bad input; then revision B from the base's final
+# database, the command on its configuration and the own checks on it.
+# Each half writes its status and the last target fails if either failed,
+# so that a miss in one half does not hide the other. Under make -j2 the
+# revision B ECO runs beside the base's sign-off, and revision B's
+# sign-off starts after the base's, since both write runs/signoff.csv
+# under --record.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+
+signoff: signoff-revb
+	@for half in base revb; do echo "signoff: $$half $$(cat $(SIGNOFF_STATUS)/$$half)"; done
+	@grep -qx passed $(SIGNOFF_STATUS)/base && grep -qx passed $(SIGNOFF_STATUS)/revb
+
+signoff-base: final
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/base
 	scripts/run_steps.sh signoff \
 	  "sign-off: $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)" \
 	  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/final.odb" \
@@ -95,12 +109,19 @@ signoff: final revb
 	  "scan shift on a bad input: scripts/expect_fail.sh '^FAIL chain 0' $(PYTHON) scripts/scan_shift.py $(BUILD)/flow/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt --swap" \
 	  "four-state reset check: $(PYTHON) scripts/four_state.py" \
 	  "four-state reset check on bad inputs: $(PYTHON) tests/four_state/four_state_test.py" \
+	  && echo passed > $(SIGNOFF_STATUS)/base || echo failed > $(SIGNOFF_STATUS)/base
+
+signoff-revb: signoff-base revb
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/revb
+	scripts/run_steps.sh signoff-revb \
 	  "revision B sign-off: $(SIGNOFF) run $(REVB_CONFIG) $(SIGNOFF_ARGS) -D build=$(BUILD)" \
 	  "revision B floorplan check: $(PYTHON) scripts/check_floorplan.py $(REVB)/final.odb --decision-edge south" \
 	  "revision B clock report: $(PYTHON) scripts/clock_report.py $(REVB)/final.odb --sdc eco/revb/func.sdc --spef $(REVB)/final.spef" \
 	  "revision B scan shift with the base chains: $(PYTHON) scripts/scan_shift.py $(REVB)/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt" \
 	  "revision B budgets: $(PYTHON) scripts/check_revb_budgets.py eco/revb/func.sdc --layout $(REVB)/final.odb" \
-	  "revision B budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(REVB)/final.odb"
+	  "revision B budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(REVB)/final.odb" \
+	  && echo passed > $(SIGNOFF_STATUS)/revb || echo failed > $(SIGNOFF_STATUS)/revb
 
 # Hand-off views of each revision into build/views/REVISION. Revision B
 # joins once its ECO has written build/revb/final.odb.
