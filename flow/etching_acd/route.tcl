@@ -27,6 +27,49 @@ dict for {layer adjustment} $::grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Clock trunk nets, those that feed only tree buffers and clock gates, at
+# double spacing on Metal4 and Metal5. The tree stage balances on an
+# estimate, and in the north channel, where the trunks run beside the
+# signal traffic between the banks, detailed routing added 40 to 70% to
+# their capacitance (north_channel_clock_root 159 to 226 fF, run route-8):
+# that branch arrived 0.21 ns later than estimated and the rest of the
+# tree within 0.09 ns, for a routed skew of 0.577 ns at slow. With the
+# spacing rule the routed skew was 0.515 ns (run route-9).
+create_ndr -name clock_trunk -spacing {Metal4:*2 Metal5:*2}
+set trunks 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_slgcp_* [$master getName]]} {
+    continue
+  }
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {[llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  set trunk 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set name [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $name] && ![string match sg13g2_slgcp_* $name]} {
+      set trunk 0
+      break
+    }
+  }
+  if {$trunk && $loads > 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "FLOW clock_trunk_nets $trunks"
+
 pin_access
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 
