@@ -148,6 +148,30 @@ if {$repair} {
   }
   puts "FLOW eco sram_output_buffers $sram_buffers"
 
+  # Loads that the extraction's own session read over their slew limit,
+  # each with its net now. In round 2 of run route-9 this session's report
+  # listed none of them after the repair stopped, while the extraction read
+  # an SRAM data input at 0.61 ns against 0.60 ns; they join the split
+  # below where the repair has left their net as it was.
+  set extracted_slew_loads {}
+  set file [open $build/reports/${input}_electrical_extracted.txt]
+  set section ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+      set section $kind
+    } elseif {$section eq "slew" && [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "the extraction's slew violator $name is not a pin of the design"
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend extracted_slew_loads [list $name [get_full_name [get_nets -of_objects $pin]]]
+      }
+    }
+  }
+  close $file
+  puts "FLOW eco extracted_slew_loads [llength $extracted_slew_loads]"
+
   # Slew and capacitance with 10% margin, with the test enables free, so
   # that the scan enable's tree is repaired too; setup in the function
   # mode's case analysis with 0.1 ns margin; hold with the test enables
@@ -172,6 +196,7 @@ if {$repair} {
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set split_loads [dict create]
+  set split_names [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
@@ -181,6 +206,17 @@ if {$repair} {
       continue
     }
     dict lappend split_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    dict set split_names $name 1
+  }
+  foreach entry $extracted_slew_loads {
+    lassign $entry name net_name
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [dict exists $split_names $name]
+        || [get_full_name [get_nets -of_objects $pin]] ne $net_name} {
+      continue
+    }
+    dict lappend split_loads $net_name $pin
+    dict set split_names $name 1
   }
   set split_buffers 0
   dict for {net_name loads} $split_loads {
