@@ -7,7 +7,7 @@ CONFIG := signoff/etching_acd.toml
 SIGNOFF_ARGS ?=
 BUILD := build
 
-.PHONY: all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final revb early revb-early check signoff signoff-base signoff-revb views test clean FORCE
+.PHONY: all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final revb early revb-early check signoff signoff-base signoff-revb release views test clean FORCE
 
 all: place
 
@@ -122,6 +122,14 @@ signoff-revb: signoff-base revb
 	  "revision B budgets: $(PYTHON) scripts/check_revb_budgets.py eco/revb/func.sdc --layout $(REVB)/final.odb" \
 	  "revision B budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(REVB)/final.odb" \
 	  && echo passed > $(SIGNOFF_STATUS)/revb || echo failed > $(SIGNOFF_STATUS)/revb
+
+# The release bars on both configurations, run after make signoff has
+# recorded runs/signoff.csv (the command refuses --record and --release in
+# one run): nothing may be open, and the figures must match the record
+release:
+	scripts/run_steps.sh release \
+	  "release, base revision: $(SIGNOFF) run $(CONFIG) --release --out $(BUILD)/signoff/release_base" \
+	  "release, revision B: $(SIGNOFF) run $(REVB_CONFIG) --release -D build=$(BUILD) --out $(BUILD)/signoff/release_revb"
 
 # Hand-off views of each revision into build/views/REVISION. Revision B
 # joins once its ECO has written build/revb/final.odb.

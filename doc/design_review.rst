@@ -168,14 +168,24 @@ below has its run or test. Figures name their runs, which are recorded in ``runs
        estimates that read these nets at 0.12 to 0.5 of their extracted capacitance.
      - The flow's layer and via RC are fitted to the extraction, setup is repaired on the
        global routes, which take the detours round the macro rows, and the ECO repairs on the
-       extracted parasitics.
-     - runs rc-1 (estimated against extracted delay of the 20 longest nets), route-6, route-7
+       extracted parasitics. The ECO buffers SRAM outputs within 10% of their load limit
+       (one was 64.77 fF against 64 fF in run signoff-5), and splits the loads that the
+       extraction reads over their slew limit (one SRAM input was 0.6029 ns against 0.5952 ns
+       in run signoff-6).
+     - runs rc-1 (estimated against extracted delay of the 20 longest nets), route-6, route-7,
+       route-9 and signoff-6; sign-off ``electrical`` in run signoff-7
    * - FP-2
      - high
      - CLK skew 0.735 ns at slow against 0.6 ns, with the capture-gate branch of
        ``u_sample_buffer.captured`` last and one clock pin at 211.84 ps of slew at typical.
-     - Open, see ``signoff/pending``.
-     - ``scripts/clock_report.py``, sign-off check ``clocks``
+     - The clock stage balances every gated subtree as a branch with its built delay and
+       shortens the late branches (run cts-4), builds a tree for each channel from its west
+       corridor, and splits gate copies by region so that no leaf net crosses a macro row. The
+       north channel's trunks then gained 40 to 70% of capacitance in detailed routing (skew
+       0.577 ns, run route-8); the global-route stage routes the trunks at double spacing
+       (0.515 ns, run route-9). Final: insertion 2.655 ns and skew 0.506 ns at slow, 0.311 ns
+       at typical, 0.204 ns at fast, clock pin slew 79.1 ps (runs route-10, signoff-7).
+     - ``scripts/clock_report.py`` in ``make signoff``, sign-off check ``clocks`` (run signoff-7)
    * - FP-3
      - high
      - With the neighbor tracker enabled and no neighbor in the samples (case ``limits``),
@@ -215,8 +225,13 @@ below has its run or test. Figures name their runs, which are recorded in ``runs
    * - FP-8
      - low
      - ``make signoff`` ran in three invocations.
-     - Not closed in this pass; see the README.
-     - none yet
+     - ``make -j2 signoff`` builds everything from an empty build folder and judges both
+       revisions; each half writes its status, so a miss in one does not stop the other. In
+       run signoff-7 that one invocation built every database, but it passed ``--record`` and
+       ``--release`` together, which the command refuses, so the verdicts came from a second
+       invocation in the same checkout that rebuilt nothing. ``make release`` now runs the
+       release bars apart. Partly closed: no single invocation has given the verdict yet.
+     - run signoff-7 on a clean clone of commit 40e52aa
 
 Review of the neighbor-lock change
 ----------------------------------

@@ -5,8 +5,8 @@ Etching-ACD is delivered as a hard block with its pins on the west, north and ea
 south edge of the south-east corner for the decisions in revision B). The receiver places two
 instances, one for each diversity channel. The die is 2,140.32 x 1,436.40 um,
 with a core of 2,120.16 x 1,413.72 um about 10 um inside it on every side, as derived in
-*Etching-ACD specification*, section *Floorplan*. The outline was fixed at RTL freeze (commit
-984140d) and does not grow afterwards.
+*Etching-ACD specification*, section *Floorplan*. The outline was fixed at the first RTL freeze
+(commit 984140d) and does not grow afterwards.
 
 Pins
 ----
@@ -44,7 +44,7 @@ Clocks and resets
 You must supply the following:
 
 * ``clk`` at 117.5 MHz (8.51 ns). Inside the block its insertion delay is at most 3.0 ns and its
-  skew at most 0.6 ns, to match the port timing of the neighbors.
+  skew at most 0.6 ns, to match the port timing of the neighbors: 2.655 ns and 0.506 ns at slow, 1.702 ns and 0.311 ns at typical, 1.163 ns and 0.204 ns at fast (run route-10).
 * ``hclk`` at 50 MHz (20 ns), asynchronous to ``clk``. The ``clk`` period must be at most 5/7
   of the ``hclk`` period (``clk`` at 70 MHz or more with ``hclk`` at 50 MHz). A slower ``clk``
   can lose the first access after an ``hresetn``, as *Etching-ACD specification*, section
@@ -80,13 +80,24 @@ Every port is specified with an ``sg13g2_buf_4`` driver, a 10 fF load (40 fF on 
 and minimum delays of 0 ns. ``dec_ready`` is used live inside the block, so it carries the
 decision interface's budget.
 
-Power
------
+Power and IR drop
+-----------------
 
 The block's ``VDD`` and ``VSS`` pins are its vertical TopMetal1 straps. The top joins them from
 its TopMetal2 grid, which also belongs to the top over the block. Inside, signals use Metal2 to
-Metal5. The block keeps its static drop within 3% of the supply on each rail, which is its share
-of the chip's limit, and the drop in the top's grid adds to it.
+Metal5.
+
+The receiver allows 3% of static drop on each rail, from its supply pads to any cell, and the
+drops of the levels add. The block takes 1% of that (12 mV of 1.2 V) as its share, and the top
+keeps 2% (24 mV) for its grid and package (*Etching-ACD specification*, section *Power
+grid*). The
+block's own drop, from its TopMetal1 pins to its farthest cell, is 0.159% (1.907 mV) on its worse rail at the workload (run
+signoff-7, sign-off check ``ir``, with ideal supplies on the pins). The top's grid carries the
+current of both instances: each takes 49.83 mW at typical with the bench's workload run (run
+signoff-7, sign-off check ``power``), about 42 mA from 1.2 V, so about 83 mA for the two. The top's
+drop analysis takes both instances' currents at their place on the die.
+
+Not run here: the top's grid and package, dynamic drop, and power at the slow or fast corner.
 
 Hand-off views
 --------------
@@ -154,12 +165,28 @@ writes its views too.
 Revision B changes only the decision pins and their nets. It keeps the outline, the other pins
 and the clock tree, and its netlist is proved equivalent to the frozen RTL.
 
-Not yet delivered
------------------
+What was run and what was not
+-----------------------------
 
-Neither revision has passed sign-off, so the views of both come from databases with open
-sign-off items. On the routed base of run route-7 the block meets setup and hold at every
-corner, but CLK insertion is 3.176 ns at slow against the 3.0 ns that the neighbors' port timing
-assumes, and the skew over the flip-flops is 0.988 ns at slow. Until the tree is closed, allow
-for that insertion when you balance the clocks at the top. Ten register clock pins exceed the
-kit's clock slew at typical and one SRAM output its load limit (run signoff-5).
+Both revisions pass sign-off and its release bars (run signoff-7, commit 40e52aa), and the
+views of both come from those databases. Run on each revision: the sign-off command in both
+modes at slow, typical and fast (timing, electrical rules, clocks, DRC, LVS, equivalence,
+routing, antennas, IR drop, power, gate simulation, coverage and mutants), and the own checks
+(floorplan, clock insertion and skew, scan shift through every chain, four-state reset check,
+and revision B's budgets).
+
+Not run, or run only in part, as the sign-off command reports:
+
+* The equivalence of 34 of 21,879 compare points rests on 20,000 random cycles, not a proof,
+  and equivalence is shown only with ``scan_en`` and ``test_mode`` at 0.
+* DRC ran without the deck's density rules and, in the release runs, without the kit's extra
+  rules. The SRAMs are the kit's black boxes in DRC and LVS.
+* Power leaves out glitches, IR drop is static with ideal supplies on the TopMetal1 pins, and
+  neither was run at the slow or fast corner.
+* The Liberty models were read back by no timing run of a top; the top's flat timing with the
+  netlist and SPEF was not run here.
+
+Margins to note: the sample inputs hold by +0.033 ns at fast in the base revision and by
++0.038 ns in revision B (``eco/revb/port_timing.tcl`` on the databases of run signoff-7), so
+the top's sample path needs no less delay than the budget assumes.
+

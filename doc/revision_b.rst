@@ -189,7 +189,16 @@ only the 18 decision pins. It does not keep the placement: the cells that the EC
 named in the ECO's report and depend on the base's cell names, which change with every new
 base, so a list of them would fail on a clean rebuild. The sign-off command still counts the
 added, removed, resized and moved cells as figures of the frozen check, and the goal below holds
-them to the limit. A frozen check with this table, on the databases of a revision B trial on the final RTL (not a recorded run), passed its five items and
-gave ``cells_moved=50`` and ``cells_resized=80``.
-The goal ``revb_disturbed_pct`` holds the cells added and moved to 2% of the base's placed
-cells.
+them to the limit. In the closing run (revb-3 in run signoff-7) the frozen check passed its
+five items. The goal ``revb_disturbed_pct`` holds the cells added and moved to 2% of the base's
+placed cells.
+
+Result
+~~~~~~
+
+On the base of run route-10 the ECO (run revb-3) moved the 18 decision pins and their 18 port
+buffers, moved 57 cells in all, added 1 antenna diode, sized 96 cells and rerouted 206 nets:
+0.084% of the base's 69,034 instances. No clock cell changed. The flow's port timing on
+revision B, at slow and fast: samples +1.858 and +0.038 ns (setup, hold), decisions +3.100 and
++0.152 ns, ``dec_ready`` +0.160 and +0.298 ns. Its sign-off is run signoff-7
+(``runs/signoff-7.rst``).

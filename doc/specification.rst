@@ -651,9 +651,14 @@ macro gets two pairs of 1.0 um Metal5 straps across its Metal4 supply pins, one 
 periphery supply and one over the array supply, with ``VDDARRAY!`` joined to ``VDD``. The rest of
 Metal5 over the macros stays free for signals.
 
-The static drop must stay within 3% of the supply on each rail (36 mV at 1.2 V). This is the
-block's own share, and the top's drop in TopMetal2 adds to it. The estimate is as follows, and
-every figure in it is an estimate:
+The static drop must stay within 3% of the supply on each rail (36 mV at 1.2 V), the sign-off
+limit. The receiver's limit is also 3%, from its supply pads to any cell, and the drops of its
+levels add, with two instances of the block on the die. The block's share of the receiver's
+limit is therefore set at 1% (12 mV) on each rail, from its TopMetal1 pins to any cell, and the
+top keeps 2% (24 mV) for its TopMetal2 grid and the package, which carry the current of both
+instances. The sign-off command judges the 3% limit; the block's share is met with margin when
+its measured drop is below 1%. The estimate is as follows, and every figure in it is an
+estimate:
 
 * Power is taken as 100 mW (83 mA at 1.2 V) with margin: six macro accesses a cycle at
   48 uW/MHz (34 mW) and about 60 mW for the cells and the clock tree.

@@ -6,8 +6,9 @@ Each run that decided something has a record in this folder. Figures are at the 
 standard-cell area of every cell but fill. A dash marks a figure that the stage does not give.
 
 ``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``), run
-signoff-3; the command's check ``record`` compares later runs with it. ``pictures/`` holds the
-layout pictures and routing usage maps that the flow's final stage draws.
+signoff-7, for both configurations; the command's check ``record`` compares later runs with it.
+``pictures/`` holds the layout pictures and routing usage maps that the flow's final stage
+draws.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -292,3 +293,74 @@ layout pictures and routing usage maps that the flow's final stage draws.
      - -
      - 1,013,435 (clock stage)
      - cts-4.rst
+   * - route-8
+     - 70a44dc on route-7's scan database
+     - clock stage of cts-4 on the final RTL, global and detailed route; stopped in the ECO
+     - +0.038 (routed, before ECO)
+     - 0.000
+     - +0.017 (fast, before ECO)
+     - 0
+     - 0 router markers
+     - -
+     - route-8.rst: CLK skew 0.577 ns at slow routed
+   * - route-9
+     - 804478e and the trunk spacing of fb9fb38, on route-7's scan database
+     - as route-8 with the clock trunks at double spacing, then ECO and final
+     - +0.307 (extracted)
+     - 0.000
+     - +0.050 (fast)
+     - 0
+     - 0 router markers, 0 antennas
+     - 1,032,042
+     - route-8.rst: CLK skew 0.515 ns routed, 0.505 ns final
+   * - signoff-6
+     - as route-9
+     - ``make -j2 signoff`` on route-9 and its revision B
+     - +0.435
+     - 0.000
+     - +0.065
+     - -
+     - 0
+     - 1,032,042
+     - route-8.rst: SIGNOFF FAIL on one SRAM input's slew, stale pending rows and the record
+   * - route-10
+     - 40e52aa (clean clone)
+     - every flow stage from an empty build folder, in the closing run
+     - +0.422 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antennas, DRC clean
+     - 1,032,058
+     - signoff-7.rst
+   * - signoff-7
+     - 40e52aa on route-10 and revb-3
+     - ``make -j2 signoff`` (built; sign-off refused ``--record`` with ``--release``), then the
+       sign-off targets again with ``--record``, then ``--release`` on both
+     - +0.422
+     - 0.000
+     - +0.065
+     - -
+     - 0
+     - 1,032,058
+     - signoff-7.rst: SIGNOFF PASS and release PASS on both revisions
+   * - revb-3
+     - 40e52aa on route-10
+     - revision B ECO in the closing run, and its sign-off
+     - +0.286 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 57 moved, 1 added
+     - signoff-7.rst
+   * - views-1
+     - 40e52aa on route-10 and revb-3
+     - ``make views``, both revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff-7.rst

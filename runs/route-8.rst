@@ -1,5 +1,5 @@
 Runs route-8 and route-9: the clock stage of run cts-4 on the final RTL, and the trunks' spacing
-===============================================================================================
+================================================================================================
 
 Both runs start from the scan database of run route-7 (RTL of commit bffad0a, synthesis to
 scan unchanged since) and run the clock stage, global route and detailed route again, OpenROAD
@@ -95,3 +95,48 @@ marker, and its skew at slow fell from 0.577 to 0.515 ns, its insertion from 2.7
 
 Not done: a clock wire figure for double-spaced trunks in the tree stage, which would make its
 estimate closer again; the routed figures already meet the limits with 85 ps of margin.
+
+Route-9 through the ECO and sign-off (run signoff-6)
+----------------------------------------------------
+
+Route-9 went on with ``make -j2 signoff`` in its folder (the scripts of commit 804478e with
+route-9's global-route script), and revision B's ECO ran on its final database.
+
+.. list-table:: Route-9 after the ECO, and sign-off on it
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ECO round 1: setup slow / hold fast (extracted)
+     - +0.307 / +0.043 ns; 13 SRAM output buffers, 1 split, 250 nets rerouted
+   * - ECO round 2
+     - 2 SRAM output buffers; repair stopped on RSZ-0074; 0 splits, 31 nets rerouted
+   * - Final, the flow's extraction
+     - setup +0.307 ns, hold +0.050 ns at fast, 1 slew miss (an SRAM data input)
+   * - Sign-off: setup / hold, every mode and corner
+     - +0.435 / +0.065 ns
+   * - Sign-off: clock pin slew, port skew
+     - 79.7 ps, 0.119 ns
+   * - Sign-off: electrical
+     - ``u_detector.u_survivor_high.u_macro/A_DIN[31]`` 0.6029 ns against at most 0.5952 ns at
+       slow, in both modes; every capacitance met
+   * - Sign-off: power, IR drop, DRC, LVS, equivalence
+     - 49.83 mW, 0.159%, clean, pass, pass
+   * - Clock report, final (insertion / skew)
+     - slow 2.655 / 0.505 ns, typical 1.701 / 0.310 ns, fast 1.163 / 0.203 ns
+   * - Utilization (floorplan check)
+     - 56.82%
+   * - Revision B on it
+     - 57 moved and 1 added (0.084%), ``dec_ready`` +0.157 ns at slow
+
+The verdict was SIGNOFF FAIL: the slew miss above, ``record`` (not recorded), and the pending
+rows of the clock tree, the clock pin slew and the SRAM output load, under which nothing failed
+any more. The pending rows were removed for the closing run (commit fb9fb38).
+
+The slew miss had been in the extraction of ECO round 1, but the ECO's own report in round 2
+listed no violator once its repair had stopped on RSZ-0074, so no split was made. The ECO now
+also splits the loads that the extraction's session reads over their limit, where the repair
+left their net as it was (commit 40e52aa). Round 2 run again alone with that script on
+route-9's ``eco_1`` database split that load, and its extraction read 0 slew, 0 capacitance and
+0 fanout misses, setup +0.307 ns and hold +0.050 ns at fast. Why the round's own report misses
+those loads was not found.

@@ -1,17 +1,48 @@
 name,figure,value
-etching_acd,bench_canceller_bit_errors,0
-etching_acd,bench_canceller_off_bit_errors,53
+etching_acd,bench_canceller_bit_errors,1
+etching_acd,bench_canceller_off_bit_errors,52
 etching_acd,bench_desired_mbps,29.207
-etching_acd,cell_area_um2,1.02999e+06
+etching_acd,bench_limits_bit_errors,24
+etching_acd,bench_limits_disabled_bit_errors,24
+etching_acd,bench_neighbor_arrives_bit_errors,2
+etching_acd,bench_neighbor_arrives_disabled_bit_errors,12
+etching_acd,bench_neighbor_leaves_bit_errors,0
+etching_acd,bench_neighbor_leaves_disabled_bit_errors,0
+etching_acd,cell_area_um2,1.03206e+06
 etching_acd,core_area_um2,2.99731e+06
 etching_acd,die_area_um2,3.07436e+06
-etching_acd,excepted_endpoints,10082
+etching_acd,die_aspect,1.49006
+etching_acd,excepted_endpoints,10080
 etching_acd,exceptions,24
-etching_acd,hold_slack_ns,0.064453
+etching_acd,hold_slack_ns,0.064917
 etching_acd,max_delays_ns,28.51
 etching_acd,period_ns,8.51
-etching_acd,power_mw,51.062
-etching_acd,setup_slack_ns,-1.28547
-etching_acd,synth_cells,116511
-etching_acd,timed_endpoints,36308
-etching_acd,wire_length_um,3.44305e+06
+etching_acd,power_mw,49.8287
+etching_acd,setup_slack_ns,0.422124
+etching_acd,synth_cells,116327
+etching_acd,timed_endpoints,36382
+etching_acd,wire_length_um,3.4497e+06
+etching_acd_revb,bench_canceller_bit_errors,1
+etching_acd_revb,bench_canceller_off_bit_errors,52
+etching_acd_revb,bench_desired_mbps,29.207
+etching_acd_revb,bench_limits_bit_errors,24
+etching_acd_revb,bench_limits_disabled_bit_errors,24
+etching_acd_revb,bench_neighbor_arrives_bit_errors,2
+etching_acd_revb,bench_neighbor_arrives_disabled_bit_errors,12
+etching_acd_revb,bench_neighbor_leaves_bit_errors,0
+etching_acd_revb,bench_neighbor_leaves_disabled_bit_errors,0
+etching_acd_revb,cell_area_um2,1.03251e+06
+etching_acd_revb,core_area_um2,2.99731e+06
+etching_acd_revb,die_area_um2,3.07436e+06
+etching_acd_revb,die_aspect,1.49006
+etching_acd_revb,excepted_endpoints,10080
+etching_acd_revb,exceptions,24
+etching_acd_revb,hold_slack_ns,0.064985
+etching_acd_revb,max_delays_ns,28.51
+etching_acd_revb,period_ns,8.51
+etching_acd_revb,power_mw,49.8342
+etching_acd_revb,revb_disturbed_pct,0.0825824
+etching_acd_revb,setup_slack_ns,0.286476
+etching_acd_revb,synth_cells,116327
+etching_acd_revb,timed_endpoints,36382
+etching_acd_revb,wire_length_um,3.45327e+06
