@@ -124,6 +124,9 @@ example ``make views REVISIONS=revb``). The views are built, never committed.
    * - Liberty, slow
      - ``etching_acd_slow_1p08V_125C.lib``
      - timing model at 1.08 V and 125 C, from the slow parasitics
+   * - Liberty, typical
+     - ``etching_acd_typ_1p20V_25C.lib``
+     - timing model at 1.20 V and 25 C, from the nominal parasitics
    * - Liberty, fast
      - ``etching_acd_fast_1p32V_m40C.lib``
      - timing model at 1.32 V and -40 C, from the fast parasitics
@@ -136,8 +139,8 @@ example ``make views REVISIONS=revb``). The views are built, never committed.
      - every instance with its ``VDD`` and ``VSS`` pins, fill and antenna diodes included, for
        LVS and for flat timing with the SPEF, which names the diodes' pins
    * - SPEF
-     - ``etching_acd.slow.spef``, ``etching_acd.fast.spef``
-     - the extracted parasitics at the maximum and minimum RC corners
+     - ``etching_acd.slow.spef``, ``etching_acd.typ.spef``, ``etching_acd.fast.spef``
+     - the extracted parasitics at the maximum RC, nominal and minimum RC corners
    * - SDC
      - ``etching_acd.func.sdc``, ``etching_acd.shift.sdc``
      - the sign-off constraints of each mode, taken from the revision's sign-off configuration
@@ -147,7 +150,10 @@ example ``make views REVISIONS=revb``). The views are built, never committed.
        west or south end
 
 Each Liberty model is written in an OpenROAD session with only its own corner loaded, because
-with both corners loaded the fast model takes the slow clock-to-output times. It models the
+with several corners loaded the fast model takes the slow clock-to-output times, which would
+hide hold misses at your level. ``make views`` then checks that every clock-to-output arc is
+faster at each faster corner (``scripts/check_views.py``), and sees the check fail on a fast
+model that carries the slow delays. It models the
 ``func`` mode. The constraints are the sign-off ones without the port driving cell, so the
 arcs do not contain the delay of a driver that your own level will add. The models carry no
 OCV derate, because the model writer leaves the constraints' derates out, so your level applies

@@ -10,20 +10,30 @@ read_db $::env(FROM)/final.odb
 puts "views: read $::env(FROM)/final.odb"
 
 # Load the kit's views of this corner alone, because with a second corner
-# loaded the model takes the slow clock to output at both
+# loaded the model takes the slow clock to output at every corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 switch $corner {
   slow {
     set cells_corner slow_1p08V_125C
     set sram_corner slow_1p08V_125C
   }
+  typ {
+    set cells_corner typ_1p20V_25C
+    set sram_corner typ_1p20V_25C
+  }
   fast {
     set cells_corner fast_1p32V_m40C
     set sram_corner fast_1p32V_m55C
   }
   default {
-    error "no corner $corner, only slow and fast"
+    error "no corner $corner, only slow, typ and fast"
   }
+}
+# The flow's nominal extraction is the typical corner's
+if {$corner eq "typ"} {
+  set spef $::env(FROM)/final.spef
+} else {
+  set spef $::env(FROM)/final.$corner.spef
 }
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells_corner.lib
 set macros {}
@@ -57,8 +67,8 @@ if {$dropped == 0} {
   error "$::env(SDC) has no set_driving_cell line to leave out"
 }
 read_sdc $sdc
-read_spef $::env(FROM)/final.$corner.spef
-puts "views: read $::env(SDC) without its driving cell and final.$corner.spef"
+read_spef $spef
+puts "views: read $::env(SDC) without its driving cell and $spef"
 
 write_timing_model -library_name ${top}_$cells_corner -cell_name $top $out/${top}_$cells_corner.lib
 puts "views: wrote $out/${top}_$cells_corner.lib"
