@@ -364,3 +364,13 @@ draws.
      - -
      - -
      - signoff-7.rst
+   * - eco-1
+     - 40e52aa on route-10's ``eco_1`` database
+     - diagnosis of round 2's slew report: one session in the ECO's order, nothing written
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco-1.rst: a repair stopped on RSZ-0074 leaves the loads' maximum slew at their limit
