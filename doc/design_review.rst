@@ -171,9 +171,11 @@ below has its run or test. Figures name their runs, which are recorded in ``runs
        extracted parasitics. The ECO buffers SRAM outputs within 10% of their load limit
        (one was 64.77 fF against 64 fF in run signoff-5), and splits the loads that the
        extraction reads over their slew limit (one SRAM input was 0.6029 ns against 0.5952 ns
-       in run signoff-6).
+       in run signoff-6). The ECO round's own slew report missed that input because a repair
+       stopped on RSZ-0074 leaves each violating load's slew reading exactly its limit (run
+       eco-1).
      - runs rc-1 (estimated against extracted delay of the 20 longest nets), route-6, route-7,
-       route-9 and signoff-6; sign-off ``electrical`` in run signoff-7
+       route-9, signoff-6 and eco-1; sign-off ``electrical`` in runs signoff-7 and signoff-8
    * - FP-2
      - high
      - CLK skew 0.735 ns at slow against 0.6 ns, with the capture-gate branch of
@@ -184,8 +186,9 @@ below has its run or test. Figures name their runs, which are recorded in ``runs
        north channel's trunks then gained 40 to 70% of capacitance in detailed routing (skew
        0.577 ns, run route-8); the global-route stage routes the trunks at double spacing
        (0.515 ns, run route-9). Final: insertion 2.655 ns and skew 0.506 ns at slow, 0.311 ns
-       at typical, 0.204 ns at fast, clock pin slew 79.1 ps (runs route-10, signoff-7).
-     - ``scripts/clock_report.py`` in ``make signoff``, sign-off check ``clocks`` (run signoff-7)
+       at typical, 0.204 ns at fast, clock pin slew 79.1 ps (runs route-10 and signoff-7, the same in route-11 and signoff-8).
+     - ``scripts/clock_report.py`` in ``make signoff``, sign-off check ``clocks`` (runs
+       signoff-7, signoff-8)
    * - FP-3
      - high
      - With the neighbor tracker enabled and no neighbor in the samples (case ``limits``),
@@ -226,12 +229,13 @@ below has its run or test. Figures name their runs, which are recorded in ``runs
      - low
      - ``make signoff`` ran in three invocations.
      - ``make -j2 signoff`` builds everything from an empty build folder and judges both
-       revisions; each half writes its status, so a miss in one does not stop the other. In
-       run signoff-7 that one invocation built every database, but it passed ``--record`` and
-       ``--release`` together, which the command refuses, so the verdicts came from a second
-       invocation in the same checkout that rebuilt nothing. ``make release`` now runs the
-       release bars apart. Partly closed: no single invocation has given the verdict yet.
-     - run signoff-7 on a clean clone of commit 40e52aa
+       revisions; each half writes its status, so a miss in one does not stop the other.
+       ``make release`` runs the release bars apart, since the command refuses ``--record``
+       and ``--release`` in one run (run signoff-7 met that refusal). Closed: one ``make -j2
+       signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 0285795 built every stage
+       and revision B and gave SIGNOFF PASS on both revisions and every own check in 134
+       minutes; ``make release`` then passed on both.
+     - run signoff-8 on a clean clone of commit 0285795
 
 Review of the neighbor-lock change
 ----------------------------------

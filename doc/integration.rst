@@ -44,7 +44,8 @@ Clocks and resets
 You must supply the following:
 
 * ``clk`` at 117.5 MHz (8.51 ns). Inside the block its insertion delay is at most 3.0 ns and its
-  skew at most 0.6 ns, to match the port timing of the neighbors: 2.655 ns and 0.506 ns at slow, 1.702 ns and 0.311 ns at typical, 1.163 ns and 0.204 ns at fast (run route-10).
+  skew at most 0.6 ns, to match the port timing of the neighbors: 2.655 ns and 0.506 ns at slow,
+  1.702 ns and 0.311 ns at typical, 1.163 ns and 0.204 ns at fast (run route-11).
 * ``hclk`` at 50 MHz (20 ns), asynchronous to ``clk``. The ``clk`` period must be at most 5/7
   of the ``hclk`` period (``clk`` at 70 MHz or more with ``hclk`` at 50 MHz). A slower ``clk``
   can lose the first access after an ``hresetn``, as *Etching-ACD specification*, section
@@ -89,13 +90,13 @@ Metal5.
 
 The receiver allows 3% of static drop on each rail, from its supply pads to any cell, and the
 drops of the levels add. The block takes 1% of that (12 mV of 1.2 V) as its share, and the top
-keeps 2% (24 mV) for its grid and package (*Etching-ACD specification*, section *Power
-grid*). The
-block's own drop, from its TopMetal1 pins to its farthest cell, is 0.159% (1.907 mV) on its worse rail at the workload (run
-signoff-7, sign-off check ``ir``, with ideal supplies on the pins). The top's grid carries the
-current of both instances: each takes 49.83 mW at typical with the bench's workload run (run
-signoff-7, sign-off check ``power``), about 42 mA from 1.2 V, so about 83 mA for the two. The top's
-drop analysis takes both instances' currents at their place on the die.
+keeps 2% (24 mV) for its grid and package (*Etching-ACD specification*, section *Power grid*).
+The block's own drop, from its TopMetal1 pins to its farthest cell, is 0.159% (1.907 mV) on its
+worse rail at the workload (run signoff-8, sign-off check ``ir``, with ideal supplies on the
+pins). The top's grid carries the current of both instances: each takes 49.83 mW at typical with
+the bench's workload run (run signoff-8, sign-off check ``power``), about 42 mA from 1.2 V, so
+about 83 mA for the two. The top's drop analysis takes both instances' currents at their place
+on the die.
 
 Not run here: the top's grid and package, dynamic drop, and power at the slow or fast corner.
 
@@ -174,8 +175,9 @@ and the clock tree, and its netlist is proved equivalent to the frozen RTL.
 What was run and what was not
 -----------------------------
 
-Both revisions pass sign-off and its release bars (run signoff-7, commit 40e52aa), and the
-views of both come from those databases. Run on each revision: the sign-off command in both
+Both revisions pass sign-off and its release bars (run signoff-8, one ``make signoff`` on a
+clean checkout of commit 0285795), and the views of both come from those databases (run
+views-2). Run on each revision: the sign-off command in both
 modes at slow, typical and fast (timing, electrical rules, clocks, DRC, LVS, equivalence,
 routing, antennas, IR drop, power, gate simulation, coverage and mutants), and the own checks
 (floorplan, clock insertion and skew, scan shift through every chain, four-state reset check,
@@ -193,6 +195,6 @@ Not run, or run only in part, as the sign-off command reports:
   netlist and SPEF was not run here.
 
 Margins to note: the sample inputs hold by +0.033 ns at fast in the base revision and by
-+0.038 ns in revision B (``eco/revb/port_timing.tcl`` on the databases of run signoff-7), so
++0.038 ns in revision B (``eco/revb/port_timing.tcl`` on the databases of run signoff-8), so
 the top's sample path needs no less delay than the budget assumes.
 

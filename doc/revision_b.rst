@@ -189,8 +189,8 @@ only the 18 decision pins. It does not keep the placement: the cells that the EC
 named in the ECO's report and depend on the base's cell names, which change with every new
 base, so a list of them would fail on a clean rebuild. The sign-off command still counts the
 added, removed, resized and moved cells as figures of the frozen check, and the goal below holds
-them to the limit. In the closing run (revb-3 in run signoff-7) the frozen check passed its
-five items. The goal ``revb_disturbed_pct`` holds the cells added and moved to 2% of the base's
+them to the limit. In the closing runs (revb-3 in run signoff-7, and revb-4 in run signoff-8) the frozen check
+passed its five items. The goal ``revb_disturbed_pct`` holds the cells added and moved to 2% of the base's
 placed cells.
 
 Result
@@ -201,4 +201,5 @@ buffers, moved 57 cells in all, added 1 antenna diode, sized 96 cells and rerout
 0.084% of the base's 69,034 instances. No clock cell changed. The flow's port timing on
 revision B, at slow and fast: samples +1.858 and +0.038 ns (setup, hold), decisions +3.100 and
 +0.152 ns, ``dec_ready`` +0.160 and +0.298 ns. Its sign-off is run signoff-7
-(``runs/signoff-7.rst``).
+(``runs/signoff-7.rst``). The closing run in one invocation, on the base of run route-11, gave
+the same ECO and figures (run revb-4, sign-off in run signoff-8, ``runs/signoff-8.rst``).

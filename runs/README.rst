@@ -5,8 +5,9 @@ Each run that decided something has a record in this folder. Figures are at the 
 (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, in mode ``func``. Area is the
 standard-cell area of every cell but fill. A dash marks a figure that the stage does not give.
 
-``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``), run
-signoff-7, for both configurations; the command's check ``record`` compares later runs with it.
+``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``), runs
+signoff-7 and signoff-8 (the same lines), for both configurations; the command's check
+``record`` compares later runs with it.
 ``pictures/`` holds the layout pictures and routing usage maps that the flow's final stage
 draws.
 
@@ -374,3 +375,43 @@ draws.
      - -
      - -
      - eco-1.rst: a repair stopped on RSZ-0074 leaves the loads' maximum slew at their limit
+   * - route-11
+     - 0285795 (clean clone)
+     - every flow stage from an empty build folder, in the closing run
+     - +0.422 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antennas, DRC clean
+     - 1,032,058
+     - signoff-8.rst: the figures of route-10
+   * - signoff-8
+     - 0285795 on route-11 and revb-4
+     - one ``make -j2 signoff SIGNOFF_ARGS=--record``, then ``make release``
+     - +0.422
+     - 0.000
+     - +0.065
+     - -
+     - 0
+     - 1,032,058
+     - signoff-8.rst: SIGNOFF PASS and release PASS on both revisions in one invocation
+   * - revb-4
+     - 0285795 on route-11
+     - revision B ECO in the closing run, and its sign-off
+     - +0.286 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 57 moved, 1 added
+     - signoff-8.rst
+   * - views-2
+     - 3498bce on route-11 and revb-4
+     - ``make views``, both revisions, with the typical model and the corner check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff-8.rst

@@ -1,5 +1,5 @@
 Run eco-1: why the ECO's second round reads no slew miss at loads that its extraction lists
-==========================================================================================
+===========================================================================================
 
 A diagnosis on the databases of run route-10 (commit 40e52aa): the ECO's first-round output
 ``eco_1.odb`` with its extracted corner files ``eco_1.slow.spef`` and ``eco_1.fast.spef``, read
