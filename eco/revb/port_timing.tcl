@@ -6,8 +6,8 @@
 # estimated from placement with the flow's wire RC.
 set role $::env(CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $role]
-set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $role]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $role]
+set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $role]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach master {
   RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -18,7 +18,7 @@ foreach master {
   read_liberty $kit/sg13g2_sram/lib/${master}_$macro_corner.lib
 }
 read_db $::env(ODB)
-set rc_corner_scale [list default [dict get {slow 1.12 fast 0.88} $role]]
+set rc_corner_scale [list default [dict get {slow 1.12 typ 1.0 fast 0.88} $role]]
 source $::env(FLOW)/etching_acd/rc.tcl
 set estimated [expr {![info exists ::env(SPEF)] || $::env(SPEF) eq ""}]
 if {$estimated} {
