@@ -415,3 +415,13 @@ draws.
      - -
      - -
      - signoff-8.rst
+   * - ports-1
+     - 3498bce and 3d38325 on route-11 and revb-4
+     - port timing of both revisions at every corner (``eco/revb/port_timing.tcl``)
+     - +0.160 (``dec_ready``, revision B, slow)
+     - 0.000
+     - +0.033 (samples, base, fast)
+     - -
+     - -
+     - -
+     - signoff-8.rst

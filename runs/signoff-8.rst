@@ -102,9 +102,43 @@ Sign-off, base revision
    * - Scan shift, four-state check
      - 9 of 9, and both checks failing on their bad inputs
 
-Port timing at the base budgets (``eco/revb/port_timing.tcl`` with ``constraints/func.sdc`` on
-route-11's final database and its corner files, one corner a session), slow setup / fast hold:
-samples +3.164 / +0.033 ns, decisions +4.157 / +0.114 ns, ``dec_ready`` +0.418 / +0.346 ns.
+Port timing, run ports-1: ``eco/revb/port_timing.tcl`` on route-11's final database with
+``constraints/func.sdc`` and the flow's corner files (``final.slow.spef``, ``final.spef``,
+``final.fast.spef``), one corner a session; slow and fast at commit 3498bce, typical at commit
+3d38325, which added that corner to the script. Revision B's database with
+``eco/revb/func.sdc`` at typical in the same way; its slow and fast figures are those that its
+ECO reported (revb-4).
+
+.. list-table:: Port timing, setup and hold at slow / typical / fast (ns)
+   :header-rows: 1
+
+   * - Paths
+     - Base setup
+     - Base hold
+     - Revision B setup
+     - Revision B hold
+   * - samples
+     - +3.164 / +3.811 / +4.166
+     - +0.236 / +0.115 / +0.033
+     - +1.858 / +2.510 / +2.870
+     - +0.230 / +0.115 / +0.038
+   * - decisions
+     - +4.157 / +4.437 / +4.587
+     - +0.339 / +0.193 / +0.114
+     - +3.100 / +3.464 / +3.657
+     - +0.482 / +0.270 / +0.152
+   * - ``dec_ready``
+     - +0.418 / +2.183 / +3.165
+     - +1.065 / +0.610 / +0.346
+     - +0.160 / +1.607 / +2.443
+     - +0.879 / +0.519 / +0.298
+
+Sign-off's ``slack`` check on the base agrees with the script on the outputs to 5 ps (output
+setup +4.1611, +4.4371, +4.5865 ns; output hold +0.34348 ns at slow, +0.19381 ns at typical),
+and reads the inputs better: setup at typical +2.2777 ns (``dec_ready``) against the script's
++2.183 ns, at fast +3.2432 against +3.165 ns, and hold at fast +0.064917 ns (``sample_data[10]``)
+against +0.033 ns. The cause of that difference on the inputs was not looked into; the script's
+figures are the lower ones.
 
 Revision B, run revb-4
 ----------------------
