@@ -152,6 +152,10 @@ timing at its budgets, slow setup / fast hold: samples +1.858 / +0.038 ns, decis
 +0.152 ns, ``dec_ready`` +0.160 / +0.298 ns. Own checks: floorplan, clock report, scan shift
 with the base chains, budgets, and the budget check failing on the base SDC.
 
+After commit 3d38325 changed the port timing script, which the ECO reads, ``make revb`` in the
+same checkout at commit 17b13b4 ran the ECO again (its input's content had changed) and wrote a
+``final.def`` identical, byte for byte, to that of revb-4.
+
 Views, run views-2
 ------------------
 
