@@ -65,5 +65,9 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write(out)
+# Write the library and structure dates as zero, since KLayout stamps them
+# with the time of writing and the same database would give other bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print("FLOW gds %s: %d cells" % (out, result.cells()))
