@@ -7,7 +7,7 @@ CONFIG := signoff/etching_acd.toml
 SIGNOFF_ARGS ?=
 BUILD := build
 
-.PHONY: all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final revb early revb-early check signoff signoff-base signoff-revb release views test clean FORCE
+.PHONY: ports release-base release-revb release-wordflags_base release-wordflags_revb signoff-wordflags-base signoff-wordflags-revb wordflags wordflags-src wordflags-synth all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final revb early revb-early check signoff signoff-base signoff-revb release views test clean FORCE
 
 all: place
 
@@ -90,10 +90,14 @@ check: place
 # sign-off starts after the base's, since both write runs/signoff.csv
 # under --record.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_HALVES := base revb wordflags_base wordflags_revb
+# Under --record each run writes runs/signoff.csv, so the runs follow one
+# another; otherwise they may run side by side under make -j
+RECORDING := $(findstring --record,$(SIGNOFF_ARGS))
 
-signoff: signoff-revb
-	@for half in base revb; do echo "signoff: $$half $$(cat $(SIGNOFF_STATUS)/$$half)"; done
-	@grep -qx passed $(SIGNOFF_STATUS)/base && grep -qx passed $(SIGNOFF_STATUS)/revb
+signoff: signoff-base signoff-revb signoff-wordflags-base signoff-wordflags-revb
+	@for half in $(SIGNOFF_HALVES); do echo "signoff: $$half $$(cat $(SIGNOFF_STATUS)/$$half)"; done
+	@for half in $(SIGNOFF_HALVES); do grep -qx passed $(SIGNOFF_STATUS)/$$half || exit 1; done
 
 signoff-base: final
 	@mkdir -p $(SIGNOFF_STATUS)
@@ -111,7 +115,7 @@ signoff-base: final
 	  "four-state reset check on bad inputs: $(PYTHON) tests/four_state/four_state_test.py" \
 	  && echo passed > $(SIGNOFF_STATUS)/base || echo failed > $(SIGNOFF_STATUS)/base
 
-signoff-revb: signoff-base revb
+signoff-revb: revb $(if $(RECORDING),signoff-base)
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/revb
 	scripts/run_steps.sh signoff-revb \
@@ -123,26 +127,238 @@ signoff-revb: signoff-base revb
 	  "revision B budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(REVB)/final.odb" \
 	  && echo passed > $(SIGNOFF_STATUS)/revb || echo failed > $(SIGNOFF_STATUS)/revb
 
-# The release bars on both configurations, run after make signoff has
+# The release bars on each configuration, run after make signoff has
 # recorded runs/signoff.csv (the command refuses --record and --release in
-# one run): nothing may be open, and the figures must match the record
-release:
-	scripts/run_steps.sh release \
-	  "release, base revision: $(SIGNOFF) run $(CONFIG) --release --out $(BUILD)/signoff/release_base" \
-	  "release, revision B: $(SIGNOFF) run $(REVB_CONFIG) --release -D build=$(BUILD) --out $(BUILD)/signoff/release_revb"
+# one run): nothing may be open, and the figures must match the record.
+# The four may run side by side under make -j.
+RELEASE_CONFIG_base := $(CONFIG)
+RELEASE_CONFIG_revb := $(REVB_CONFIG)
+RELEASE_CONFIG_wordflags_base := signoff/etching_acd_wordflags.toml
+RELEASE_CONFIG_wordflags_revb := signoff/etching_acd_revb_wordflags.toml
+RELEASES := base revb wordflags_base wordflags_revb
+RELEASE_DEFINES := $(foreach name,revb wordflags_base wordflags_revb,$(eval RELEASE_DEFINE_$(name) := -D build=$(BUILD)))
+
+release: $(addprefix release-,$(RELEASES))
+	@for name in $(RELEASES); do echo "release: $$name $$(cat $(SIGNOFF_STATUS)/release_$$name)"; done
+	@for name in $(RELEASES); do grep -qx passed $(SIGNOFF_STATUS)/release_$$name || exit 1; done
+
+$(addprefix release-,$(RELEASES)): release-%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	scripts/run_steps.sh release-$* \
+	  "release $*: $(SIGNOFF) run $(RELEASE_CONFIG_$*) --release $(RELEASE_DEFINE_$*) --out $(BUILD)/signoff/release_$*" \
+	  && echo passed > $(SIGNOFF_STATUS)/release_$* || echo failed > $(SIGNOFF_STATUS)/release_$*
+
+# Port timing of each database at every corner, one corner a session, with
+# the cells' Liberty that sign-off reads (CELLS=signoff), into build/ports
+PORTS_ODB_base := $(BUILD)/flow
+PORTS_ODB_revb := $(REVB)
+PORTS_ODB_wordflags_base := $(BUILD)/wordflags/base
+PORTS_ODB_wordflags_revb := $(BUILD)/wordflags/revb
+PORTS_SDC_base := constraints/func.sdc
+PORTS_SDC_revb := eco/revb/func.sdc
+PORTS_SDC_wordflags_base := constraints/func.sdc
+PORTS_SDC_wordflags_revb := eco/revb/func.sdc
+PORTS_SPEF_slow := final.slow.spef
+PORTS_SPEF_typ := final.spef
+PORTS_SPEF_fast := final.fast.spef
+
+ports:
+	@mkdir -p $(BUILD)/ports
+	@for name in $(RELEASES); do for corner in slow typ fast; do \
+	  case $$name in base) from=$(PORTS_ODB_base) sdc=$(PORTS_SDC_base);; revb) from=$(PORTS_ODB_revb) sdc=$(PORTS_SDC_revb);; \
+	    wordflags_base) from=$(PORTS_ODB_wordflags_base) sdc=$(PORTS_SDC_wordflags_base);; \
+	    wordflags_revb) from=$(PORTS_ODB_wordflags_revb) sdc=$(PORTS_SDC_wordflags_revb);; esac; \
+	  spef=$$(case $$corner in slow) echo $(PORTS_SPEF_slow);; typ) echo $(PORTS_SPEF_typ);; fast) echo $(PORTS_SPEF_fast);; esac); \
+	  CELLS=signoff CORNER=$$corner ODB=$$from/final.odb SPEF=$$from/$$spef SDC=$(abspath .)/$$sdc FLOW=$(abspath flow) \
+	    REPORT=$(abspath $(BUILD))/ports/$${name}_$$corner.txt openroad -exit -no_splash eco/revb/port_timing.tcl \
+	    > $(BUILD)/ports/$${name}_$$corner.log 2>&1 || { tail -5 $(BUILD)/ports/$${name}_$$corner.log; exit 1; }; \
+	  echo "ports: $$name $$corner"; grep -v '^Port timing' $(BUILD)/ports/$${name}_$$corner.txt | head -12; \
+	done; done
 
 # Hand-off views of each revision into build/views/REVISION. Revision B
-# joins once its ECO has written build/revb/final.odb.
-REVISIONS ?= base $(if $(wildcard $(BUILD)/revb/final.odb),revb)
+# and the release 1.1 databases join once their ECOs have written them.
+REVISIONS ?= base $(if $(wildcard $(BUILD)/revb/final.odb),revb) \
+  $(if $(wildcard $(BUILD)/wordflags/base/final.odb),wordflags_base) \
+  $(if $(wildcard $(BUILD)/wordflags/revb/final.odb),wordflags_revb)
 VIEWS_FROM_base := $(BUILD)/flow
 VIEWS_FROM_revb := $(BUILD)/revb
+VIEWS_FROM_wordflags_base := $(BUILD)/wordflags/base
+VIEWS_FROM_wordflags_revb := $(BUILD)/wordflags/revb
 VIEWS_CONFIG_base := signoff/etching_acd.toml
 VIEWS_CONFIG_revb := signoff/etching_acd_revb.toml
+VIEWS_CONFIG_wordflags_base := signoff/etching_acd_wordflags.toml
+VIEWS_CONFIG_wordflags_revb := signoff/etching_acd_revb_wordflags.toml
 
 views: final
 	$(foreach revision,$(REVISIONS),$(MAKE) --no-print-directory -C flow/views REVISION=$(revision) \
 	  FROM=$(abspath $(VIEWS_FROM_$(revision))) OUT=$(abspath $(BUILD)/views/$(revision)) \
 	  CONFIG=$(abspath $(VIEWS_CONFIG_$(revision))) &&) true
+
+# Release 1.1: the decision words carry their own step's lock flags. The
+# RTL, model and bench changes are patches in eco/wordflags/ that are
+# applied to a copy of the frozen sources in build/wordflags/src.
+WORDFLAGS := $(BUILD)/wordflags
+WORDFLAGS_SRC := $(WORDFLAGS)/src
+WORDFLAGS_PATCHES := eco/wordflags/rtl.patch eco/wordflags/model.patch eco/wordflags/bench.patch
+WORDFLAGS_CONFIG := signoff/etching_acd_wordflags.toml
+WORDFLAGS_SOURCES := design.json $(shell git ls-files rtl model tb tests/unit 2>/dev/null)
+
+wordflags-src: $(WORDFLAGS)/design.json
+
+$(WORDFLAGS)/design.json: $(WORDFLAGS_PATCHES) $(WORDFLAGS_SOURCES) eco/wordflags/design_json.py
+	rm -rf $(WORDFLAGS_SRC)
+	mkdir -p $(WORDFLAGS_SRC)/tests
+	cp -r rtl model tb design.json $(WORDFLAGS_SRC)/
+	cp -r tests/unit $(WORDFLAGS_SRC)/tests/
+	for patch in $(WORDFLAGS_PATCHES); do patch -p1 -s -d $(WORDFLAGS_SRC) < $$patch || exit 1; done
+	$(PYTHON) eco/wordflags/design_json.py $(WORDFLAGS_SRC)/design.json $(WORDFLAGS_SRC) $@
+
+# The patched copy's synthesis, by the flow's own synthesis stage
+WORDFLAGS_SYNTH := $(WORDFLAGS)/synth/synth.v
+
+wordflags-synth: $(WORDFLAGS)/design.json
+	$(MAKE) -C flow synth BUILD=$(abspath $(WORDFLAGS)/synth) DESIGN_JSON=$(abspath $(WORDFLAGS)/design.json)
+
+# The ECO on each revision's released final database into
+# build/wordflags/REVISION. It runs again only when the content of its
+# inputs changes.
+WORDFLAGS_SCRIPTS := eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl \
+  flow/etching_acd/eco.tcl \
+  flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/lib/picture.py flow/etching_acd/setup.tcl \
+  flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl flow/lib/sram_outputs.tcl
+WORDFLAGS_FROM_base := $(BUILD)/flow
+WORDFLAGS_FROM_revb := $(REVB)
+WORDFLAGS_SDC_base := constraints/func.sdc
+WORDFLAGS_SDC_revb := eco/revb/func.sdc
+WORDFLAGS_BUILT_base := final
+WORDFLAGS_BUILT_revb := revb
+
+define wordflags_eco
+$(WORDFLAGS)/$(1)/stamps/eco.sha: $(WORDFLAGS_BUILT_$(1)) wordflags-synth FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(WORDFLAGS_FROM_$(1))/final.odb $(WORDFLAGS_FROM_$(1))/final.slow.spef $(WORDFLAGS_FROM_$(1))/final.fast.spef \
+	  $(WORDFLAGS_SYNTH) $(BUILD)/flow/reports/scan_chains.txt $(WORDFLAGS_SDC_$(1)) $(WORDFLAGS_SCRIPTS) | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "wordflags $(1): inputs changed"; fi
+
+$(WORDFLAGS)/$(1)/stamps/eco.done: $(WORDFLAGS)/$(1)/stamps/eco.sha
+	@mkdir -p $(WORDFLAGS)/$(1)/logs $(WORDFLAGS)/$(1)/reports
+	cp $(WORDFLAGS_FROM_$(1))/final.odb $(WORDFLAGS)/$(1)/base.odb
+	@echo "wordflags $(1): ECO started"
+	@start=$$$$(date +%s); \
+	export FLOW=$(abspath flow) ECO=$(abspath eco/wordflags) BUILD=$(abspath $(WORDFLAGS)/$(1)) \
+	  BASE=$(abspath $(WORDFLAGS_FROM_$(1))) NETLIST=$(abspath $(WORDFLAGS_SYNTH)) \
+	  CHAINS=$(abspath $(BUILD)/flow/reports/scan_chains.txt) SDC=$(abspath $(WORDFLAGS_SDC_$(1))) \
+	  DESIGN_TOP=etching_acd TMPDIR=/tmp PYTHON=$(PYTHON); \
+	for step in edit:eco/wordflags/eco.tcl:0 round1:flow/etching_acd/eco.tcl:1 round2:flow/etching_acd/eco.tcl:2 \
+	    final:eco/wordflags/final.tcl:0; do \
+	  name=$$$${step%%:*}; script=$$$$(echo $$$$step | cut -d: -f2); \
+	  ECO_ROUND=$$$${step##*:} openroad -exit -no_splash $$$$script > $(WORDFLAGS)/$(1)/logs/$$$$name.log 2>&1; status=$$$$?; \
+	  grep '^FLOW\|^cone_patch: [0-9]' $(WORDFLAGS)/$(1)/logs/$$$$name.log | sed 's/^FLOW/wordflags $(1) '$$$$name':/'; \
+	  echo "wordflags $(1): $$$$name exit $$$$status"; \
+	  [ $$$$status -eq 0 ] || break; \
+	done; \
+	echo "wordflags $(1): ECO took $$$$(( $$$$(date +%s) - start )) s, exit $$$$status"; \
+	exit $$$$status
+	@touch $$@
+endef
+$(foreach revision,base revb,$(eval $(call wordflags_eco,$(revision))))
+
+wordflags: $(WORDFLAGS)/base/stamps/eco.done $(WORDFLAGS)/revb/stamps/eco.done
+
+# Release 1.1 of each revision: the sign-off command on its configuration,
+# then the own checks on its final database, with the chain list that its
+# ECO updated and the patched copy's RTL for the four-state check
+WORDFLAGS_CHECKS_base := \
+  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(WORDFLAGS)/base/final.odb"
+WORDFLAGS_CHECKS_revb := \
+  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(WORDFLAGS)/revb/final.odb --decision-edge south" \
+  "budgets: $(PYTHON) scripts/check_revb_budgets.py eco/revb/func.sdc --layout $(WORDFLAGS)/revb/final.odb" \
+  "budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(WORDFLAGS)/revb/final.odb"
+WORDFLAGS_SIGNOFF_CONFIG_base := $(WORDFLAGS_CONFIG)
+WORDFLAGS_SIGNOFF_CONFIG_revb := signoff/etching_acd_revb_wordflags.toml
+WORDFLAGS_AFTER_base := signoff-revb
+WORDFLAGS_AFTER_revb := signoff-wordflags-base
+
+define wordflags_signoff
+signoff-wordflags-$(1): $(WORDFLAGS)/$(1)/stamps/eco.done $(if $(RECORDING),$(WORDFLAGS_AFTER_$(1)))
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/wordflags_$(1)
+	scripts/run_steps.sh signoff-wordflags-$(1) \
+	  "sign-off: $(SIGNOFF) run $(WORDFLAGS_SIGNOFF_CONFIG_$(1)) $(SIGNOFF_ARGS) -D build=$(BUILD)" \
+	  $(WORDFLAGS_CHECKS_$(1)) \
+	  "clock report: $(PYTHON) scripts/clock_report.py $(WORDFLAGS)/$(1)/final.odb --sdc $(WORDFLAGS_SDC_$(1)) --spef $(WORDFLAGS)/$(1)/final.spef" \
+	  "scan shift: $(PYTHON) scripts/scan_shift.py $(WORDFLAGS)/$(1)/final.odb --chains $(WORDFLAGS)/$(1)/reports/scan_chains.txt --work $(WORDFLAGS)/$(1)/scan_shift" \
+	  "scan shift with the released chain list: scripts/expect_fail.sh '^FAIL' $(PYTHON) scripts/scan_shift.py $(WORDFLAGS)/$(1)/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt --work $(WORDFLAGS)/$(1)/scan_shift_released" \
+	  "four-state reset check: $(PYTHON) scripts/four_state.py --source $(WORDFLAGS_SRC) --work $(WORDFLAGS)/$(1)/four_state" \
+	  && echo passed > $(SIGNOFF_STATUS)/wordflags_$(1) || echo failed > $(SIGNOFF_STATUS)/wordflags_$(1)
+endef
+$(foreach revision,base revb,$(eval $(call wordflags_signoff,$(revision))))
+
+# Release 1.1's cases, written by the patched copy's model. The cases of
+# release 1.0 in tests/cases/ stay as they are.
+.PHONY: wordflags-model wordflags-units wordflags-function wordflags-coverage wordflags-mutants wordflags-check-1.0
+
+wordflags-model: wordflags-src
+	$(PYTHON) $(WORDFLAGS_SRC)/model/make_cases.py --out tests/cases/wordflags
+
+# Unit tests, sources and bench, coverage and mutants of the patched copy.
+# The patches change the joint detector and the control units and their
+# tests; the tracker and the canceller stay as make units tests them.
+wordflags-units: wordflags-src
+	scripts/run_steps.sh wordflags-units \
+	  "joint detector: $(PYTHON) $(WORDFLAGS_SRC)/tests/unit/joint_detector/run.py --work $(WORDFLAGS)/unit/detector" \
+	  "control: $(PYTHON) $(WORDFLAGS_SRC)/tests/unit/control/run.py --work $(WORDFLAGS)/unit/control"
+
+wordflags-function: wordflags-src
+	$(SIGNOFF) run $(WORDFLAGS_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/wf_function
+
+wordflags-coverage: wordflags-src
+	$(SIGNOFF) run $(WORDFLAGS_CONFIG) --only coverage --out $(BUILD)/signoff/wf_coverage
+
+wordflags-mutants: wordflags-src
+	$(SIGNOFF) run $(WORDFLAGS_CONFIG) --only mutants --out $(BUILD)/signoff/wf_mutants
+
+# The patched bench's lock_changes case on the RTL of release 1.0, where
+# every word must carry the flags of its production and the case must
+# fail, then on the patched copy, where it must pass. Each bench is built
+# with Verilator from a design description's RTL, the patched bench and
+# the kit's SRAM and cell models.
+WORDFLAGS_CHECK := $(WORDFLAGS)/check
+WORDFLAGS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+WORDFLAGS_MODELS := $(addprefix $(WORDFLAGS_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+  $(addprefix $(WORDFLAGS_KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+WORDFLAGS_FILES = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+
+# Build the bench into folder $(2) with the RTL that design description $(1) lists.
+# The long function of the bench's processes is compiled without optimization,
+# which takes seconds instead of minutes.
+define wordflags_bench
+	rm -rf $(2)
+	mkdir -p $(2)
+	@echo "wordflags: building the bench with the RTL of $(1) into $(2)"
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0" --top-module etching_acd_tb \
+	  -Mdir $(2)/obj -o bench $(WORDFLAGS_MODELS) $(call WORDFLAGS_FILES,$(1),["files"]) \
+	  $(call WORDFLAGS_FILES,$(WORDFLAGS)/design.json,["bench"]["files"]) > $(2)/build.log 2>&1 \
+	  || { tail -n 40 $(2)/build.log; exit 1; }
+endef
+
+# Run lock_changes alone on the bench in folder $(1): it passes when its last line is BENCH PASS
+WORDFLAGS_LOCK_CHANGES = bash -c '$(1)/obj/bench +test=lock_changes +period_ns=8.51 > $(1)/lock_changes.log 2>&1; \
+  status=$$?; cat $(1)/lock_changes.log; test $$status -eq 0 && grep -v "^- " $(1)/lock_changes.log | tail -n 1 | grep -qx "BENCH PASS"'
+
+wordflags-check-1.0: wordflags-src
+	$(call wordflags_bench,design.json,$(WORDFLAGS_CHECK)/release_1.0)
+	$(call wordflags_bench,$(WORDFLAGS)/design.json,$(WORDFLAGS_CHECK)/release_1.1)
+	@echo "wordflags: lock_changes on the RTL of release 1.0, which must fail"
+	scripts/expect_fail.sh '^lock_changes: [1-9][0-9]* of [0-9]+ words differ from the case' \
+	  $(call WORDFLAGS_LOCK_CHANGES,$(WORDFLAGS_CHECK)/release_1.0)
+	@echo "wordflags: lock_changes on the patched copy, which must pass"
+	$(call WORDFLAGS_LOCK_CHANGES,$(WORDFLAGS_CHECK)/release_1.1)
+	@echo "wordflags: lock_changes fails on release 1.0 and passes on release 1.1"
 
 # Everything that CI runs
 test:
@@ -158,7 +374,12 @@ test:
 	  "floorplan check: $(MAKE) --no-print-directory check" \
 	  "revision B early sign-off: $(MAKE) --no-print-directory revb-early" \
 	  "revision B budgets: $(PYTHON) scripts/check_revb_budgets.py eco/revb/func.sdc --layout $(BUILD)/flow/place.odb" \
-	  "revision B budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(BUILD)/flow/place.odb"
+	  "revision B budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(BUILD)/flow/place.odb" \
+	  "release 1.1 unit tests: $(MAKE) --no-print-directory wordflags-units" \
+	  "release 1.1 sources and bench: $(MAKE) --no-print-directory wordflags-function" \
+	  "release 1.1 coverage: $(MAKE) --no-print-directory wordflags-coverage" \
+	  "release 1.1 mutants: $(MAKE) --no-print-directory wordflags-mutants" \
+	  "release 1.1 lock_changes on the RTL of release 1.0 and on the patched copy: $(MAKE) --no-print-directory wordflags-check-1.0"
 
 clean:
 	$(MAKE) -C flow clean
