@@ -265,6 +265,10 @@ $(foreach revision,base revb,$(eval $(call wordflags_eco,$(revision))))
 
 wordflags: $(WORDFLAGS)/base/stamps/eco.done $(WORDFLAGS)/revb/stamps/eco.done
 
+# Extra arguments of the release 1.1 sign-off runs alone, such as --record
+# for their first figures while release 1.0's runs compare with theirs
+WORDFLAGS_SIGNOFF_ARGS ?=
+
 # Release 1.1 of each revision: the sign-off command on its configuration,
 # then the own checks on its final database, with the chain list that its
 # ECO updated and the patched copy's RTL for the four-state check
@@ -284,7 +288,7 @@ signoff-wordflags-$(1): $(WORDFLAGS)/$(1)/stamps/eco.done $(if $(RECORDING),$(WO
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/wordflags_$(1)
 	scripts/run_steps.sh signoff-wordflags-$(1) \
-	  "sign-off: $(SIGNOFF) run $(WORDFLAGS_SIGNOFF_CONFIG_$(1)) $(SIGNOFF_ARGS) -D build=$(BUILD)" \
+	  "sign-off: $(SIGNOFF) run $(WORDFLAGS_SIGNOFF_CONFIG_$(1)) $(SIGNOFF_ARGS) $(WORDFLAGS_SIGNOFF_ARGS) -D build=$(BUILD)" \
 	  $(WORDFLAGS_CHECKS_$(1)) \
 	  "clock report: $(PYTHON) scripts/clock_report.py $(WORDFLAGS)/$(1)/final.odb --sdc $(WORDFLAGS_SDC_$(1)) --spef $(WORDFLAGS)/$(1)/final.spef" \
 	  "scan shift: $(PYTHON) scripts/scan_shift.py $(WORDFLAGS)/$(1)/final.odb --chains $(WORDFLAGS)/$(1)/reports/scan_chains.txt --work $(WORDFLAGS)/$(1)/scan_shift" \

@@ -8,7 +8,16 @@ set role $::env(CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $role]
 set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $role]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# Read the cells from the kit, as the flow does, or with CELLS=signoff from
+# the flow platform's copy, as sign-off does. The kit's copy is a later
+# release whose input pin capacitance ranges make early paths faster and
+# late ones slower, so it reads the inputs up to 0.13 ns lower than
+# sign-off. Revision B's ECO sizes on the kit's copy.
+if {[info exists ::env(CELLS)] && $::env(CELLS) eq "signoff"} {
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
+} else {
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+}
 foreach master {
   RM_IHPSG13_1P_512x32_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist

@@ -11,6 +11,7 @@ with open(source) as file:
 # move the copy's sources under its folder
 design["files"] = [f"{prefix}/{path}" for path in design["files"]]
 design["bench"]["files"] = [f"{prefix}/{path}" for path in design["bench"]["files"]]
+design["model"] = f"{prefix}/{design['model']}"
 
 with open(output, "w") as file:
     json.dump(design, file, indent=2)

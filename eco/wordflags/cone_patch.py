@@ -1,0 +1,818 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from a resynthesized netlist."""
+
+import argparse
+import collections
+import fnmatch
+import glob
+import hashlib
+import os
+import re
+import sys
+
+import numpy
+
+WORDS = 4
+ONES = numpy.full(WORDS, numpy.uint64(0xFFFFFFFFFFFFFFFF))
+ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
+FLOP_SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
+DATA_PINS = ("D", "RESET_B")
+
+
+def log(message):
+    print(f"cone_patch: {message}", flush=True)
+
+
+class Library:
+    """Pin directions, output functions and sequential cells from Liberty."""
+
+    def __init__(self, paths):
+        self.pins = {}
+        self.functions = {}
+        self.sequential = set()
+        self.buses = collections.defaultdict(set)
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        stack = []
+        cell = None
+        group = None
+        with open(path) as file:
+            for raw in file:
+                line = raw.strip()
+                if "{" in line:
+                    opened = re.match(r"(\w+)\s*\(\s*\"?([^\")]*)\"?", line)
+                    kind, name = opened.groups() if opened else ("group", "")
+                    stack.append((kind, name))
+                    if kind == "cell" and len(stack) == 2:
+                        cell = name
+                        self.pins[cell] = {}
+                        self.functions[cell] = {}
+                    elif cell and len(stack) == 3 and kind in ("pin", "bus"):
+                        group = name
+                        if kind == "bus":
+                            self.buses[cell].add(name)
+                    elif cell and kind in ("ff", "latch", "statetable"):
+                        self.sequential.add(cell)
+                else:
+                    if cell and "clock_gating_integrated_cell" in line:
+                        self.sequential.add(cell)
+                    if cell and group and len(stack) == 3:
+                        direction = re.match(r"direction\s*:\s*\"?(\w+)", line)
+                        if direction:
+                            self.pins[cell][group] = direction.group(1)
+                        function = re.match(r"function\s*:\s*\"([^\"]*)\"", line)
+                        if function:
+                            self.functions[cell][group] = function.group(1)
+                for _ in range(line.count("}")):
+                    if not stack:
+                        break
+                    kind, name = stack.pop()
+                    if kind == "cell" and len(stack) == 1:
+                        cell = None
+                    if kind in ("pin", "bus") and len(stack) == 2:
+                        group = None
+        self.compiled = {}
+
+    def direction(self, master, pin):
+        base = pin.split("[")[0]
+        return self.pins.get(master, {}).get(base)
+
+    def evaluator(self, master, pin):
+        key = (master, pin)
+        if key not in self.compiled:
+            text = self.functions[master][pin]
+            text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            if text.strip() == "0":
+                self.compiled[key] = lambda values: ZEROS
+            elif text.strip() == "1":
+                self.compiled[key] = lambda values: ONES
+            else:
+                code = compile(text, f"{master}.{pin}", "eval")
+                self.compiled[key] = lambda values, code=code: eval(code, {}, values)
+        return self.compiled[key]
+
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhd][0-9a-fA-FxXzZ]+|\d+|[(){}\[\],;.=:]")
+
+
+class Netlist:
+    """Flat structural Verilog: instances, drivers and loads."""
+
+    def __init__(self, path, library):
+        self.library = library
+        self.instances = {}
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        self.aliases = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.read(path)
+
+    @staticmethod
+    def name(token):
+        if token.startswith("\\"):
+            return token[1:].replace("[", "\\[").replace("]", "\\]")
+        return token
+
+    def read(self, path):
+        with open(path) as file:
+            text = file.read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        tokens = TOKEN.findall(text)
+        position = 0
+
+        def expression():
+            nonlocal position
+            token = tokens[position]
+            if token == "{":
+                position += 1
+                items = []
+                while tokens[position] != "}":
+                    if tokens[position] == ",":
+                        position += 1
+                        continue
+                    items.extend(expression())
+                position += 1
+                return items
+            position += 1
+            if "'" in token:
+                return [f"const:{int(token.split(chr(39))[1][1:], 2 if 'b' in token else 16) & 1}"]
+            name = self.name(token)
+            if position < len(tokens) and tokens[position] == "[":
+                index = tokens[position + 1]
+                if tokens[position + 2] == "]":
+                    name = f"{name}[{index}]"
+                    position += 3
+                else:
+                    raise ValueError(f"part select of {name} in {path}")
+            return [name]
+
+        while position < len(tokens):
+            token = tokens[position]
+            if token in ("input", "output", "wire", "inout"):
+                kind = token
+                position += 1
+                width = None
+                if tokens[position] == "[":
+                    width = (int(tokens[position + 1]), int(tokens[position + 3]))
+                    position += 5
+                while tokens[position] != ";":
+                    if tokens[position] != ",":
+                        base = self.name(tokens[position])
+                        names = [base] if width is None else \
+                            [f"{base}[{index}]" for index in range(min(width), max(width) + 1)]
+                        if kind == "input":
+                            self.inputs.update(names)
+                        elif kind == "output":
+                            self.outputs.update(names)
+                    position += 1
+                position += 1
+            elif token == "assign":
+                position += 1
+                left = expression()
+                position += 1
+                right = expression()
+                position += 1
+                for target, source in zip(left, right):
+                    self.aliases[target] = source
+            elif token in ("module", "endmodule"):
+                position += 1
+                if token == "module":
+                    while tokens[position] != ";":
+                        position += 1
+                    position += 1
+            elif position + 2 < len(tokens) and tokens[position + 2] == "(" and tokens[position + 1] not in ("(",):
+                master = token
+                instance = self.name(tokens[position + 1])
+                position += 3
+                pins = {}
+                while tokens[position] != ")":
+                    if tokens[position] == ",":
+                        position += 1
+                        continue
+                    if tokens[position] != ".":
+                        raise ValueError(f"unexpected {tokens[position]} in {instance} of {path}")
+                    pin = self.name(tokens[position + 1])
+                    position += 3
+                    if tokens[position] == ")":
+                        bits = []
+                    else:
+                        bits = expression()
+                    position += 1
+                    if pin not in self.library.buses.get(master, ()):
+                        if len(bits) > 1:
+                            raise ValueError(f"{path}: {len(bits)} nets on pin {pin} of {instance}")
+                        if bits:
+                            pins[pin] = bits[0]
+                    else:
+                        for offset, bit in enumerate(bits):
+                            pins[f"{pin}[{len(bits) - 1 - offset}]"] = bit
+                position += 2
+                self.instances[instance] = (master, pins)
+            else:
+                position += 1
+
+        for instance, (master, pins) in self.instances.items():
+            if master not in self.library.pins:
+                raise ValueError(f"{path}: no Liberty view of {master} ({instance})")
+            for pin, net in pins.items():
+                direction = self.library.direction(master, pin)
+                if direction is None:
+                    raise ValueError(f"{path}: {master} has no pin {pin} ({instance})")
+                if direction == "output":
+                    if net.startswith("const:"):
+                        continue
+                    self.drivers[net] = (instance, pin)
+                elif direction == "input":
+                    self.loads[net].append((instance, pin))
+        for target, source in self.aliases.items():
+            self.loads[source].append(("assign", target))
+
+    def is_sequential(self, instance):
+        return self.instances[instance][0] in self.library.sequential
+
+    def is_flop(self, instance):
+        master = self.instances[instance][0]
+        return master in self.library.sequential and "dfrbp" in master
+
+    def flops(self):
+        return {name for name in self.instances if self.is_flop(name)}
+
+
+def anchor_value(key):
+    digest = hashlib.sha256(key.encode()).digest()
+    return numpy.frombuffer(digest, dtype=numpy.uint64)[:WORDS].copy()
+
+
+class Simulator:
+    """Random-pattern signatures of every net over shared anchors."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.values = {}
+
+    def anchor_of(self, net):
+        netlist = self.netlist
+        if net.startswith("const:"):
+            return "const"
+        if net in netlist.aliases:
+            return None
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return f"net:{net}"
+        instance, pin = driver
+        if netlist.is_sequential(instance) or netlist.instances[instance][0] not in netlist.library.functions \
+                or pin not in netlist.library.functions[netlist.instances[instance][0]]:
+            return f"pin:{instance}/{pin}"
+        return None
+
+    def value(self, net):
+        stack = [net]
+        values = self.values
+        netlist = self.netlist
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current.startswith("const:"):
+                values[current] = ONES if current.endswith("1") else ZEROS
+                stack.pop()
+                continue
+            if current in netlist.aliases:
+                source = netlist.aliases[current]
+                if source in values:
+                    values[current] = values[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            anchor = self.anchor_of(current)
+            if anchor is not None:
+                values[current] = anchor_value(anchor)
+                stack.pop()
+                continue
+            instance, pin = netlist.drivers[current]
+            master, pins = netlist.instances[instance]
+            missing = [net for input_pin, net in pins.items()
+                       if netlist.library.direction(master, input_pin) == "input" and net not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs = {input_pin: values[net] for input_pin, net in pins.items()
+                      if netlist.library.direction(master, input_pin) == "input"}
+            values[current] = netlist.library.evaluator(master, pin)(inputs)
+            stack.pop()
+        return values[net]
+
+    def signature(self, net):
+        return self.value(net).tobytes()
+
+
+def clock_root(netlist, net, limit=64):
+    """Port or clock gate output that a clock net comes from, through buffers."""
+    for _ in range(limit):
+        while net in netlist.aliases:
+            net = netlist.aliases[net]
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return net
+        instance, pin = driver
+        master, pins = netlist.instances[instance]
+        if "slgcp" in master:
+            return net
+        if master.startswith("sg13g2_buf") or master.startswith("sg13g2_inv"):
+            net = pins["A"]
+            continue
+        return net
+    return net
+
+
+def clock_port(netlist, net, limit=128):
+    """Clock port that a clock net comes from, through buffers and clock gates."""
+    for _ in range(limit):
+        while net in netlist.aliases:
+            net = netlist.aliases[net]
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return net
+        master, pins = netlist.instances[driver[0]]
+        if "slgcp" in master:
+            net = pins["CLK"]
+        elif master.startswith("sg13g2_buf") or master.startswith("sg13g2_inv"):
+            net = pins["A"]
+        else:
+            return net
+    return net
+
+
+def read_places(path):
+    places = {}
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) == 4:
+                places[fields[0]] = (float(fields[2]), float(fields[3]))
+    return places
+
+
+def read_chains(path):
+    chains = []
+    with open(path) as file:
+        for line in file:
+            if line.startswith("chain"):
+                chains.append([])
+            elif line.strip():
+                chains[-1].append(line.strip())
+    return chains
+
+
+def tcl(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copies the changed registers' fan-in cones of a new netlist into a layout's netlist.")
+    parser.add_argument("--layout", required=True, help="netlist written from the layout")
+    parser.add_argument("--places", required=True, help="instance places of the layout (name master x y, um)")
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--chains", required=True, help="scan chain list of the layout")
+    parser.add_argument("--liberty", required=True, nargs="+", help="Liberty files")
+    parser.add_argument("--out", required=True, help="Tcl edit script to write")
+    parser.add_argument("--chains-out", required=True, help="scan chain list after the edit")
+    parser.add_argument("--report", required=True, help="text report of the edit")
+    parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout inserted, such as scan outputs")
+    parser.add_argument("--max-leaf", type=int, default=8, help="most sinks of a clock leaf")
+    arguments = parser.parse_args()
+
+    library_files = []
+    for pattern in arguments.liberty:
+        library_files.extend(sorted(glob.glob(pattern)))
+    if not library_files:
+        sys.exit("cone_patch: FAIL no Liberty file")
+    library = Library(library_files)
+    library.sequential_macros = {name for name in library.pins if name.startswith("RM_")}
+    library.sequential |= library.sequential_macros
+    log(f"{len(library.pins)} cells from {len(library_files)} Liberty files")
+
+    old = Netlist(arguments.layout, library)
+    new = Netlist(arguments.new, library)
+    log(f"layout {len(old.instances)} instances, new netlist {len(new.instances)} instances")
+    places = read_places(arguments.places)
+    old_sim = Simulator(old)
+    new_sim = Simulator(new)
+
+    # match registers by name
+    old_flops = old.flops()
+    new_flops = new.flops()
+    common = old_flops & new_flops
+    added = sorted(new_flops - old_flops)
+    gone = sorted(old_flops - new_flops)
+    log(f"registers: {len(common)} in both, {len(added)} new, {len(gone)} only in the layout")
+    if gone:
+        for name in gone[:20]:
+            log(f"only in the layout: {name}")
+        sys.exit("cone_patch: FAIL registers of the layout missing from the new netlist")
+
+    # changed register inputs
+    changed = []
+    for name in sorted(common):
+        new_pins = new.instances[name][1]
+        old_pins = old.instances[name][1]
+        for pin in DATA_PINS:
+            if pin not in new_pins:
+                continue
+            if new_sim.signature(new_pins[pin]) != old_sim.signature(old_pins[pin]):
+                changed.append((name, pin))
+
+    # changed macro inputs and output ports
+    for name, (master, pins) in new.instances.items():
+        if master not in library.sequential_macros:
+            continue
+        old_pins = old.instances[name][1]
+        for pin, net in pins.items():
+            if library.direction(master, pin) != "input" or pin.endswith("CLK"):
+                continue
+            if new_sim.signature(net) != old_sim.signature(old_pins[pin]):
+                changed.append((name, pin))
+    changed_ports = []
+    for port in sorted(new.outputs):
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.inserted):
+            continue
+        new_net = new.aliases.get(port, port)
+        old_net = old.aliases.get(port, port)
+        if new_sim.signature(new_net) != old_sim.signature(old_net):
+            changed_ports.append(port)
+    if changed_ports:
+        sys.exit(f"cone_patch: FAIL output ports change: {' '.join(changed_ports)}")
+
+    # clock gates must keep their enables
+    old_gates = {old_sim.signature(pins["GATE"]) for master, pins in old.instances.values() if "slgcp" in master}
+    for name, (master, pins) in new.instances.items():
+        if "slgcp" in master and new_sim.signature(pins["GATE"]) not in old_gates:
+            sys.exit(f"cone_patch: FAIL clock gate {name} has an enable that the layout lacks")
+    log(f"changed register and macro inputs: {len(changed)}")
+    for name, pin in changed:
+        log(f"changed {name}/{pin}")
+
+    # signatures of the layout's nets, each listed once
+    by_signature = {}
+    for net in list(old.drivers) + list(old.loads):
+        if net.startswith("const:"):
+            continue
+        signature = old_sim.signature(net)
+        driver = old.drivers.get(net)
+        buffered = driver is not None and old.instances[driver[0]][0].startswith(("sg13g2_buf", "sg13g2_dlygate"))
+        loads = len(old.loads.get(net, []))
+        by_signature.setdefault(signature, []).append((loads >= 7, buffered, loads, net))
+    for entries in by_signature.values():
+        entries.sort()
+
+    # new registers' outputs, so that nothing downstream of them is matched
+    new_register_nets = {}
+    for name in added:
+        for pin, net in new.instances[name][1].items():
+            if library.direction(new.instances[name][0], pin) == "output":
+                new_register_nets[net] = (name, pin)
+    depends_new = {}
+
+    def on_new(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depends_new:
+                stack.pop()
+                continue
+            if current.startswith("const:"):
+                depends_new[current] = False
+                stack.pop()
+                continue
+            if current in new_register_nets:
+                depends_new[current] = True
+                stack.pop()
+                continue
+            if current in new.aliases:
+                source = new.aliases[current]
+                if source in depends_new:
+                    depends_new[current] = depends_new[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            driver = new.drivers.get(current)
+            if driver is None or new.is_sequential(driver[0]):
+                depends_new[current] = False
+                stack.pop()
+                continue
+            master, pins = new.instances[driver[0]]
+            inputs = [n for p, n in pins.items() if library.direction(master, p) == "input"]
+            missing = [n for n in inputs if n not in depends_new]
+            if missing:
+                stack.extend(missing)
+                continue
+            depends_new[current] = any(depends_new[n] for n in inputs)
+            stack.pop()
+        return depends_new[net]
+
+    # edits
+    commands = []
+    new_cells = []
+    new_nets = set()
+    resolved = {}
+    counter = collections.Counter()
+    constants = []
+    flexible = {}
+
+    def new_net(hint):
+        counter["net"] += 1
+        name = f"wordflags_net_{counter['net']}"
+        new_nets.add(name)
+        commands.append(f"wf_net {tcl(name)}")
+        return name
+
+    def resolve(net):
+        if net in resolved:
+            return resolved[net]
+        while net in new.aliases:
+            net = new.aliases[net]
+        if net.startswith("const:"):
+            result = net
+        elif net in new_register_nets:
+            result = net
+        else:
+            signature = new_sim.signature(net)
+            if signature == ONES.tobytes():
+                result = "const:1"
+            elif signature == ZEROS.tobytes():
+                result = "const:0"
+            elif not on_new(net) and signature in by_signature:
+                result = by_signature[signature][0][3]
+                flexible[result] = signature
+            else:
+                driver = new.drivers.get(net)
+                if driver is None:
+                    sys.exit(f"cone_patch: FAIL {net} has no driver and no match in the layout")
+                instance, pin = driver
+                master, pins = new.instances[instance]
+                if master.startswith("sg13g2_buf"):
+                    # synthesis buffers are left to the repair
+                    result = resolve(pins["A"])
+                    resolved[net] = result
+                    return result
+                if new.is_sequential(instance):
+                    if instance not in old.instances:
+                        sys.exit(f"cone_patch: FAIL {instance} is neither in the layout nor a new register")
+                    old_net = old.instances[instance][1].get(pin)
+                    if old_net is None or old_net.startswith("_NC"):
+                        old_net = new_net(net)
+                        commands.append(f"wf_connect {tcl(instance)} {pin} {tcl(old_net)}")
+                    result = old_net
+                else:
+                    counter["cell"] += 1
+                    cell = f"wordflags_cell_{counter['cell']}"
+                    output = new_net(net)
+                    connections = {}
+                    for input_pin, input_net in pins.items():
+                        if library.direction(master, input_pin) == "input":
+                            connections[input_pin] = resolve(input_net)
+                    commands.append(f"wf_cell {tcl(cell)} {master}")
+                    new_cells.append(cell)
+                    for input_pin, source in connections.items():
+                        if source.startswith("const:"):
+                            constants.append((cell, input_pin, source))
+                        else:
+                            commands.append(f"wf_connect {tcl(cell)} {input_pin} {tcl(source)}")
+                    commands.append(f"wf_connect {tcl(cell)} {pin} {tcl(output)}")
+                    result = output
+        resolved[net] = result
+        return result
+
+    # new registers: scan twins on the clock leaves of their neighbors
+    leaf_sinks = collections.Counter()
+    for net, loads in old.loads.items():
+        leaf_sinks[net] = len(loads)
+    flop_places = {}
+    for name in added:
+        master, pins = new.instances[name]
+        if master not in FLOP_SCAN_TWIN:
+            sys.exit(f"cone_patch: FAIL new register {name} is a {master}, which has no scan twin here")
+        output = pins["Q"]
+        new_nets.add(output)
+        commands.append(f"wf_net {tcl(output)}")
+        commands.append(f"wf_cell {tcl(name)} {FLOP_SCAN_TWIN[master]}")
+        commands.append(f"wf_connect {tcl(name)} Q {tcl(output)}")
+    for name in added:
+        master, pins = new.instances[name]
+        for pin in DATA_PINS:
+            source = resolve(pins[pin])
+            if source.startswith("const:"):
+                constants.append((name, pin, source))
+            else:
+                commands.append(f"wf_connect {tcl(name)} {pin} {tcl(source)}")
+
+    # changed inputs of kept registers and macros
+    rewired = []
+    for name, pin in changed:
+        source = resolve(new.instances[name][1][pin])
+        old_net = old.instances[name][1].get(pin)
+        rewired.append((name, pin, old_net, source))
+        if source.startswith("const:"):
+            constants.append((name, pin, source))
+            commands.append(f"wf_disconnect {tcl(name)} {pin}")
+        else:
+            commands.append(f"wf_connect {tcl(name)} {pin} {tcl(source)}")
+
+    # place each new cell at the middle of the layout cells it connects to
+    connected = collections.defaultdict(set)
+    net_users = collections.defaultdict(set)
+    for command in commands:
+        fields = re.findall(r"\{([^}]*)\}|(\S+)", command)
+        fields = [a or b for a, b in fields]
+        if fields[0] == "wf_connect":
+            net_users[fields[3]].add((fields[1], fields[2]))
+    def point(instance, pin):
+        if f"{instance}/{pin}" in places:
+            return f"{instance}/{pin}"
+        return instance
+
+    for net, users in net_users.items():
+        members = {point(user, pin) for user, pin in users}
+        if net not in new_nets:
+            driver = old.drivers.get(net)
+            if driver:
+                members.add(point(*driver))
+            for load, pin in old.loads.get(net, []):
+                members.add(point(load, pin))
+        for user, pin in users:
+            connected[user].update(members - {user, point(user, pin)})
+    targets = {}
+    for rounds in range(6):
+        for cell in new_cells + added:
+            known = [places[m] if m in places else targets[m] for m in connected[cell]
+                     if m in places or m in targets]
+            if known:
+                targets[cell] = (sum(x for x, _ in known) / len(known), sum(y for _, y in known) / len(known))
+    for cell in new_cells + added:
+        if cell not in targets:
+            sys.exit(f"cone_patch: FAIL no place for {cell}")
+
+    # clock each new register from the nearest leaf of its own gated clock with room
+    clock_commands = []
+    chains = read_chains(arguments.chains)
+    chain_of = {}
+    for chain_index, chain in enumerate(chains):
+        for position, flop in enumerate(chain):
+            chain_of[flop] = (chain_index, position)
+    for name in added:
+        master, pins = new.instances[name]
+        siblings = [load for load, pin in new.loads.get(pins["CLK"], []) if pin == "CLK" and load in old.instances]
+        leaves = {old.instances[sibling][1]["CLK"] for sibling in siblings}
+        if not leaves:
+            sys.exit(f"cone_patch: FAIL no existing register shares the clock of {name}")
+        x, y = targets[name]
+        choices = []
+        for leaf in leaves:
+            if leaf_sinks[leaf] >= arguments.max_leaf:
+                continue
+            driver = old.drivers.get(leaf)
+            if driver is None or driver[0] not in places:
+                continue
+            lx, ly = places[driver[0]]
+            sinks = [places[load] for load, _ in old.loads[leaf] if load in places]
+            cx = sum(p[0] for p in sinks) / len(sinks)
+            cy = sum(p[1] for p in sinks) / len(sinks)
+            choices.append((abs(cx - x) + abs(cy - y), leaf, cx, cy))
+        if not choices:
+            sys.exit(f"cone_patch: FAIL every clock leaf of {name} is full")
+        distance, leaf, cx, cy = min(choices)
+        leaf_sinks[leaf] += 1
+        clock_commands.append(f"wf_connect {tcl(name)} CLK {tcl(leaf)}")
+        # sit among the leaf's sinks, so that its clock wire stays as short as theirs
+        targets[name] = (cx, cy)
+        log(f"new register {name} on clock leaf {leaf} ({len(leaves)} leaves, {distance:.0f} um from its data)")
+
+    # stitch each new register into the scan chain of its nearest flop on the same clock
+    scan_commands = []
+    port_of = {}
+    for flop in chain_of:
+        if flop in old.instances:
+            port_of[flop] = clock_port(old, old.instances[flop][1]["CLK"])
+    for name in added:
+        x, y = targets[name]
+        leaf = [c for c in clock_commands if c.startswith(f"wf_connect {tcl(name)} CLK")][0].split(" CLK ")[1].strip("{}")
+        root = clock_port(old, leaf)
+        best = None
+        for flop, (chain_index, position) in chain_of.items():
+            if flop not in places or port_of.get(flop) != root:
+                continue
+            fx, fy = places[flop]
+            distance = abs(fx - x) + abs(fy - y)
+            if best is None or distance < best[0]:
+                best = (distance, flop, chain_index, position)
+        if best is None:
+            sys.exit(f"cone_patch: FAIL no scan flop on the clock of {name} ({root})")
+        distance, successor, chain_index, position = best
+        scan_in = old.instances[successor][1]["SCD"]
+        enable = old.instances[successor][1]["SCE"]
+        scan_commands.append(f"wf_connect {tcl(name)} SCD {tcl(scan_in)}")
+        scan_commands.append(f"wf_connect {tcl(name)} SCE {tcl(enable)}")
+        scan_commands.append(f"wf_connect {tcl(successor)} SCD {tcl(new.instances[name][1]['Q'])}")
+        old.instances[successor][1]["SCD"] = new.instances[name][1]["Q"]
+        chains[chain_index].insert(position, name)
+        for index, flop in enumerate(chains[chain_index]):
+            chain_of[flop] = (chain_index, index)
+        del chain_of[name]
+        port_of[successor] = root
+        log(f"new register {name} in chain {chain_index} ahead of {successor}, {distance:.0f} um away")
+
+    # constants from tie cells beside their pins, one tie for up to four pins
+    tie_commands = []
+    ties = collections.defaultdict(list)
+    for cell, pin, source in constants:
+        ties[source].append((cell, pin))
+    for source, users in ties.items():
+        master = "sg13g2_tiehi" if source.endswith("1") else "sg13g2_tielo"
+        output = "L_HI" if source.endswith("1") else "L_LO"
+        users.sort(key=lambda user: targets.get(user[0], places.get(user[0], (0, 0))))
+        for start in range(0, len(users), 4):
+            group = users[start:start + 4]
+            counter["tie"] += 1
+            cell = f"wordflags_tie_{counter['tie']}"
+            net = f"wordflags_tie_net_{counter['tie']}"
+            tie_commands.append(f"wf_net {tcl(net)}")
+            tie_commands.append(f"wf_cell {tcl(cell)} {master}")
+            tie_commands.append(f"wf_connect {tcl(cell)} {output} {tcl(net)}")
+            spots = []
+            for user, pin in group:
+                tie_commands.append(f"wf_connect {tcl(user)} {pin} {tcl(net)}")
+                spots.append(targets.get(user, places.get(user)))
+            targets[cell] = (sum(s[0] for s in spots) / len(spots), sum(s[1] for s in spots) / len(spots))
+            new_cells.append(cell)
+
+    # Take each existing signal from the nearest of its equal nets with room,
+    # since buffered copies of a signal (the resets above all) lie all over
+    # the block and the first one found can be far away or full
+    added_loads = collections.Counter()
+    repicked = 0
+    for position, command in enumerate(commands):
+        fields = re.findall(r"\{([^}]*)\}|(\S+)", command)
+        fields = [a or b for a, b in fields]
+        if fields[0] != "wf_connect" or fields[3] not in flexible:
+            continue
+        cell, pin, net = fields[1:4]
+        if cell not in targets:
+            continue
+        x, y = targets[cell]
+        best = None
+        for _, _, loads, candidate in by_signature[flexible[net]]:
+            if loads + added_loads[candidate] >= 7:
+                continue
+            driver = old.drivers.get(candidate)
+            if driver is None or driver[0] not in places:
+                continue
+            dx, dy = places[point(*driver)] if point(*driver) in places else places[driver[0]]
+            distance = abs(dx - x) + abs(dy - y)
+            if best is None or distance < best[0]:
+                best = (distance, candidate)
+        if best is not None:
+            added_loads[best[1]] += 1
+            if best[1] != net:
+                repicked += 1
+            commands[position] = f"wf_connect {tcl(cell)} {pin} {tcl(best[1])}"
+    log(f"{repicked} connections moved to a nearer equal net")
+
+    # write the edit
+    with open(arguments.out, "w") as file:
+        file.write("# Functional ECO edit, written by eco/wordflags/cone_patch.py\n")
+        for command in commands + clock_commands + scan_commands + tie_commands:
+            file.write(command + "\n")
+        for cell in new_cells + added:
+            x, y = targets[cell]
+            file.write(f"wf_place {tcl(cell)} {x:.3f} {y:.3f}\n")
+        file.write(f"set wf_new_registers {tcl(' '.join(tcl(n) for n in added))}\n")
+        file.write(f"set wf_new_cells {tcl(' '.join(tcl(n) for n in new_cells))}\n")
+    with open(arguments.chains_out, "w") as file:
+        for index, chain in enumerate(chains):
+            file.write(f"chain {index} {len(chain)}\n")
+            for flop in chain:
+                file.write(f"  {flop}\n")
+    with open(arguments.report, "w") as file:
+        file.write("Functional ECO from the changed netlist\n")
+        file.write(f"new_registers {len(added)}\n")
+        file.write(f"changed_inputs {len(changed)}\n")
+        file.write(f"new_logic_cells {counter['cell']}\n")
+        file.write(f"new_tie_cells {counter['tie']}\n")
+        for name in added:
+            file.write(f"new register {name}\n")
+        for name, pin, old_net, source in rewired:
+            file.write(f"rewired {name}/{pin} from {old_net} to {source}\n")
+    log(f"{len(added)} new registers, {len(changed)} inputs rewired, {counter['cell']} logic cells, "
+        f"{counter['tie']} tie cells")
+
+
+if __name__ == "__main__":
+    main()

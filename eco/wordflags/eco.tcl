@@ -1,0 +1,373 @@
+# Etching-ACD release 1.1 ECO: decision words with their step's lock flags
+
+source $::env(FLOW)/lib/stage.tcl
+source $::env(FLOW)/lib/checks.tcl
+source $::env(FLOW)/etching_acd/setup.tcl
+
+# Read the copy of the released final database with the tree built
+set ::clock_tree_built 1
+set eco $::env(ECO)
+set build $::env(BUILD)
+load_stage base
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+if {[$block findVia Via2_YX_wire] ne "NULL"} {
+  detailed_route_set_default_via Via2_YX_wire
+}
+foreach {layer adjustment} {Metal2 0.45 Metal3 0.30 Metal4 0.05 Metal5 0.05} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Record every instance of the released database
+set base [dict create]
+foreach inst [$block getInsts] {
+  dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc clock_cells {} {
+  set cells [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set cells [[$iterm getInst] getName] 1
+        }
+      }
+    }
+  }
+  return $cells
+}
+set base_clock_cells [clock_cells]
+source $eco/place.tcl
+
+# Write the layout's netlist and cell places for the patch
+write_verilog $build/base.v
+set file [open $build/base_places.txt w]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  puts $file "[$inst getName] [[$inst getMaster] getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]"
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} {
+        set box [$iterm getBBox]
+        puts $file "[$inst getName]/[[$iterm getMTerm] getName] pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]"
+      }
+    }
+  }
+}
+close $file
+
+# Compute the edit from the changed RTL's netlist
+set liberty [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib]
+exec $python $eco/cone_patch.py --layout $build/base.v --places $build/base_places.txt \
+  --new $::env(NETLIST) --chains $::env(CHAINS) --liberty {*}$liberty \
+  --out $build/reports/eco_edit.tcl --chains-out $build/reports/scan_chains.txt \
+  --report $build/reports/eco_patch.txt --inserted scan_out* >@ stdout 2>@ stderr
+
+# Global routes of the release, which the incremental route then changes
+global_route -start_incremental
+
+# Apply the edit
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] 1
+  }
+}
+proc wf_net {name} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "net $name is already in the database"
+  }
+  odb::dbNet_create [ord::get_db_block] $name
+}
+proc wf_cell {name master} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cannot create $name of $master"
+  }
+}
+proc wf_connect {name pin net_name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    error "wf_connect $name $pin $net_name: missing instance or net"
+  }
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+proc wf_disconnect {name pin} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+}
+set targets [dict create]
+proc wf_place {name x y} {
+  dict set ::targets $name [list $x $y]
+}
+source $build/reports/eco_edit.tcl
+
+# Remove the logic that the edit leaves without loads, back to registers
+set removed {}
+set sweep [dict keys $touched]
+while {[llength $sweep] > 0} {
+  set next {}
+  foreach name $sweep {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]
+        || [dict exists $base_clock_cells [$driver getName]]} {
+      continue
+    }
+    set outputs_loaded 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set outputs_loaded 1
+      }
+    }
+    if {$outputs_loaded} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $driver} {
+        lappend removed [$inst getName]
+        vacate $inst
+        odb::dbInst_destroy $inst
+      }
+    }
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && ![$input isSpecial] && [$iterm isInputSignal]} {
+        lappend next [$input getName]
+      }
+    }
+    lappend removed [$driver getName]
+    vacate $driver
+    odb::dbInst_destroy $driver
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set sweep [lsort -unique $next]
+}
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] eq "NULL"} {
+    dict unset touched $name
+  }
+}
+puts "FLOW wordflags removed [llength $removed] cells without loads"
+
+# Settle the new cells at their places, registers first
+set new_cells {}
+foreach name [concat $wf_new_registers $wf_new_cells] {
+  set inst [$block findInst $name]
+  lassign [dict get $targets $name] x y
+  $inst setPlacementStatus PLACED
+  settle $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  lappend new_cells $inst
+}
+puts "FLOW wordflags placed [llength $new_cells] new cells"
+
+# Repair slew, capacitance, fanout and hold around the new logic, on the
+# released database's extracted parasitics and placement estimates for the
+# new nets, with the test enables free so that shift paths are held too
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BASE)/final.$corner.spef
+}
+set held [free_case_ports]
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} error]} {
+  puts "FLOW wordflags repair_design stopped: $error"
+}
+if {[catch {repair_timing -hold -hold_margin 0.05 -verbose} error]} {
+  puts "FLOW wordflags repair_timing -hold stopped: $error"
+}
+restore_case_ports $held
+if {[sta::worst_slack -max -corner slow] < 0.1} {
+  if {[catch {repair_timing -setup -setup_margin 0.1 -verbose} error]} {
+    puts "FLOW wordflags repair_timing -setup stopped: $error"
+  }
+}
+
+# Settle the repair's new and resized cells in free sites near where it
+# put them, then repair again with every cell in its place, since a
+# settled buffer can land away from where the repair put it
+proc settle_repaired {} {
+  global block base new_cells
+  set repaired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isFiller] || [lsearch -exact $new_cells $inst] >= 0 || [dict exists $::settled $name]} {
+      continue
+    }
+    if {![dict exists $base $name] || [lindex [dict get $base $name] 0] ne [[$inst getMaster] getName]} {
+      lassign [$inst getLocation] x y
+      settle $inst $x $y
+      lappend repaired $inst
+    }
+  }
+  return $repaired
+}
+
+# Legalize with every released cell locked. The repair sets up the
+# legalizer, the settling then destroys fill under the new cells, and the
+# next repair, which reads the legalizer's cells, crashed on those (Signal
+# 11 in RepairAntennas::setDiodeLoc).
+proc refresh_legalizer {} {
+  global block base
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  dict for {name place} $::settled {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] ne $place} {
+      incr moved
+    }
+  }
+  puts "FLOW wordflags legalizer moved $moved new cells"
+}
+set repaired [settle_repaired]
+refresh_legalizer
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BASE)/final.$corner.spef
+}
+set held [free_case_ports]
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} error]} {
+  puts "FLOW wordflags second repair_design stopped: $error"
+}
+restore_case_ports $held
+set again [settle_repaired]
+set repaired [concat $repaired $again]
+refresh_legalizer
+puts "FLOW wordflags settled [llength $repaired] repair cells, [llength $again] from the second repair"
+
+# Unroute every touched net and every net on a new or changed cell, and route them again
+foreach inst [concat $new_cells $repaired] {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+set nets [dict create]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  dict set nets $name $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "FLOW wordflags unrouted [dict size $nets] nets"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+set route_args [list -verbose 1 -output_drc $build/reports/eco_drc.rpt]
+detailed_route {*}$route_args
+
+# Repair antennas with a diode at each violating gate, in a free place
+# beside it, at most three rounds. The router's own repair crashed here
+# (Signal 11 in RepairAntennas::setDiodeLoc) on this database, whose fill
+# the settling above had cut.
+set rounds 0
+set diodes {}
+while {[check_antennas -report_file $build/reports/eco_antennas_$rounds.txt] > 0 && $rounds < 3} {
+  set gates {}
+  set gate ""
+  set file [open $build/reports/eco_antennas_$rounds.txt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> name pin]} {
+      set gate [list $name $pin]
+    } elseif {[string match "*(VIOLATED)*" $line] && $gate ne ""} {
+      lappend gates $gate
+    }
+  }
+  close $file
+  incr rounds
+  global_route -start_incremental
+  foreach gate [lsort -unique $gates] {
+    lassign $gate name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "antenna report names $name, which the database does not hold"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      error "antenna violation on clock net [$net getName] at $name/$pin"
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] WORDFLAGS_ANTENNA_[expr {[llength $diodes] + 1}]]
+    [$diode findITerm A] connect $net
+    $diode setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    settle $diode $x $y
+    lappend diodes $diode
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set nets [$net getName] $net
+  }
+  puts "FLOW wordflags antenna round $rounds: [llength [lsort -unique $gates]] diodes"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
+
+# Router markers left after the last iteration
+set markers 0
+set file [open $build/reports/eco_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $file
+
+# Fill the freed sites and connect the new cells to the rails, with the
+# legalizer first brought up to date, since it does not know the diodes
+# and placed fill over one of them
+refresh_legalizer
+filler_placement -prefix WORDFLAGS_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Save the routed edit for the repair rounds, with the released cells and
+# clock cells for the count at the end
+set file [open $build/reports/base_cells.tcl w]
+puts $file [list set base $base]
+puts $file [list set base_clock_cells $base_clock_cells]
+puts $file [list set edit_lines [list [format "%-28s %d" new_registers [llength $wf_new_registers]] \
+  [format "%-28s %d" edit_nets_rerouted [dict size $nets]] [format "%-28s %d" edit_router_markers $markers] \
+  [format "%-28s %d" edit_antenna_rounds $rounds] [format "%-28s %d" edit_antenna_violations $antennas]]]
+close $file
+save_stage route
+if {$markers > 0 || $antennas > 0} {
+  exit 1
+}
