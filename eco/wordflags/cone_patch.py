@@ -12,7 +12,7 @@ import sys
 
 import numpy
 
-WORDS = 4
+WORDS = 16
 ONES = numpy.full(WORDS, numpy.uint64(0xFFFFFFFFFFFFFFFF))
 ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
 FLOP_SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
@@ -534,60 +534,75 @@ def main():
         commands.append(f"wf_net {tcl(name)}")
         return name
 
+    # Signals of the layout are taken only at registers, macros and ports,
+    # and at buffered copies of them. Random patterns cannot tell rare
+    # functions apart, such as an address decode, from another decode or
+    # from a constant, so inner nets of equal signature are not reused.
+    def buffered_copies(net):
+        copies = [net]
+        position = 0
+        while position < len(copies):
+            for load, load_pin in old.loads.get(copies[position], []):
+                if load == "assign":
+                    continue
+                master, pins = old.instances[load]
+                if load_pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                    output = pins.get("X")
+                    if output and output not in copies:
+                        copies.append(output)
+            position += 1
+        return copies
+
     def resolve(net):
         if net in resolved:
             return resolved[net]
         while net in new.aliases:
             net = new.aliases[net]
-        if net.startswith("const:"):
+        driver = new.drivers.get(net)
+        if net.startswith("const:") or net in new_register_nets:
             result = net
-        elif net in new_register_nets:
+        elif driver is None:
+            if net not in old.drivers and net not in old.loads:
+                sys.exit(f"cone_patch: FAIL {net} has no driver and is not a net of the layout")
             result = net
+            flexible[result] = buffered_copies(result)
         else:
-            signature = new_sim.signature(net)
-            if signature == ONES.tobytes():
+            instance, pin = driver
+            master, pins = new.instances[instance]
+            if master == "sg13g2_tiehi":
                 result = "const:1"
-            elif signature == ZEROS.tobytes():
+            elif master == "sg13g2_tielo":
                 result = "const:0"
-            elif not on_new(net) and signature in by_signature:
-                result = by_signature[signature][0][3]
-                flexible[result] = signature
-            else:
-                driver = new.drivers.get(net)
-                if driver is None:
-                    sys.exit(f"cone_patch: FAIL {net} has no driver and no match in the layout")
-                instance, pin = driver
-                master, pins = new.instances[instance]
-                if master.startswith("sg13g2_buf"):
-                    # synthesis buffers are left to the repair
-                    result = resolve(pins["A"])
-                    resolved[net] = result
-                    return result
-                if new.is_sequential(instance):
-                    if instance not in old.instances:
-                        sys.exit(f"cone_patch: FAIL {instance} is neither in the layout nor a new register")
-                    old_net = old.instances[instance][1].get(pin)
-                    if old_net is None or old_net.startswith("_NC"):
-                        old_net = new_net(net)
-                        commands.append(f"wf_connect {tcl(instance)} {pin} {tcl(old_net)}")
-                    result = old_net
+            elif master.startswith("sg13g2_buf"):
+                # synthesis buffers are left to the repair
+                result = resolve(pins["A"])
+            elif new.is_sequential(instance):
+                if instance not in old.instances:
+                    sys.exit(f"cone_patch: FAIL {instance} is neither in the layout nor a new register")
+                old_net = old.instances[instance][1].get(pin)
+                if old_net is None or old_net.startswith("_NC"):
+                    old_net = new_net(net)
+                    commands.append(f"wf_connect {tcl(instance)} {pin} {tcl(old_net)}")
                 else:
-                    counter["cell"] += 1
-                    cell = f"wordflags_cell_{counter['cell']}"
-                    output = new_net(net)
-                    connections = {}
-                    for input_pin, input_net in pins.items():
-                        if library.direction(master, input_pin) == "input":
-                            connections[input_pin] = resolve(input_net)
-                    commands.append(f"wf_cell {tcl(cell)} {master}")
-                    new_cells.append(cell)
-                    for input_pin, source in connections.items():
-                        if source.startswith("const:"):
-                            constants.append((cell, input_pin, source))
-                        else:
-                            commands.append(f"wf_connect {tcl(cell)} {input_pin} {tcl(source)}")
-                    commands.append(f"wf_connect {tcl(cell)} {pin} {tcl(output)}")
-                    result = output
+                    flexible[old_net] = buffered_copies(old_net)
+                result = old_net
+            else:
+                counter["cell"] += 1
+                cell = f"wordflags_cell_{counter['cell']}"
+                output = new_net(net)
+                connections = {}
+                for input_pin, input_net in pins.items():
+                    if library.direction(master, input_pin) == "input":
+                        connections[input_pin] = resolve(input_net)
+                commands.append(f"wf_cell {tcl(cell)} {master}")
+                new_cells.append(cell)
+                for input_pin, source in connections.items():
+                    if source.startswith("const:"):
+                        constants.append((cell, input_pin, source))
+                    else:
+                        commands.append(f"wf_connect {tcl(cell)} {input_pin} {tcl(source)}")
+                commands.append(f"wf_connect {tcl(cell)} {pin} {tcl(output)}")
+                result = output
         resolved[net] = result
         return result
 
@@ -753,9 +768,9 @@ def main():
             targets[cell] = (sum(s[0] for s in spots) / len(spots), sum(s[1] for s in spots) / len(spots))
             new_cells.append(cell)
 
-    # Take each existing signal from the nearest of its equal nets with room,
-    # since buffered copies of a signal (the resets above all) lie all over
-    # the block and the first one found can be far away or full
+    # Take each existing signal from the nearest of its buffered copies with
+    # room, since the copies of a signal (the resets above all) lie all over
+    # the block and the signal's own net can be far away or full
     added_loads = collections.Counter()
     repicked = 0
     for position, command in enumerate(commands):
@@ -768,7 +783,8 @@ def main():
             continue
         x, y = targets[cell]
         best = None
-        for _, _, loads, candidate in by_signature[flexible[net]]:
+        for candidate in flexible[net]:
+            loads = len(old.loads.get(candidate, []))
             if loads + added_loads[candidate] >= 7:
                 continue
             driver = old.drivers.get(candidate)
