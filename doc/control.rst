@@ -139,8 +139,8 @@ clears.
      - 15:8
      - revision
      - RO
-     - 0x01
-     - register map revision
+     - 0x02
+     - design revision: 0x02 in release 1.1, 0x01 in release 1.0
    * - ``ID``
      - 7:0
      - states
@@ -588,8 +588,7 @@ Output formatter
 ----------------
 
 The formatter takes the detector's word stream (``word_valid``, ``word_dbit``, ``word_dsoft``,
-``word_nbit``, ``word_nsoft``) and the trackers' lock flags in the same cycle, builds the 16-bit
-word, folds it into the MISR and pushes it into the output FIFO. Its producing side advances
+``word_nbit``, ``word_nsoft``, ``word_dlock``, ``word_nlock``), builds the 16-bit word, folds it into the MISR and pushes it into the output FIFO. Its producing side advances
 only in datapath cycles. A word in a ``dp_clear`` cycle comes from the state before the clear and
 is not used. The FIFO side runs in every ``clk`` cycle.
 
@@ -599,9 +598,9 @@ is not used. The FIFO side runs in every ``clk`` cycle.
    * - Bits
      - Field
    * - 15
-     - desired tracker lock
+     - desired tracker lock, as the word's step sampled it
    * - 14
-     - neighbor tracker lock, sampled when the word is produced
+     - neighbor tracker lock, as the word's step sampled it
    * - 13
      - desired hard bit
    * - 12:7
@@ -618,9 +617,11 @@ every mode.
 A step decided while the neighbor tracker is unlocked leaves only its main word, with bits 6
 and 5:0 at 0. No counter counts the neighbor bits withheld in such steps, because bit 14 already
 tells the frame synchronizer that the neighbor field carries nothing. ``NEIGHBOR_DROP`` still
-counts the bits beyond the newest three in any step. Bit 14 and the neighbor field can disagree
-for about 40 main words around a change of the lock flag, because the flag is sampled 24 to 31
-steps after the step (*Joint detector*, section *Neighbor lock*).
+counts the bits beyond the newest three in any step. The lock flags travel with the step's
+record through the detector (*Joint detector*, section *Neighbor lock*), so bit 14 and the
+neighbor field always agree. In release 1.0 the formatter took the trackers' flags in the cycle
+in which it produced the word, and the two could disagree for about 40 main words around a
+change of the flag.
 
 The detector raises ``nbr_dropped`` for one datapath cycle for each neighbor bit that it drops,
 and the formatter counts it in ``NEIGHBOR_DROP`` in every mode. It counts only in datapath

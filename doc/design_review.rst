@@ -290,8 +290,11 @@ The change of FP-3 was reviewed before the closure runs by a reviewer who had no
      - low
      - The lock flag in a word is the flag when the word is produced, not when its step was
        decided, so about 40 words around each lock change disagree with their neighbor field.
-     - Stated in *Ports and registers*. No change.
-     - documents
+     - Stated in *Ports and registers* for release 1.0. Fixed in release 1.1: the step's
+       sampled flags travel with its record through the survivor store into every word of the
+       step (*Joint detector*, section *Neighbor lock*; review below).
+     - release 1.1 case ``lock_changes`` and the bench's check that bit 14 at 0 leaves the
+       neighbor field empty
    * - NL-7
      - low
      - With no neighbor the lock level came near ``LOCK_ON`` in a long noise run.
@@ -358,3 +361,112 @@ no part in it, with the routed base database of run route-5 at hand.
      - Only the fill under moved, added and grown cells is removed and refilled, and the ECO's
        report counts it apart.
      - run revb-1
+
+Review of the release 1.1 change
+--------------------------------
+
+The change that carries each step's lock flags into its words (NL-6) was reviewed before its
+patch was written, by a reviewer who had no part in it and had the sections of this
+specification that it touches and the change plan. The reviewer worked the first traceback
+after ``dp_clear``, a lock change in the datapath cycle before an epoch strobe and in the epoch
+cycle, one and two extra words, normal and signature replays with the traceback flush, stalls
+at every stage of the step record and during emission, each reset alone in mid-traffic with the
+first cycle after it, and ``dp_clear`` during emission through the plan, and found them sound.
+The findings concern what the plan left out.
+
+.. list-table:: Findings of the review of the release 1.1 change
+   :header-rows: 1
+   :widths: 6 8 40 34 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - WF-1
+     - high
+     - The plan changed only the RTL. The bench compares every word with cases written by the
+       1.0 model: ``neighbor_leaves`` holds 38 words with bit 14 at 0 and a neighbor soft value
+       above 0, which 1.1 cannot give, and the signature of ``replay_signature`` changes.
+     - The model, the cases (``tests/cases/wordflags/``) and this specification change with
+       the RTL, in the same patches, and the patched bench reads the 1.1 cases.
+     - release 1.1 bench, all runs; the bench's check that bit 14 at 0 leaves the neighbor
+       field empty
+   * - WF-2
+     - medium
+     - The plan named no sign-off configuration, ``[frozen]`` table or disturbance goal for
+       either revision, and placed nothing on the capture registers of survivor bits 33:32,
+       which must sit at the macro's output pins with no logic in front.
+     - Each revision's 1.1 database is an ECO on its own released database with its own
+       configuration, ``[frozen]`` table and goal (*Release 1.1*). The
+       ECO places each new register at the pins and cells it connects to.
+     - sign-off of both 1.1 configurations; the ECO's report
+   * - WF-3
+     - low
+     - Bit 14 is the neighbor flag of the cycle before the desired epoch, while the step's
+       neighbor strobes left the tracker D + 4 cycles before, so a few bits decided before a
+       lock change leave with the new flag.
+     - Stated in *Ports and registers* and *Joint detector*. Aligning the flag with the
+       neighbor FIFO would change the 1.0 gate and its acceptance figures.
+     - documents
+   * - WF-4
+     - low
+     - The plan said the first words after a clear carry flags of 0. With ``LOCK_ON`` at 0 the
+       neighbor flag is 1 again from the second datapath cycle, and the first block's words
+       carry bit 14 at 1.
+     - The claim is gone, and *Joint detector* states what happens.
+     - 1.1 cases ``neighbor_absent`` and ``limits_forced_lock``, compared word by word
+   * - WF-5
+     - low
+     - The power-on signature differs between the releases, but ``ID`` read the same, so
+       software serving both could not choose the expected signature.
+     - The ``ID`` revision field reads 0x02 in release 1.1 (0x01 in 1.0).
+     - 1.1 bench ``ahb`` run and register unit test
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed after its hand-off. Each finding below was shown on its runs.
+
+.. list-table:: Findings of the review of release 1.0
+   :header-rows: 1
+   :widths: 6 8 40 34 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - HR-1
+     - medium
+     - No top had read the hand-off views. Read back by a small top, the Liberty models
+       declared ``VDD`` and ``VSS`` as signal inputs where the LEF has supply pins, and their
+       setup and hold constraints carry no OCV derate, so a top reads the inputs better than the
+       block's flat timing does.
+     - The models write the supplies as ``pg_pin``. ``make views`` reads every revision's LEF
+       and Liberty into a top, times its ports at every corner against the flat timing of the
+       routed database, checks the LEF pins against the GDS and revision B's pin order, and
+       fails on each of its bad inputs. *Integration notes* gives the differences and the
+       tolerance.
+     - run readback-1
+   * - HR-2
+     - medium
+     - The port timing script read the inputs up to 0.126 ns lower than sign-off (sample hold
+       at fast +0.033 against +0.065 ns). It read the standard cells from the kit's Liberty,
+       release 0.1.4, where sign-off reads the flow platform's, release 0.1.3. The later
+       release gives input pins a capacitance range, which makes early paths faster and late
+       paths slower, so a check of an early path against a late one loses on both sides; on the
+       outputs it cancels.
+     - The script reads the platform's Liberty with ``CELLS=signoff`` (``make ports``) and then
+       equals sign-off at every port and corner; revision B's released ECO still sizes on the
+       kit's copy, since on the platform's copy it would size 95 cells instead of 96 and grow 8
+       instead of 14 in its second pass. The Liberty models read the platform's copy too.
+     - run ports-2
+   * - HR-3
+     - low
+     - The GDS of two runs that were otherwise identical differed in 498 records: KLayout
+       writes the time of writing into the library header and into each structure header.
+     - The stream step writes the dates as zero. Two streams of one database, from two
+       checkouts at other paths, gave the same bytes. The SPEF files still carry OpenROAD's
+       ``*DATE`` line.
+     - run gds-1

@@ -88,9 +88,11 @@ Neighbor lock
 The detector trusts the neighbor only while the neighbor tracker is locked. It registers the
 tracker's lock flag (``nbr_lock``) in every datapath cycle, and a step samples that register in
 its epoch cycle, so the step uses the flag of the datapath cycle before its desired epoch strobe.
-The register is 0 after a reset or ``dp_clear``, like the tracker's own flag. One sample serves
-the whole step, so a change of the flag takes effect at a step boundary and never in the middle
-of a step.
+The register is 0 after a reset or ``dp_clear``. One sample serves the whole step, so a change of
+the flag takes effect at a step boundary and never in the middle of a step. The desired
+tracker's flag (``desired_lock``) is registered and sampled the same way. Both samples join the
+step record, are stored in the survivor word and leave with every word of the step as
+``word_dlock`` and ``word_nlock`` (bits 15 and 14 of the decision word).
 
 A step whose sample is 0 is handled exactly as a step with k = 0, whatever number of neighbor
 strobes it holds:
@@ -108,10 +110,14 @@ those of the same desired epochs with no neighbor strobe at all. The gate acts o
 and on the choice of the crosstalk tap in the epoch cycle, four cycles ahead of the
 add-compare-select cycle, so the one-cycle recursion and its budget (DR-10) stay as they were.
 
-Bit 14 of the output word is the neighbor lock flag of the cycle in which the formatter produces
-the word, 24 to 31 steps after the step. Near a change of lock the two can differ. A main word
-whose neighbor soft value is 0 comes from a step without a neighbor epoch or from a step
-decided while the tracker was unlocked.
+Bit 14 of the output word is therefore the sample that gated the step. A word with bit 14 at 0
+carries no neighbor bit. A main word with bit 14 at 1 and a neighbor soft value of 0 comes from a
+step without a neighbor epoch. The flags are what the trackers show from the first datapath
+cycle after a clear, so with ``LOCK_ON`` at 0 the neighbor flag can be 1 from the second
+datapath cycle after ``dp_clear`` and the first block's words carry bit 14 at 1.
+
+In release 1.0 bit 14 was the neighbor lock flag of the cycle in which the formatter produced
+the word, 24 to 31 steps after the step, and near a change of lock the two could differ.
 
 Branch metric
 -------------
@@ -220,8 +226,8 @@ Survivor store
 --------------
 
 The survivor store is the two ``sram_tp_256x32`` macros used side by side as 256 steps of 64
-bits rather than 512 steps of 32 bits, because one step needs 38 bits at 4 states, 46 at 8
-and 62 at 16, and the traceback needs only 32 steps. The macro
+bits rather than 512 steps of 32 bits, because one step needs 40 bits at 4 states, 48 at 8
+and 64 at 16, and the traceback needs only 32 steps. The macro
 ``u_survivor_low`` holds the survivor choices and ``u_survivor_high`` the step record. Both run
 on the free ``clk``, with their write and read enables gated by ``dp_en``.
 
@@ -248,8 +254,10 @@ on the free ``clk``, with their write and read enables gated by ``dp_en``.
      - slicer bit of the third newest neighbor strobe
    * - 39:34
      - slicer soft value of the third newest neighbor strobe
-   * - 33:32
-     - 0
+   * - 33
+     - desired lock flag that the step sampled (0 in release 1.0)
+   * - 32
+     - neighbor lock flag that the step sampled (0 in release 1.0)
    * - 2s+1:2s
      - choice of state s (c1, c0)
 
@@ -267,7 +275,8 @@ fit in the 32 cycles that 8 steps take at least. The read data are captured in a
 no logic before it.
 
 The decisions come out newest first, so they are held in an 8-entry buffer and sent oldest
-first, each step with its extra words before its main word. One block sends at most 24 words,
+first, each step with its extra words before its main word. An entry holds the step's two lock
+flags beside its decisions, and every word of the step carries them. One block sends at most 24 words,
 which ends before the next block's first decision is written.
 
 A fill counter counts the steps written since ``dp_clear`` up to 31. The first traceback runs at
@@ -290,7 +299,9 @@ The word stream carries, for each step in step order:
    1 to 63. With k = 0, and in a step decided while the neighbor tracker was unlocked,
    ``word_nbit`` and ``word_nsoft`` are 0.
 
-Here k is the step type as stored, which is 0 for an unlocked step (see *Neighbor lock*).
+Here k is the step type as stored, which is 0 for an unlocked step (see *Neighbor lock*). Every
+word of the step, extra words included, carries the step's stored lock flags in ``word_dlock``
+and ``word_nlock``, which are 0 after a reset or ``dp_clear`` like the other word outputs.
 
 The words of one block leave in consecutive cycles.
 
@@ -428,7 +439,9 @@ and compares every output in every clock cycle, datapath or not. You run it with
 ``python3 tests/unit/joint_detector/run.py``, which builds one Verilator bench for each of 4, 8
 and 16 states under ``build/detector/unit`` and ends with a line of passed and failed cases.
 The option ``--icarus`` runs the same vectors in four-state simulation, where an unknown output
-counts as a mismatch.
+counts as a mismatch. The unit test of release 1.1 (``make wordflags-units``) also drives
+``desired_lock`` in every case, changes both flags in the cycle before an epoch and in the epoch
+cycle in ``lock_change``, and compares ``word_dlock`` and ``word_nlock`` in every cycle.
 
 .. list-table:: Unit test cases
    :header-rows: 1

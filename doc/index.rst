@@ -18,3 +18,4 @@ clocked at 117.5 MHz. The receiver carries two instances, one for each diversity
    design_review
    integration
    revision_b
+   release_1_1

@@ -177,8 +177,8 @@ Once ``dec_valid`` is 1, it stays 1 and ``dec_data`` stays stable until the tran
 CLK reset.
 
 The layout of the 16-bit word is given in *Control and registers*, section *Output formatter*.
-Bit 15 and bit 14 carry the desired and neighbor tracker lock flags of the cycle in which the
-word was produced. Bit 13 and bit 6 are the desired and neighbor hard bits, where 1 stands for a
+Bit 15 and bit 14 carry the desired and neighbor tracker lock flags that the word's step
+sampled in its epoch cycle, in every word of the step, extra words included. Bit 13 and bit 6 are the desired and neighbor hard bits, where 1 stands for a
 positive matched-filter value. Bits [12:7] and [5:0] are the desired and neighbor soft values,
 an unsigned reliability from 1 (least) to 63 (most). The value 0 is reserved and means that the
 field carries no bit.
@@ -197,11 +197,21 @@ The neighbor fields carry bits only while the neighbor tracker is locked. A step
 detector decides while the tracker is unlocked is sent as a step without a neighbor epoch: its
 main word has a neighbor bit and soft value of 0, and no extra word is sent for it, however many
 neighbor epochs fell in it. No counter counts the neighbor bits withheld this way, because bit 14
-already tells the frame synchronizer that the neighbor field carries nothing. Note that bit 14
-is sampled when the word is produced, 24 to 31 steps after the step was decided, so around each
-change of the flag some main words disagree with their own neighbor field. In the model about
-40 main words do so for each change (37 to 42 in runs with one rise of the flag). Take the
-neighbor soft value, not bit 14, to decide whether a word carries a neighbor bit.
+already tells the frame synchronizer that the neighbor field carries nothing. Bit 14 is the same
+sample of the neighbor lock flag that gated the step, so a word with bit 14 at 0 never carries a
+neighbor bit, and every extra word has bit 14 at 1. Bit 14 at 1 does not promise a neighbor bit:
+a step without a neighbor epoch leaves its main word with a neighbor soft value of 0.
+
+The flags are those of the datapath cycle before the step's desired epoch strobe. The neighbor
+strobes of a step left the neighbor tracker D + 4 datapath cycles earlier, because they wait in
+the delay FIFO (*Neighbor canceller and sample buffer*, section *Setting D*). Around a change of
+the neighbor lock flag, the few neighbor bits decided in those cycles therefore leave with the
+flag of the step, not with the flag that the tracker showed when it decided them.
+
+Release 1.0 (``ID`` revision 0x01) differs in bits 15 and 14 alone. There they are the flags of
+the cycle in which the word is produced, 24 to 31 steps after its step, and about 40 main words
+around each change of the neighbor flag disagree with their own neighbor field. With release 1.0
+take the neighbor soft value, not bit 14, to decide whether a word carries a neighbor bit.
 
 Desired bits therefore appear in the order of the desired epochs and neighbor bits in the order
 of the neighbor epochs. A step carries at most two extra words. More than three neighbor epochs
