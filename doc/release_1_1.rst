@@ -112,3 +112,15 @@ own modes, so its sample inputs are held to 4.70 ns and its decision ports to 4.
 revisions, with the own checks on each. On a 1.1 database the scan shift reads the chain list
 that its ECO wrote, and is seen failing with the released list. The four-state check runs on the
 patched copy's RTL.
+
+Status
+------
+
+In the closing run (run signoff-9) release 1.1 of the base revision passed sign-off and its
+release bars, with 515 cells added, 3 moved and 217 removed by the sign-off command's count
+(0.750%). Its utilization, 57.03%, lies just above the floorplan check's range of 55 to 57%,
+because the ``ID`` revision bits take a copy of the whole read multiplexer of those two bits.
+Release 1.1 of revision B was not built: the flow's first repair round stopped on its edited
+database with a Tcl error in the fanout split, after its repair stopped on RSZ-0074. Both stand
+in ``signoff/pending``.
+

@@ -5,9 +5,11 @@ Each run that decided something has a record in this folder. Figures are at the 
 (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, in mode ``func``. Area is the
 standard-cell area of every cell but fill. A dash marks a figure that the stage does not give.
 
-``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``), runs
-signoff-7 and signoff-8 (the same lines), for both configurations; the command's check
-``record`` compares later runs with it.
+``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``): the
+lines of release 1.0's two configurations by runs signoff-7 and signoff-8 (the same lines), which
+run signoff-9 compared with and left as they were, and those of release 1.1's base revision
+(``etching_acd_wordflags``) by run signoff-9. The command's check ``record`` compares later runs
+with it.
 ``pictures/`` holds the layout pictures and routing usage maps that the flow's final stage
 draws.
 
@@ -425,3 +427,105 @@ draws.
      - -
      - -
      - signoff-8.rst
+   * - gds-1
+     - 45d108b on route-10, route-11, revb-3 and revb-4
+     - GDS record dump and two streams of each database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - handoff-1.rst
+   * - ports-2
+     - 61f59ed on route-11 and revb-4
+     - port timing at every corner with sign-off's cell Liberty (``make ports``)
+     - +0.286 (``dec_ready``, revision B, slow)
+     - 0.000
+     - +0.065 (samples, both, fast)
+     - -
+     - -
+     - -
+     - handoff-1.rst
+   * - readback-1
+     - f601e1c on route-11 and revb-4
+     - ``make views`` with the read-back of both revisions' views by a top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - handoff-1.rst
+   * - wordflags-1
+     - 61f59ed on route-11
+     - release 1.1 ECO on the base revision, with the reuse of inner nets; gate simulation
+       failed on its database
+     - +0.130 (flow's extraction)
+     - 0.000
+     - +0.050 (fast, flow's extraction)
+     - 0
+     - 0 router markers
+     - 155 added, 89 removed, 0 moved
+     - wordflags-1.rst
+   * - wordflags-2
+     - 8afb1a2 on route-11
+     - release 1.1 ECO on the base revision, copying back to registers
+     - +0.110 (flow's extraction)
+     - 0.000
+     - +0.052 (fast, flow's extraction)
+     - 0
+     - 0 router markers
+     - 525 added, 218 removed, 4 moved
+     - wordflags-2.rst
+   * - route-12
+     - acb46b1
+     - the flow from an empty folder in the closing run; DEF equal to route-11's
+     - +0.422 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 1,032,058
+     - signoff-9.rst
+   * - revb-5
+     - acb46b1 on route-12
+     - revision B ECO in the closing run; DEF equal to revb-4's
+     - +0.286 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 57 moved, 1 added
+     - signoff-9.rst
+   * - wordflags-3
+     - 8afb1a2 on route-12
+     - release 1.1 ECO on the base revision in the closing run, and its sign-off
+     - +0.238 (sign-off)
+     - 0.000
+     - +0.066 (fast, sign-off)
+     - 0
+     - 0
+     - 525 added, 218 removed, 4 moved
+     - signoff-9.rst
+   * - wordflags-4
+     - 8afb1a2 on revb-5
+     - release 1.1 ECO on revision B in the closing run; stopped in its first repair round
+     - -1.559 (flow's extraction, after the edit)
+     - -2.941
+     - +0.045 (fast, after the edit)
+     - -
+     - 0 router markers
+     - not finished
+     - signoff-9.rst
+   * - signoff-9
+     - acb46b1, then 8afb1a2
+     - closing run of release 1.1: ``make -j4 signoff``, then by hand the base's 1.1 sign-off,
+       releases and port timing
+     - +0.422, +0.286, +0.238 (sign-off; base 1.0, revision B 1.0, base 1.1)
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - -
+     - signoff-9.rst

@@ -1,5 +1,5 @@
 Runs gds-1, ports-2 and readback-1: the hand-off of release 1.0 reviewed
-=======================================================================
+========================================================================
 
 Three findings of the review of release 1.0 (*Design review*, HR-1 to HR-3), each run on the
 databases of runs route-11 and revb-4.

@@ -46,3 +46,27 @@ etching_acd_revb,setup_slack_ns,0.286476
 etching_acd_revb,synth_cells,116327
 etching_acd_revb,timed_endpoints,36382
 etching_acd_revb,wire_length_um,3.45327e+06
+etching_acd_wordflags,bench_canceller_bit_errors,1
+etching_acd_wordflags,bench_canceller_off_bit_errors,52
+etching_acd_wordflags,bench_desired_mbps,29.207
+etching_acd_wordflags,bench_limits_bit_errors,24
+etching_acd_wordflags,bench_limits_disabled_bit_errors,24
+etching_acd_wordflags,bench_neighbor_arrives_bit_errors,2
+etching_acd_wordflags,bench_neighbor_arrives_disabled_bit_errors,12
+etching_acd_wordflags,bench_neighbor_leaves_bit_errors,0
+etching_acd_wordflags,bench_neighbor_leaves_disabled_bit_errors,0
+etching_acd_wordflags,cell_area_um2,1.03585e+06
+etching_acd_wordflags,core_area_um2,2.99731e+06
+etching_acd_wordflags,die_area_um2,3.07436e+06
+etching_acd_wordflags,die_aspect,1.49006
+etching_acd_wordflags,excepted_endpoints,10092
+etching_acd_wordflags,exceptions,24
+etching_acd_wordflags,hold_slack_ns,0.065912
+etching_acd_wordflags,max_delays_ns,28.51
+etching_acd_wordflags,period_ns,8.51
+etching_acd_wordflags,power_mw,49.9373
+etching_acd_wordflags,setup_slack_ns,0.238193
+etching_acd_wordflags,synth_cells,116650
+etching_acd_wordflags,timed_endpoints,36493
+etching_acd_wordflags,wire_length_um,3.51218e+06
+etching_acd_wordflags,wordflags_disturbed_pct,0.750398

@@ -1,14 +1,13 @@
 Run wordflags-1: the release 1.1 ECO on the base revision's released database
-============================================================================
+=============================================================================
 
 ``make build/wordflags/base/stamps/eco.done`` in the working tree just before commit 61f59ed,
-
 OpenROAD at 8 threads, on the final database of run route-11, beside other runs. Commit 61f59ed
 adds to the edit step a second repair pass after the settling and a refresh of the legalizer
 before the fill; the committed edit step was run once more up to its routed database in the
-same way and passed (0 router markers, 0 antenna violations). The patched copy's synthesis gave 56,183 logic
-cells and 6,390 flip-flops, 25 more than release 1.0. The ECO took 2,822 s: edit and route 20
-min, the two extraction rounds and the final stage the rest.
+same way and passed (0 router markers, 0 antenna violations). The patched copy's synthesis gave
+56,183 logic cells and 6,390 flip-flops, 25 more than release 1.0. The ECO took 2,822 s: edit
+and route 20 min, the two extraction rounds and the final stage the rest.
 
 What the patch found
 --------------------
