@@ -65,9 +65,9 @@ What ran
       N/A   record       24 figures were written to runs/signoff.csv, not compared
       FAIL utilization: 57.03% (1035848 um2 of cells over 2997313 - 1181081 um2, routed range 55.0 to 57.0)
       signoff-wordflags-base: 5 passed, 1 failed
-      SIGNOFF PASS etching_acd: 30 passed; not applicable: frozen, rebuilt, levels, faults
-      SIGNOFF PASS etching_acd_revb: 31 passed; not applicable: rebuilt, levels, faults
-      «RELWF»
+      SIGNOFF PASS etching_acd: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+      SIGNOFF PASS etching_acd_revb: 31 passed; not applicable: rebuilt, levels, faults   (--release)
+      SIGNOFF PASS etching_acd_wordflags: 31 passed; not applicable: rebuilt, levels, faults   (--release, record 26 of 26)
 
    Release 1.1 of the base revision: setup +0.238 / +2.228 / +3.216 ns and hold +0.167 / +0.132
    / +0.066 ns at slow / typical / fast, power 49.94 mW, IR drop 0.159%, CLK insertion 2.662 ns
