@@ -92,8 +92,9 @@ check: place
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 SIGNOFF_HALVES := base revb wordflags_base wordflags_revb
 # Under --record each run writes runs/signoff.csv, so the runs follow one
-# another; otherwise they may run side by side under make -j
-RECORDING := $(findstring --record,$(SIGNOFF_ARGS))
+# another; otherwise they may run side by side under make -j. Release
+# 1.1's own arguments count too, since its runs write the same file.
+RECORDING := $(findstring --record,$(SIGNOFF_ARGS) $(WORDFLAGS_SIGNOFF_ARGS))
 
 signoff: signoff-base signoff-revb signoff-wordflags-base signoff-wordflags-revb
 	@for half in $(SIGNOFF_HALVES); do echo "signoff: $$half $$(cat $(SIGNOFF_STATUS)/$$half)"; done

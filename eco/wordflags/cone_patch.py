@@ -2,19 +2,26 @@
 """Functional ECO patch from a resynthesized netlist."""
 
 import argparse
+import ast
 import collections
 import fnmatch
 import glob
 import hashlib
 import os
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 
 import numpy
 
 WORDS = 16
 ONES = numpy.full(WORDS, numpy.uint64(0xFFFFFFFFFFFFFFFF))
 ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
+MAX_FANOUT = 8
+PROOF_CANDIDATES = 12
+PROOF_SECONDS = 60
 FLOP_SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 DATA_PINS = ("D", "RESET_B")
 
@@ -313,6 +320,137 @@ class Simulator:
         return self.value(net).tobytes()
 
 
+class Prover:
+    """Proves a net of the layout equal to a net of the new netlist, or to
+    its complement, over the anchors that both share (register and macro
+    outputs, ports and constants), by a SAT solver on the miter of their
+    cones. A refuted or undecided proof leaves the net to be copied."""
+
+    def __init__(self, library, old_sim, new_sim, workdir):
+        self.library = library
+        self.old_sim = old_sim
+        self.new_sim = new_sim
+        self.workdir = workdir
+        self.trees = {}
+        self.solver = shutil.which("z3")
+        if self.solver is None:
+            sys.exit("cone_patch: FAIL z3, the SAT solver of the proofs, is not on PATH")
+        self.counts = collections.Counter()
+
+    def tree(self, master, pin):
+        key = (master, pin)
+        if key not in self.trees:
+            text = self.library.functions[master][pin]
+            text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            self.trees[key] = ast.parse(text, mode="eval").body
+        return self.trees[key]
+
+    @staticmethod
+    def tseitin(node, env, clauses, var, true):
+        if isinstance(node, ast.Name):
+            return env[node.id]
+        if isinstance(node, ast.Constant) and node.value in (0, 1):
+            return true if node.value else -true
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return -Prover.tseitin(node.operand, env, clauses, var, true)
+        if isinstance(node, ast.BinOp):
+            a = Prover.tseitin(node.left, env, clauses, var, true)
+            b = Prover.tseitin(node.right, env, clauses, var, true)
+            v = var()
+            if isinstance(node.op, ast.BitAnd):
+                clauses.extend([[-v, a], [-v, b], [v, -a, -b]])
+            elif isinstance(node.op, ast.BitOr):
+                clauses.extend([[v, -a], [v, -b], [-v, a, b]])
+            elif isinstance(node.op, ast.BitXor):
+                clauses.extend([[-v, a, b], [-v, -a, -b], [v, -a, b], [v, a, -b]])
+            else:
+                raise ValueError(f"operator {type(node.op).__name__} in a cell function")
+            return v
+        raise ValueError(f"term {ast.dump(node)} in a cell function")
+
+    def encode(self, sim, net, cache, anchors, clauses, var, true):
+        netlist = sim.netlist
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in cache:
+                stack.pop()
+                continue
+            if current.startswith("const:"):
+                cache[current] = true if current.endswith("1") else -true
+                stack.pop()
+                continue
+            if current in netlist.aliases:
+                source = netlist.aliases[current]
+                if source in cache:
+                    cache[current] = cache[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            anchor = sim.anchor_of(current)
+            if anchor is not None:
+                if anchor not in anchors:
+                    anchors[anchor] = var()
+                cache[current] = anchors[anchor]
+                stack.pop()
+                continue
+            instance, pin = netlist.drivers[current]
+            master, pins = netlist.instances[instance]
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                      if self.library.direction(master, input_pin) == "input"}
+            missing = [input_net for input_net in inputs.values() if input_net not in cache]
+            if missing:
+                stack.extend(missing)
+                continue
+            cache[current] = self.tseitin(self.tree(master, pin),
+                                          {input_pin: cache[input_net] for input_pin, input_net in inputs.items()},
+                                          clauses, var, true)
+            stack.pop()
+        return cache[net]
+
+    def equal(self, old_net, new_net, negated):
+        clauses = []
+        count = [0]
+
+        def var():
+            count[0] += 1
+            return count[0]
+
+        true = var()
+        clauses.append([true])
+        anchors = {}
+        a = self.encode(self.old_sim, old_net, {}, anchors, clauses, var, true)
+        b = self.encode(self.new_sim, new_net, {}, anchors, clauses, var, true)
+        if negated:
+            b = -b
+        if a == b:
+            self.counts["proved"] += 1
+            return True
+        # the miter: a differs from b
+        clauses.extend([[a, b], [-a, -b]])
+        path = os.path.join(self.workdir, "cone_patch_miter.cnf")
+        with open(path, "w") as file:
+            file.write(f"p cnf {count[0]} {len(clauses)}\n")
+            for clause in clauses:
+                file.write(" ".join(map(str, clause)) + " 0\n")
+        try:
+            run = subprocess.run([self.solver, "-dimacs", f"-T:{PROOF_SECONDS}", path],
+                                 capture_output=True, text=True, timeout=PROOF_SECONDS + 30)
+            answer = run.stdout.split("\n")[0].strip()
+        except subprocess.TimeoutExpired:
+            answer = "time-out"
+        if answer == "s UNSATISFIABLE":
+            self.counts["proved"] += 1
+            return True
+        if answer == "s SATISFIABLE":
+            self.counts["refuted"] += 1
+            return False
+        self.counts["undecided"] += 1
+        log(f"proof of {new_net} against {old_net} undecided ({answer or run.stderr.strip()}); the net is copied")
+        return False
+
+
 def clock_root(netlist, net, limit=64):
     """Port or clock gate output that a clock net comes from, through buffers."""
     for _ in range(limit):
@@ -534,10 +672,27 @@ def main():
         commands.append(f"wf_net {tcl(name)}")
         return name
 
-    # Signals of the layout are taken only at registers, macros and ports,
-    # and at buffered copies of them. Random patterns cannot tell rare
-    # functions apart, such as an address decode, from another decode or
-    # from a constant, so inner nets of equal signature are not reused.
+    # Signals of the layout are taken at registers, macros and ports, at
+    # buffered copies of them, and at inner nets that a SAT proof finds
+    # equal to the new netlist's net, or to its complement through a new
+    # inverter. Random patterns alone cannot tell rare functions apart, such
+    # as an address decode, from another decode or from a constant (gate
+    # simulation of run wordflags-1 failed on such a reuse), so equal
+    # signatures only pick the candidates of a proof.
+    prover = Prover(library, old_sim, new_sim, os.path.dirname(os.path.abspath(arguments.out)))
+    proven = collections.Counter()
+
+    def proven_equal(net):
+        """A layout net proved equal to the new net, and whether it is the complement."""
+        if on_new(net):
+            return None
+        value = new_sim.value(net)
+        for negated, signature in ((False, value.tobytes()), (True, (~value).tobytes())):
+            for entry in by_signature.get(signature, [])[:PROOF_CANDIDATES]:
+                if prover.equal(entry[3], net, negated):
+                    return entry[3], negated
+        return None
+
     def buffered_copies(net):
         copies = [net]
         position = 0
@@ -552,6 +707,15 @@ def main():
                         copies.append(output)
             position += 1
         return copies
+
+    def buffer_root(net):
+        """Net at the top of the buffer chain that drives a net."""
+        for _ in range(256):
+            driver = old.drivers.get(net)
+            if driver is None or not old.instances[driver[0]][0].startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                return net
+            net = old.instances[driver[0]][1]["A"]
+        sys.exit(f"cone_patch: FAIL buffer chain above {net} has no top")
 
     def resolve(net):
         if net in resolved:
@@ -586,6 +750,22 @@ def main():
                 else:
                     flexible[old_net] = buffered_copies(old_net)
                 result = old_net
+            elif (match := proven_equal(net)) is not None:
+                old_net, negated = match
+                flexible[old_net] = buffered_copies(old_net)
+                if negated:
+                    proven["complement"] += 1
+                    counter["cell"] += 1
+                    cell = f"wordflags_cell_{counter['cell']}"
+                    output = new_net(net)
+                    commands.append(f"wf_cell {tcl(cell)} sg13g2_inv_1")
+                    new_cells.append(cell)
+                    commands.append(f"wf_connect {tcl(cell)} A {tcl(old_net)}")
+                    commands.append(f"wf_connect {tcl(cell)} Y {tcl(output)}")
+                    result = output
+                else:
+                    proven["equal"] += 1
+                    result = old_net
             else:
                 counter["cell"] += 1
                 cell = f"wordflags_cell_{counter['cell']}"
@@ -640,6 +820,9 @@ def main():
             commands.append(f"wf_disconnect {tcl(name)} {pin}")
         else:
             commands.append(f"wf_connect {tcl(name)} {pin} {tcl(source)}")
+
+    log(f"reused {proven['equal']} layout nets proved equal and {proven['complement']} proved complementary; "
+        f"{prover.counts['refuted']} proofs refuted, {prover.counts['undecided']} undecided")
 
     # place each new cell at the middle of the layout cells it connects to
     connected = collections.defaultdict(set)
@@ -733,6 +916,9 @@ def main():
         distance, successor, chain_index, position = best
         scan_in = old.instances[successor][1]["SCD"]
         enable = old.instances[successor][1]["SCE"]
+        # the enable is taken, like other signals, from the nearest of the
+        # copies of its tree with room (below)
+        flexible[enable] = buffered_copies(buffer_root(enable))
         scan_commands.append(f"wf_connect {tcl(name)} SCD {tcl(scan_in)}")
         scan_commands.append(f"wf_connect {tcl(name)} SCE {tcl(enable)}")
         scan_commands.append(f"wf_connect {tcl(successor)} SCD {tcl(new.instances[name][1]['Q'])}")
@@ -770,41 +956,105 @@ def main():
 
     # Take each existing signal from the nearest of its buffered copies with
     # room, since the copies of a signal (the resets above all) lie all over
-    # the block and the signal's own net can be far away or full
+    # the block and the signal's own net can be far away or full. Kept
+    # registers whose inputs change count too, at their own places.
     added_loads = collections.Counter()
     repicked = 0
-    for position, command in enumerate(commands):
+    overflow = collections.defaultdict(list)
+
+    def driver_place(net):
+        driver = old.drivers.get(net)
+        if driver is None or driver[0] not in places:
+            return None
+        return places[point(*driver)] if point(*driver) in places else places[driver[0]]
+
+    for listing, position in [(commands, index) for index in range(len(commands))] + \
+            [(scan_commands, index) for index in range(len(scan_commands))]:
+        command = listing[position]
         fields = re.findall(r"\{([^}]*)\}|(\S+)", command)
         fields = [a or b for a, b in fields]
         if fields[0] != "wf_connect" or fields[3] not in flexible:
             continue
         cell, pin, net = fields[1:4]
-        if cell not in targets:
-            continue
-        x, y = targets[cell]
+        if cell in targets:
+            x, y = targets[cell]
+        elif cell in places:
+            x, y = places[cell]
+        else:
+            sys.exit(f"cone_patch: FAIL no place for {cell}")
         best = None
         for candidate in flexible[net]:
             loads = len(old.loads.get(candidate, []))
-            if loads + added_loads[candidate] >= 7:
+            if loads + added_loads[candidate] >= MAX_FANOUT - 1:
                 continue
-            driver = old.drivers.get(candidate)
-            if driver is None or driver[0] not in places:
+            place = driver_place(candidate)
+            if place is None:
                 continue
-            dx, dy = places[point(*driver)] if point(*driver) in places else places[driver[0]]
-            distance = abs(dx - x) + abs(dy - y)
+            distance = abs(place[0] - x) + abs(place[1] - y)
             if best is None or distance < best[0]:
                 best = (distance, candidate)
-        if best is not None:
-            added_loads[best[1]] += 1
-            if best[1] != net:
-                repicked += 1
-            commands[position] = f"wf_connect {tcl(cell)} {pin} {tcl(best[1])}"
+        if best is None:
+            overflow[net].append((listing, position, cell, pin, x, y))
+            continue
+        added_loads[best[1]] += 1
+        if best[1] != net:
+            repicked += 1
+        listing[position] = f"wf_connect {tcl(cell)} {pin} {tcl(best[1])}"
     log(f"{repicked} connections moved to a nearer equal net")
+
+    # A signal whose copies are all full (run wordflags-4 gave one nine
+    # loads): a new buffer on the copy with the most room takes these loads,
+    # and where that copy has no room for the buffer, also the copy's load
+    # nearest to them
+    split_commands = []
+    for net, users in sorted(overflow.items(), key=lambda item: item[0]):
+        for start in range(0, len(users), MAX_FANOUT - 2):
+            group = users[start:start + MAX_FANOUT - 2]
+            cx = sum(user[4] for user in group) / len(group)
+            cy = sum(user[5] for user in group) / len(group)
+
+            def room(candidate):
+                return MAX_FANOUT - len(old.loads.get(candidate, [])) - added_loads[candidate]
+
+            def preference(candidate):
+                place = driver_place(candidate)
+                distance = abs(place[0] - cx) + abs(place[1] - cy) if place else float("inf")
+                return (-min(room(candidate), 1), distance, candidate)
+
+            source = min(flexible[net], key=preference)
+            counter["split"] += 1
+            buffer = f"wordflags_split_{counter['split']}"
+            output = f"wordflags_split_net_{counter['split']}"
+            new_nets.add(output)
+            split_commands.append(f"wf_net {tcl(output)}")
+            split_commands.append(f"wf_cell {tcl(buffer)} sg13g2_buf_2")
+            split_commands.append(f"wf_connect {tcl(buffer)} A {tcl(source)}")
+            split_commands.append(f"wf_connect {tcl(buffer)} X {tcl(output)}")
+            for listing, position, cell, pin, x, y in group:
+                listing[position] = f"wf_connect {tcl(cell)} {pin} {tcl(output)}"
+            moved = ""
+            if room(source) < 1:
+                movable = []
+                for load, load_pin in old.loads.get(source, []):
+                    if load == "assign" or load not in places or load_pin.endswith("CLK") \
+                            or old.instances[load][0] in library.sequential_macros:
+                        continue
+                    lx, ly = places[load]
+                    movable.append((abs(lx - cx) + abs(ly - cy), load, load_pin))
+                if not movable:
+                    sys.exit(f"cone_patch: FAIL {source} is full and has no load that a buffer can take")
+                _, load, load_pin = min(movable)
+                split_commands.append(f"wf_connect {tcl(load)} {load_pin} {tcl(output)}")
+                moved = f", and {load}/{load_pin} from it"
+            added_loads[source] += 1
+            new_cells.append(buffer)
+            targets[buffer] = (cx, cy)
+            log(f"{buffer} on {source} takes {len(group)} new loads of {net}{moved}")
 
     # write the edit
     with open(arguments.out, "w") as file:
         file.write("# Functional ECO edit, written by eco/wordflags/cone_patch.py\n")
-        for command in commands + clock_commands + scan_commands + tie_commands:
+        for command in split_commands + commands + clock_commands + scan_commands + tie_commands:
             file.write(command + "\n")
         for cell in new_cells + added:
             x, y = targets[cell]
@@ -822,6 +1072,11 @@ def main():
         file.write(f"changed_inputs {len(changed)}\n")
         file.write(f"new_logic_cells {counter['cell']}\n")
         file.write(f"new_tie_cells {counter['tie']}\n")
+        file.write(f"new_split_buffers {counter['split']}\n")
+        file.write(f"reused_proven_equal {proven['equal']}\n")
+        file.write(f"reused_proven_complement {proven['complement']}\n")
+        file.write(f"proofs_refuted {prover.counts['refuted']}\n")
+        file.write(f"proofs_undecided {prover.counts['undecided']}\n")
         for name in added:
             file.write(f"new register {name}\n")
         for name, pin, old_net, source in rewired:
