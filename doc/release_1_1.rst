@@ -65,11 +65,18 @@ equivalence check compares against. The script does the following:
    by name and gives every net of both netlists a signature from 1,024 random patterns over
    shared sources (register outputs, ports and macro outputs). A kept register or macro input
    whose signature differs is changed. Each changed input is copied from the new netlist, gate
-   by gate, back to registers, macros, ports and tie cells, and takes each of those signals from
-   the nearest of its buffered copies in the layout that drives fewer than 7 loads. Synthesis
-   buffers are left to the repair. Inner nets of equal signature are not reused, because random
-   patterns cannot tell a rare function, such as an address decode, from another one or from a
-   constant (run wordflags-1, where that reuse failed gate simulation).
+   by gate, back to registers, macros, ports and tie cells, or to a net of the layout that a SAT
+   proof (Z3 on the miter of both cones over the shared sources) finds equal to the new net, or
+   to its complement, which a new inverter then takes. Equal signatures only pick the
+   candidates of a proof, at most 12 a net, since random patterns cannot tell a rare function,
+   such as an address decode, from another one or from a constant (run wordflags-1, where reuse
+   on signatures alone failed gate simulation). A refuted or undecided proof leaves the net to
+   be copied. Synthesis buffers are left to the repair.
+#. Takes each signal of the layout, the scan enable of the new registers included, from the
+   nearest of its buffered copies that drives fewer than 7 loads. Where every copy is full, a
+   new buffer on the copy with the most room takes the new loads, and where that copy has no
+   room for the buffer, also the copy's load nearest to them, so that no net exceeds the
+   fanout limit of 8.
 #. Creates the new registers as scan flip-flops. Each joins the clock leaf of its own gated
    clock nearest to its data that still drives fewer than 8 sinks, and enters the scan chain of
    the same clock ahead of the nearest flip-flop. The updated chain list is written to

@@ -234,11 +234,11 @@ proc settle_repaired {} {
 # legalizer, the settling then destroys fill under the new cells, and the
 # next repair, which reads the legalizer's cells, crashed on those (Signal
 # 11 in RepairAntennas::setDiodeLoc).
-proc refresh_legalizer {} {
+proc refresh_legalizer {{lock_all 0}} {
   global block base
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ($lock_all || [dict exists $base [$inst getName]])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -353,8 +353,9 @@ close $file
 
 # Fill the freed sites and connect the new cells to the rails, with the
 # legalizer first brought up to date, since it does not know the diodes
-# and placed fill over one of them
-refresh_legalizer
+# and placed fill over one of them. Every cell is locked then, since a
+# cell that moved now would leave its routed wires behind.
+refresh_legalizer 1
 filler_placement -prefix WORDFLAGS_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
