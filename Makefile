@@ -222,9 +222,12 @@ wordflags-synth: $(WORDFLAGS)/design.json
 
 # The ECO on each revision's released final database into
 # build/wordflags/REVISION. It runs again only when the content of its
-# inputs changes.
+# inputs changes. Its repair rounds run a copy of the flow's ECO round
+# (flow/etching_acd/eco.tcl, an input of release 1.0 that stays as it is)
+# with eco/wordflags/round.patch applied, which mends the round's fanout
+# split (run wordflags-4).
 WORDFLAGS_SCRIPTS := eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl \
-  flow/etching_acd/eco.tcl \
+  flow/etching_acd/eco.tcl eco/wordflags/round.patch \
   flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/lib/picture.py flow/etching_acd/setup.tcl \
   flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl flow/lib/sram_outputs.tcl
 WORDFLAGS_FROM_base := $(BUILD)/flow
@@ -244,13 +247,14 @@ $(WORDFLAGS)/$(1)/stamps/eco.sha: $(WORDFLAGS_BUILT_$(1)) wordflags-synth FORCE
 $(WORDFLAGS)/$(1)/stamps/eco.done: $(WORDFLAGS)/$(1)/stamps/eco.sha
 	@mkdir -p $(WORDFLAGS)/$(1)/logs $(WORDFLAGS)/$(1)/reports
 	cp $(WORDFLAGS_FROM_$(1))/final.odb $(WORDFLAGS)/$(1)/base.odb
+	patch -s -o $(WORDFLAGS)/$(1)/round.tcl flow/etching_acd/eco.tcl eco/wordflags/round.patch
 	@echo "wordflags $(1): ECO started"
 	@start=$$$$(date +%s); \
 	export FLOW=$(abspath flow) ECO=$(abspath eco/wordflags) BUILD=$(abspath $(WORDFLAGS)/$(1)) \
 	  BASE=$(abspath $(WORDFLAGS_FROM_$(1))) NETLIST=$(abspath $(WORDFLAGS_SYNTH)) \
 	  CHAINS=$(abspath $(BUILD)/flow/reports/scan_chains.txt) SDC=$(abspath $(WORDFLAGS_SDC_$(1))) \
 	  DESIGN_TOP=etching_acd TMPDIR=/tmp PYTHON=$(PYTHON); \
-	for step in edit:eco/wordflags/eco.tcl:0 round1:flow/etching_acd/eco.tcl:1 round2:flow/etching_acd/eco.tcl:2 \
+	for step in edit:eco/wordflags/eco.tcl:0 round1:$(WORDFLAGS)/$(1)/round.tcl:1 round2:$(WORDFLAGS)/$(1)/round.tcl:2 \
 	    final:eco/wordflags/final.tcl:0; do \
 	  name=$$$${step%%:*}; script=$$$$(echo $$$$step | cut -d: -f2); \
 	  ECO_ROUND=$$$${step##*:} openroad -exit -no_splash $$$$script > $(WORDFLAGS)/$(1)/logs/$$$$name.log 2>&1; status=$$$$?; \

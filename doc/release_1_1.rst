@@ -86,8 +86,15 @@ equivalence check compares against. The script does the following:
 #. Places every new cell in free sites near the cells it connects to, taking the fill from under
    it, and repairs slew, capacitance, fanout and hold on the released database's extracted
    parasitics, with the test enables free.
-#. Unroutes every touched net, routes them again incrementally, repairs antennas, fills the
-   freed sites and writes the final database, DEF, netlist, GDS, picture and extraction.
+#. Unroutes every touched net, routes them again incrementally, repairs antennas and fills the
+   freed sites.
+#. Runs two repair rounds on the extracted database, as the flow's own ECO stage does, from a
+   copy of the flow's round script (``flow/etching_acd/eco.tcl``, an input of release 1.0 that
+   stays as it is) with ``eco/wordflags/round.patch`` applied. The patch mends the round's
+   split of a driver over the fanout limit, whose average of the loads' places stopped with a
+   Tcl error whenever the half to move held more than one load (run wordflags-4); release 1.0
+   never reached it.
+#. Writes the final database, DEF, netlist, GDS, picture and extraction.
 
 No clock cell is added, moved or resized. The script fails if one is, and so does the
 ``[frozen]`` check.
