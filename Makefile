@@ -225,7 +225,8 @@ wordflags-synth: $(WORDFLAGS)/design.json
 # inputs changes. Its repair rounds run a copy of the flow's ECO round
 # (flow/etching_acd/eco.tcl, an input of release 1.0 that stays as it is)
 # with eco/wordflags/round.patch applied, which mends the round's fanout
-# split (run wordflags-4).
+# split (run wordflags-4). The copy is written to standard output, since
+# patch refuses an output path through a link, such as build/.
 WORDFLAGS_SCRIPTS := eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl \
   flow/etching_acd/eco.tcl eco/wordflags/round.patch \
   flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/lib/picture.py flow/etching_acd/setup.tcl \
@@ -247,7 +248,7 @@ $(WORDFLAGS)/$(1)/stamps/eco.sha: $(WORDFLAGS_BUILT_$(1)) wordflags-synth FORCE
 $(WORDFLAGS)/$(1)/stamps/eco.done: $(WORDFLAGS)/$(1)/stamps/eco.sha
 	@mkdir -p $(WORDFLAGS)/$(1)/logs $(WORDFLAGS)/$(1)/reports
 	cp $(WORDFLAGS_FROM_$(1))/final.odb $(WORDFLAGS)/$(1)/base.odb
-	patch -s -o $(WORDFLAGS)/$(1)/round.tcl flow/etching_acd/eco.tcl eco/wordflags/round.patch
+	patch -s -o - flow/etching_acd/eco.tcl eco/wordflags/round.patch > $(WORDFLAGS)/$(1)/round.tcl
 	@echo "wordflags $(1): ECO started"
 	@start=$$$$(date +%s); \
 	export FLOW=$(abspath flow) ECO=$(abspath eco/wordflags) BUILD=$(abspath $(WORDFLAGS)/$(1)) \
