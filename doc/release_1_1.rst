@@ -77,7 +77,8 @@ equivalence check compares against. The script does the following:
    new buffer on the copy with the most room takes the new loads, and where that copy has no
    room for the buffer, also the copy's load nearest to them, so that no net exceeds the
    fanout limit of 8.
-#. Creates the new registers as scan flip-flops. Each joins the clock leaf of its own gated
+#. Creates the new registers as scan flip-flops of drive 2, whose output limit of 0.6 pF allows
+   for the wire from their clock leaf to their loads. Each joins the clock leaf of its own gated
    clock nearest to its data that still drives fewer than 8 sinks, and enters the scan chain of
    the same clock ahead of the nearest flip-flop. The updated chain list is written to
    ``reports/scan_chains.txt``. Constant inputs get tie cells of their own, at most four pins a

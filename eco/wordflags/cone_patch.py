@@ -22,7 +22,11 @@ ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
 MAX_FANOUT = 8
 PROOF_CANDIDATES = 12
 PROOF_SECONDS = 60
-FLOP_SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
+# New registers are scan flip-flops of drive 2, whose output limit of
+# 0.6 pF allows for the wire from their clock leaf to their loads: in
+# revision B a new register of drive 1 read 0.33 pF against its 0.30 pF
+# after the repair rounds had stopped on RSZ-0074
+FLOP_SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_2", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 DATA_PINS = ("D", "RESET_B")
 
 
@@ -1008,8 +1012,8 @@ def main():
     # nearest to them
     split_commands = []
     for net, users in sorted(overflow.items(), key=lambda item: item[0]):
-        for start in range(0, len(users), MAX_FANOUT - 2):
-            group = users[start:start + MAX_FANOUT - 2]
+        for start in range(0, len(users), MAX_FANOUT - 4):
+            group = users[start:start + MAX_FANOUT - 4]
             cx = sum(user[4] for user in group) / len(group)
             cy = sum(user[5] for user in group) / len(group)
 
@@ -1019,7 +1023,7 @@ def main():
             def preference(candidate):
                 place = driver_place(candidate)
                 distance = abs(place[0] - cx) + abs(place[1] - cy) if place else float("inf")
-                return (-min(room(candidate), 1), distance, candidate)
+                return (-min(room(candidate), 2), distance, candidate)
 
             source = min(flexible[net], key=preference)
             counter["split"] += 1
@@ -1032,8 +1036,10 @@ def main():
             split_commands.append(f"wf_connect {tcl(buffer)} X {tcl(output)}")
             for listing, position, cell, pin, x, y in group:
                 listing[position] = f"wf_connect {tcl(cell)} {pin} {tcl(output)}"
+            # the copy keeps room for one load more, such as an antenna
+            # diode (the edit's diode on net15076 gave it 9 loads)
             moved = ""
-            if room(source) < 1:
+            if room(source) < 2:
                 movable = []
                 for load, load_pin in old.loads.get(source, []):
                     if load == "assign" or load not in places or load_pin.endswith("CLK") \
@@ -1041,11 +1047,14 @@ def main():
                         continue
                     lx, ly = places[load]
                     movable.append((abs(lx - cx) + abs(ly - cy), load, load_pin))
-                if not movable:
+                count = 2 - room(source)
+                if len(movable) < count:
                     sys.exit(f"cone_patch: FAIL {source} is full and has no load that a buffer can take")
-                _, load, load_pin = min(movable)
-                split_commands.append(f"wf_connect {tcl(load)} {load_pin} {tcl(output)}")
-                moved = f", and {load}/{load_pin} from it"
+                taken = sorted(movable)[:count]
+                for _, load, load_pin in taken:
+                    split_commands.append(f"wf_connect {tcl(load)} {load_pin} {tcl(output)}")
+                added_loads[source] -= count
+                moved = ", and " + " ".join(f"{load}/{load_pin}" for _, load, load_pin in taken) + " from it"
             added_loads[source] += 1
             new_cells.append(buffer)
             targets[buffer] = (cx, cy)
