@@ -390,7 +390,7 @@ The findings concern what the plan left out.
        above 0, which 1.1 cannot give, and the signature of ``replay_signature`` changes.
      - The model, the cases (``tests/cases/wordflags/``) and this specification change with
        the RTL, in the same patches, and the patched bench reads the 1.1 cases.
-     - release 1.1 bench, all runs, and gate simulation (run signoff-9); the bench's check
+     - release 1.1 bench, all runs, and gate simulation (run signoff-10); the bench's check
        that bit 14 at 0 leaves the neighbor field empty
    * - WF-2
      - medium
@@ -400,8 +400,7 @@ The findings concern what the plan left out.
      - Each revision's 1.1 database is an ECO on its own released database with its own
        configuration, ``[frozen]`` table and goal (*Release 1.1*). The
        ECO places each new register at the pins and cells it connects to.
-     - sign-off of the base revision's 1.1 configuration (run signoff-9); revision B's 1.1
-       database was not built
+     - sign-off of both revisions' 1.1 configurations (run signoff-10)
    * - WF-3
      - low
      - Bit 14 is the neighbor flag of the cycle before the desired epoch, while the step's

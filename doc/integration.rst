@@ -27,8 +27,7 @@ Two releases of each revision are delivered, with the same outline, pins and clo
    * - 1.1
      - 0x02
      - lock flags that the word's step sampled in its epoch cycle
-     - ``build/wordflags/base``; ``build/wordflags/revb`` is not yet built (*Release 1.1*,
-       section *Status*)
+     - ``build/wordflags/base``, ``build/wordflags/revb``
 
 Everything else that you see at the ports is the same. The power-on signature of a record
 depends on the release, because the MISR folds bits 15 and 14, so your software reads ``ID``
