@@ -131,7 +131,8 @@ signoff-revb: revb $(if $(RECORDING),signoff-base)
 # The release bars on each configuration, run after make signoff has
 # recorded runs/signoff.csv (the command refuses --record and --release in
 # one run): nothing may be open, and the figures must match the record.
-# The four may run side by side under make -j.
+# Four side by side ran out of the machine's 47 GB (run signoff-10), so
+# run them one or two at a time (make release, or make -j2 release).
 RELEASE_CONFIG_base := $(CONFIG)
 RELEASE_CONFIG_revb := $(REVB_CONFIG)
 RELEASE_CONFIG_wordflags_base := signoff/etching_acd_wordflags.toml

@@ -94,7 +94,9 @@ equivalence check compares against. The script does the following:
    stays as it is) with ``eco/wordflags/round.patch`` applied. The patch mends the round's
    split of a driver over the fanout limit, whose average of the loads' places stopped with a
    Tcl error whenever the half to move held more than one load (run wordflags-4); release 1.0
-   never reached it.
+   never reached it. It also gives the rounds the edit's own antenna diodes in place of the
+   router's repair, which crashed on an edited database (Signal 11 in
+   ``RepairAntennas::setDiodeLoc``, run wordflags-5).
 #. Writes the final database, DEF, netlist, GDS, picture and extraction.
 
 No clock cell is added, moved or resized. The script fails if one is, and so does the
@@ -131,11 +133,10 @@ patched copy's RTL.
 Status
 ------
 
-In the closing run (run signoff-9) release 1.1 of the base revision passed sign-off and its
-release bars, with 515 cells added, 3 moved and 217 removed by the sign-off command's count
-(0.750%). Its utilization, 57.03%, lies just above the floorplan check's range of 55 to 57%,
-because the ``ID`` revision bits take a copy of the whole read multiplexer of those two bits.
-Release 1.1 of revision B was not built: the flow's first repair round stopped on its edited
-database with a Tcl error in the fanout split, after its repair stopped on RSZ-0074. Both stand
-in ``signoff/pending``.
-
+In the closing run (run signoff-10) release 1.1 of both revisions passed sign-off, every own
+check and the release bars (the base revision's release run a second time, alone, after four
+runs side by side ran out of memory). The ECO added 222 cells and removed 65 on each revision (0.317%
+and 0.316% by the sign-off command's goal, against 2%), with setup at slow +0.309 ns on the
+base revision and +0.285 ns on revision B, and hold +0.065 ns at fast on both. Utilization is
+56.98% on the base revision and 56.9998% on revision B, inside the floorplan check's range of
+55 to 57% by 0.02 points and by 4 um2. The views of release 1.1 were built and read back.

@@ -7,11 +7,13 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
 
 ``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``): the
 lines of release 1.0's two configurations by runs signoff-7 and signoff-8 (the same lines), which
-run signoff-9 compared with and left as they were, and those of release 1.1's base revision
-(``etching_acd_wordflags``) by run signoff-9. The command's check ``record`` compares later runs
-with it.
+runs signoff-9 and signoff-10 compared with and left as they were, and those of release 1.1
+(``etching_acd_wordflags`` and ``etching_acd_revb_wordflags``) by run signoff-10, which replaced
+the base revision's lines that run signoff-9 had written. The command's check ``record``
+compares later runs with it.
 ``pictures/`` holds the layout pictures and routing usage maps that the flow's final stage
-draws.
+draws; ``wordflags-6.png`` and ``wordflags-7.png`` are those that the release 1.1 ECO's final
+step drew of the base revision and of revision B in run signoff-10.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -529,3 +531,67 @@ draws.
      - 0
      - -
      - signoff-9.rst
+   * - wordflags-5
+     - ed6d316 to 92aa68d on a work build
+     - release 1.1 ECO with proven reuse on both revisions, ahead of the closing run: four
+       findings (round copy through the link, antenna repair crash, a diode on a full net, a new
+       register over its capacitance limit)
+     - +0.192 (revision B, flow's extraction, before the last two mends)
+     - 0.000
+     - +0.050 (fast)
+     - -
+     - 0 router markers
+     - 1,035,275 (revision B; sign-off FAIL on capacitance)
+     - wordflags-5.rst
+   * - route-13
+     - 0fd6e7e
+     - the flow from an empty folder in the closing run; GDS bytes as in run handoff-1
+     - +0.422 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 1,032,058
+     - signoff-10.rst
+   * - revb-6
+     - 0fd6e7e on route-13
+     - revision B's ECO in the closing run; GDS bytes as in run handoff-1
+     - +0.286 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 1,032,510
+     - signoff-10.rst
+   * - wordflags-6
+     - 92aa68d on route-13
+     - release 1.1 ECO on the base revision in the closing run, and its sign-off
+     - +0.309 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 1,034,823 (222 added, 65 removed, 3 moved)
+     - signoff-10.rst
+   * - wordflags-7
+     - 92aa68d on revb-6
+     - release 1.1 ECO on revision B in the closing run, and its sign-off
+     - +0.285 (sign-off)
+     - 0.000
+     - +0.065 (fast, sign-off)
+     - 0
+     - 0
+     - 1,035,248 (222 added, 65 removed, 2 moved)
+     - signoff-10.rst
+   * - signoff-10
+     - 0fd6e7e, then 92aa68d
+     - closing run of release 1.1: ``make -j4 signoff`` in one invocation on all four
+       configurations, then ``make release``, ``make views`` and ``make ports``
+     - +0.422, +0.286, +0.309, +0.285 (sign-off; base 1.0, revision B 1.0, base 1.1,
+       revision B 1.1)
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - -
+     - signoff-10.rst

@@ -46,6 +46,30 @@ etching_acd_revb,setup_slack_ns,0.286476
 etching_acd_revb,synth_cells,116327
 etching_acd_revb,timed_endpoints,36382
 etching_acd_revb,wire_length_um,3.45327e+06
+etching_acd_revb_wordflags,bench_canceller_bit_errors,1
+etching_acd_revb_wordflags,bench_canceller_off_bit_errors,52
+etching_acd_revb_wordflags,bench_desired_mbps,29.207
+etching_acd_revb_wordflags,bench_limits_bit_errors,24
+etching_acd_revb_wordflags,bench_limits_disabled_bit_errors,24
+etching_acd_revb_wordflags,bench_neighbor_arrives_bit_errors,2
+etching_acd_revb_wordflags,bench_neighbor_arrives_disabled_bit_errors,12
+etching_acd_revb_wordflags,bench_neighbor_leaves_bit_errors,0
+etching_acd_revb_wordflags,bench_neighbor_leaves_disabled_bit_errors,0
+etching_acd_revb_wordflags,cell_area_um2,1.03525e+06
+etching_acd_revb_wordflags,core_area_um2,2.99731e+06
+etching_acd_revb_wordflags,die_area_um2,3.07436e+06
+etching_acd_revb_wordflags,die_aspect,1.49006
+etching_acd_revb_wordflags,excepted_endpoints,10086
+etching_acd_revb_wordflags,exceptions,24
+etching_acd_revb_wordflags,hold_slack_ns,0.065253
+etching_acd_revb_wordflags,max_delays_ns,28.51
+etching_acd_revb_wordflags,period_ns,8.51
+etching_acd_revb_wordflags,power_mw,49.9218
+etching_acd_revb_wordflags,setup_slack_ns,0.285342
+etching_acd_revb_wordflags,synth_cells,116650
+etching_acd_revb_wordflags,timed_endpoints,36490
+etching_acd_revb_wordflags,wire_length_um,3.49291e+06
+etching_acd_revb_wordflags,wordflags_disturbed_pct,0.315823
 etching_acd_wordflags,bench_canceller_bit_errors,1
 etching_acd_wordflags,bench_canceller_off_bit_errors,52
 etching_acd_wordflags,bench_desired_mbps,29.207
@@ -55,18 +79,18 @@ etching_acd_wordflags,bench_neighbor_arrives_bit_errors,2
 etching_acd_wordflags,bench_neighbor_arrives_disabled_bit_errors,12
 etching_acd_wordflags,bench_neighbor_leaves_bit_errors,0
 etching_acd_wordflags,bench_neighbor_leaves_disabled_bit_errors,0
-etching_acd_wordflags,cell_area_um2,1.03585e+06
+etching_acd_wordflags,cell_area_um2,1.03482e+06
 etching_acd_wordflags,core_area_um2,2.99731e+06
 etching_acd_wordflags,die_area_um2,3.07436e+06
 etching_acd_wordflags,die_aspect,1.49006
-etching_acd_wordflags,excepted_endpoints,10092
+etching_acd_wordflags,excepted_endpoints,10086
 etching_acd_wordflags,exceptions,24
-etching_acd_wordflags,hold_slack_ns,0.065912
+etching_acd_wordflags,hold_slack_ns,0.065232
 etching_acd_wordflags,max_delays_ns,28.51
 etching_acd_wordflags,period_ns,8.51
-etching_acd_wordflags,power_mw,49.9373
-etching_acd_wordflags,setup_slack_ns,0.238193
+etching_acd_wordflags,power_mw,49.9186
+etching_acd_wordflags,setup_slack_ns,0.308748
 etching_acd_wordflags,synth_cells,116650
-etching_acd_wordflags,timed_endpoints,36493
-etching_acd_wordflags,wire_length_um,3.51218e+06
-etching_acd_wordflags,wordflags_disturbed_pct,0.750398
+etching_acd_wordflags,timed_endpoints,36490
+etching_acd_wordflags,wire_length_um,3.48924e+06
+etching_acd_wordflags,wordflags_disturbed_pct,0.317276

@@ -1,5 +1,5 @@
 Run wordflags-5: the release 1.1 ECO with proven reuse, on both revisions, ahead of the closing run
-==================================================================================================
+===================================================================================================
 
 Work runs in a checkout whose ``build/`` began empty: ``make final revb wordflags-synth`` rebuilt
 release 1.0 of both revisions (flow stages 48 s to 2,211 s, as in run route-12), then ``make
