@@ -95,6 +95,15 @@ SIGNOFF_HALVES := base revb wordflags_base wordflags_revb
 # another; otherwise they may run side by side under make -j. Release
 # 1.1's own arguments count too, since its runs write the same file.
 RECORDING := $(findstring --record,$(SIGNOFF_ARGS) $(WORDFLAGS_SIGNOFF_ARGS))
+# At most two whole sign-off runs at a time, whatever make's -j: four side
+# by side ran out of the machine's 47 GB (run signoff-10). Each run of
+# make signoff and make release takes its slot's lock, and flock waits
+# for it.
+SIGNOFF_SLOT_base := a
+SIGNOFF_SLOT_wordflags_base := a
+SIGNOFF_SLOT_revb := b
+SIGNOFF_SLOT_wordflags_revb := b
+signoff_slot = flock $(SIGNOFF_STATUS)/slot_$(SIGNOFF_SLOT_$(1)).lock
 
 signoff: signoff-base signoff-revb signoff-wordflags-base signoff-wordflags-revb
 	@for half in $(SIGNOFF_HALVES); do echo "signoff: $$half $$(cat $(SIGNOFF_STATUS)/$$half)"; done
@@ -104,7 +113,7 @@ signoff-base: final
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/base
 	scripts/run_steps.sh signoff \
-	  "sign-off: $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)" \
+	  "sign-off: $(call signoff_slot,base) $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)" \
 	  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/final.odb" \
 	  "floorplan check on a bad input: $(PYTHON) tests/floorplan/check_floorplan_test.py" \
 	  "floorplan check on a stitched database said to be from before the scan stage: scripts/expect_fail.sh '^FAIL scan chains' $(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/final.odb --before-scan" \
@@ -120,7 +129,7 @@ signoff-revb: revb $(if $(RECORDING),signoff-base)
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/revb
 	scripts/run_steps.sh signoff-revb \
-	  "revision B sign-off: $(SIGNOFF) run $(REVB_CONFIG) $(SIGNOFF_ARGS) -D build=$(BUILD)" \
+	  "revision B sign-off: $(call signoff_slot,revb) $(SIGNOFF) run $(REVB_CONFIG) $(SIGNOFF_ARGS) -D build=$(BUILD)" \
 	  "revision B floorplan check: $(PYTHON) scripts/check_floorplan.py $(REVB)/final.odb --decision-edge south" \
 	  "revision B clock report: $(PYTHON) scripts/clock_report.py $(REVB)/final.odb --sdc eco/revb/func.sdc --spef $(REVB)/final.spef" \
 	  "revision B scan shift with the base chains: $(PYTHON) scripts/scan_shift.py $(REVB)/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt" \
@@ -131,8 +140,7 @@ signoff-revb: revb $(if $(RECORDING),signoff-base)
 # The release bars on each configuration, run after make signoff has
 # recorded runs/signoff.csv (the command refuses --record and --release in
 # one run): nothing may be open, and the figures must match the record.
-# Four side by side ran out of the machine's 47 GB (run signoff-10), so
-# run them one or two at a time (make release, or make -j2 release).
+# They take the sign-off slots above, so that two run at a time at most.
 RELEASE_CONFIG_base := $(CONFIG)
 RELEASE_CONFIG_revb := $(REVB_CONFIG)
 RELEASE_CONFIG_wordflags_base := signoff/etching_acd_wordflags.toml
@@ -147,7 +155,7 @@ release: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%:
 	@mkdir -p $(SIGNOFF_STATUS)
 	scripts/run_steps.sh release-$* \
-	  "release $*: $(SIGNOFF) run $(RELEASE_CONFIG_$*) --release $(RELEASE_DEFINE_$*) --out $(BUILD)/signoff/release_$*" \
+	  "release $*: $(call signoff_slot,$*) $(SIGNOFF) run $(RELEASE_CONFIG_$*) --release $(RELEASE_DEFINE_$*) --out $(BUILD)/signoff/release_$*" \
 	  && echo passed > $(SIGNOFF_STATUS)/release_$* || echo failed > $(SIGNOFF_STATUS)/release_$*
 
 # Port timing of each database at every corner, one corner a session, with
@@ -295,7 +303,7 @@ signoff-wordflags-$(1): $(WORDFLAGS)/$(1)/stamps/eco.done $(if $(RECORDING),$(WO
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/wordflags_$(1)
 	scripts/run_steps.sh signoff-wordflags-$(1) \
-	  "sign-off: $(SIGNOFF) run $(WORDFLAGS_SIGNOFF_CONFIG_$(1)) $(SIGNOFF_ARGS) $(WORDFLAGS_SIGNOFF_ARGS) -D build=$(BUILD)" \
+	  "sign-off: $(call signoff_slot,wordflags_$(1)) $(SIGNOFF) run $(WORDFLAGS_SIGNOFF_CONFIG_$(1)) $(SIGNOFF_ARGS) $(WORDFLAGS_SIGNOFF_ARGS) -D build=$(BUILD)" \
 	  $(WORDFLAGS_CHECKS_$(1)) \
 	  "clock report: $(PYTHON) scripts/clock_report.py $(WORDFLAGS)/$(1)/final.odb --sdc $(WORDFLAGS_SDC_$(1)) --spef $(WORDFLAGS)/$(1)/final.spef" \
 	  "scan shift: $(PYTHON) scripts/scan_shift.py $(WORDFLAGS)/$(1)/final.odb --chains $(WORDFLAGS)/$(1)/reports/scan_chains.txt --work $(WORDFLAGS)/$(1)/scan_shift" \
