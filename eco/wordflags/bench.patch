@@ -45,8 +45,8 @@ diff -ruN a/tb/decision_sink.sv b/tb/decision_sink.sv
      if (desired_soft(word) != 0) begin
        main_received++;
 diff -ruN a/tb/etching_acd_tb.sv b/tb/etching_acd_tb.sv
---- a/tb/etching_acd_tb.sv	2026-12-23 17:40:55.554750369 +0000
-+++ b/tb/etching_acd_tb.sv	2026-12-23 18:42:01.313941162 +0000
+--- a/tb/etching_acd_tb.sv	2026-12-24 07:25:15.000000000 +0000
++++ b/tb/etching_acd_tb.sv	2026-12-24 08:01:57.324416552 +0000
 @@ -222,7 +222,7 @@
    endtask
  
@@ -67,7 +67,77 @@ diff -ruN a/tb/etching_acd_tb.sv b/tb/etching_acd_tb.sv
    endtask
  
    // every register holds its specified reset value
-@@ -1427,12 +1427,51 @@
+@@ -947,6 +947,69 @@
+     wait_clk_domain(40);
+     u_ahb.timing_check = 1;
+     u_ahb.expect_read(REG_REPLAY_WORDS, 32'h0);
++
++    replay_end_resets();
++  endtask
++
++  // clk cycles after the START write's request over which rst_n is swept
++  localparam int REPLAY_END_CYCLES = 40;
++
++  // Assert rst_n alone in one clk cycle after each START of a replay of no words, from the
++  // START write's request to well after the replay's end. After each reset a rise of
++  // CTRL.RUN, with no replay, must leave REPLAY_DONE and REPLAY_BUSY at 0.
++  task automatic replay_end_resets();
++    int slot;
++    int answered;
++    logic [31:0] data;
++
++    $display("%0t: rst_n swept over %0d cycles around the end of a replay", $time, REPLAY_END_CYCLES);
++    u_sink.start(u_sink.CHECK_SILENT, u_sink.READY_ALWAYS);
++    u_ahb.expect_read(REG_REPLAY_WORDS, 32'h0);
++    answered = 0;
++    for (int offset = 0; offset < REPLAY_END_CYCLES; offset++) begin
++      // Start a replay of no words, which ends at once. Count the cycles from the hclk edge
++      // that raises the request. Counted from the address phase, the cycle in which the CLK
++      // side takes the request moves by one with the phase of the clocks, and a sweep counted
++      // from there can step over the replay's end.
++      u_ahb.issue(REG_REPLAY_CMD, 1'b1, REPLAY_START, slot);
++      wait_into_data_phase(slot, 0);
++      @(posedge hclk);
++      clk_cycles(offset + 1);
++      #(clk_period / 2.0);
++
++      // reset in the middle of the chosen clk cycle
++      u_ahb.timing_check = 0;
++      rst_n = 1'b0;
++      u_ahb.wait_slot(slot);
++      if (u_ahb.op_resp[slot] == RESP_OKAY)
++        answered++;
++      clk_cycles(4);
++      rst_n = 1'b1;
++      wait_clk_domain(40);
++      u_ahb.timing_check = 1;
++
++      // a clear by CTRL.RUN must not report a replay
++      u_ahb.expect_read(REG_STATUS, 32'h0);
++      u_ahb.write_ok(REG_CTRL, CTRL_RUN);
++      clk_cycles(16);
++      u_ahb.read_ok(REG_STATUS, data);
++      if (data[1:0] != 2'b00)
++        fail($sformatf("STATUS 0x%02h after a rise of CTRL.RUN, rst_n %0d cycles into a START", data, offset));
++      u_ahb.write_ok(REG_CTRL, 32'h0);
++    end
++
++    // The sweep must reach well past the cycle in which the CLK side took the START.
++    $display("%0t: START answered OKAY before the reset at %0d of %0d offsets", $time, answered,
++             REPLAY_END_CYCLES);
++    if (answered < REPLAY_END_CYCLES / 2)
++      fail($sformatf("START answered OKAY at only %0d of %0d offsets, the sweep ends too early", answered,
++                     REPLAY_END_CYCLES));
++
++    // the same replay without a reset ends and reports it
++    u_ahb.write_ok(REG_REPLAY_CMD, REPLAY_START);
++    wait_replay_done(2000);
++    u_ahb.write_ok(REG_STATUS, STATUS_DONE);
++    u_ahb.expect_read(REG_STATUS, 32'h0, STATUS_DONE | STATUS_BUSY);
+   endtask
+ 
+   // pipelined transfers, some to another slave that inserts wait states
+@@ -1427,15 +1490,61 @@
                       errors_off, allowance));
    endtask
  
@@ -119,14 +189,42 @@ diff -ruN a/tb/etching_acd_tb.sv b/tb/etching_acd_tb.sv
      end
    endtask
  
-@@ -1667,6 +1706,7 @@
++  // Run the tap case after the main case, from a new reset, because all twelve runs are in use.
++  task automatic run_top_rate_offset();
++    run_case(case_name == "" ? "top_rate_offset" : case_name, 0);
++    if (case_name == "")
++      run_case("detector_taps", 0);
++  endtask
++
+   // Run the limits cases after the main case, each from a new reset.
+   task automatic run_neighbor_absent();
+     run_case(case_name == "" ? "neighbor_absent" : case_name, 0);
+@@ -1657,8 +1766,9 @@
+       "resets":           run_resets();
+       "ahb":              run_ahb();
+       "backpressure":     run_backpressure();
+-      "neighbor_fast",
+-      "top_rate_offset":  run_case(case_name == "" ? test : case_name, 0);
++      "neighbor_fast":    run_case(case_name == "" ? test : case_name, 0);
++      "top_rate_offset":  run_top_rate_offset();
++      "detector_taps":    run_case("detector_taps", 0);
+       "neighbor_slow":    run_neighbor_slow();
+       "sample_gaps":      run_case(case_name == "" ? "neighbor_slow" : case_name, 35);
+       "slow_clk":         run_slow_clk();
+@@ -1667,8 +1777,13 @@
        "limits":           run_lock_case("limits", 0);
        "neighbor_leaves",
        "neighbor_arrives": run_lock_case(test, LOCK_ALLOWANCE);
 +      "lock_changes":     run_lock_changes();
        "limits_forced_lock": run_case("limits_forced_lock", 0);
        "record_replay":    run_record_replay();
++      "replay_end_resets": begin
++        bring_up();
++        replay_end_resets();
++      end
        default:            fail($sformatf("unknown run %s", test));
+     endcase
+     finish_bench();
 diff -ruN a/tb/etching_acd_tb_pkg.sv b/tb/etching_acd_tb_pkg.sv
 --- a/tb/etching_acd_tb_pkg.sv	2026-12-23 17:40:55.554750369 +0000
 +++ b/tb/etching_acd_tb_pkg.sv	2026-12-23 18:18:38.838055048 +0000

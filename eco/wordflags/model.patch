@@ -227,8 +227,8 @@ diff -ruN a/model/joint_detector.py b/model/joint_detector.py
          if next_search is not None:
              group_metric, group_member, group_below = next_search
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-23 17:40:55.542494990 +0000
-+++ b/model/make_cases.py	2026-12-23 19:05:43.013860924 +0000
+--- a/model/make_cases.py	2026-12-24 07:25:15.000000000 +0000
++++ b/model/make_cases.py	2026-12-24 07:57:12.456735608 +0000
 @@ -1,5 +1,5 @@
  #!/usr/bin/env python3
 -"""Write the testbench cases in tests/cases/ from the top model."""
@@ -246,7 +246,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  # LOCK_ON and LOCK_OFF of the neighbor tracker at 0x7FF keep its lock flag at 0
  NEIGHBOR_LOCK_REGISTER = etching_acd.NEIGHBOR_TRACKER + 0x14
-@@ -96,6 +97,12 @@
+@@ -96,6 +97,19 @@
          "ebn0": 12.0, "seed": 20, "samples": 8000, "mode": MODE_LIVE, "cancel": True,
          "present": (3000, 8000), "truth": "lock",
      },
@@ -256,10 +256,17 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        "ebn0": 12.0, "seed": 21, "samples": 9000, "mode": MODE_LIVE, "cancel": True,
 +        "present": (1500, 6000), "fade": (3000, 4000, 0.2), "flag_changes": True,
 +    },
++    "detector_taps": {
++        "desired": (29.2e6, 50.0, 10e6, 0.9, 0.37, 5000.0),
++        "neighbor": (14.6e6, -30.0, -10e6, -0.4, 0.81, 5000.0),
++        "ebn0": 12.0, "seed": 22, "samples": 3000, "mode": MODE_LIVE, "cancel": True,
++        "detector_config": {"cfg_desired_tap1": 0x040, "cfg_desired_cross": 0x010,
++                            "cfg_neighbor_tap1": 0x040, "cfg_neighbor_cross": 0x010},
++    },
  }
  
  
-@@ -141,13 +148,19 @@
+@@ -141,13 +155,19 @@
                                               delay=delay, amplitude=amplitude))
      source.noise_rms = desired.noise_rms_for_ebn0(case["ebn0"])
  
@@ -283,7 +290,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      sample_i = np.concatenate([piece[0] for piece in pieces])
      sample_q = np.concatenate([piece[1] for piece in pieces])
      samples = [((int(i) & 0xFFFF) << 16) | (int(q) & 0xFFFF) for i, q in zip(sample_i, sample_q)]
-@@ -201,6 +214,65 @@
+@@ -201,6 +221,65 @@
      return lines, errors, count
  
  
@@ -349,7 +356,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def write_lines(path, values, digits):
      with open(path, "w") as handle:
          handle.write("".join("%0*x\n" % (digits, value) for value in values))
-@@ -260,7 +332,9 @@
+@@ -260,7 +339,9 @@
                          "%d datapath cycles), %d of %d with it disabled") % (
                  errors, checked, top.neighbor_locked_cycles, errors_off, checked_off)
      print("%s (%.1f s)" % (summary, time.time() - started), flush=True)
@@ -360,7 +367,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
  def reference_errors(case, samples, writes, num_states, desired, span, after):
-@@ -287,7 +361,18 @@
+@@ -287,7 +368,18 @@
  
  def write_readme(folder, entries, num_states):
      lines = [
@@ -380,7 +387,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          "",
          "Each folder holds meta.hex, regs.hex, samples.hex, words.hex and, when the canceller",
          "is on, table.hex, in the formats of the top-level testbench. canceller_alignment,",
-@@ -326,6 +411,10 @@
+@@ -326,6 +418,15 @@
          "In neighbor_leaves the neighbor is present in samples 0 to 2999 and absent from 3000 on.",
          "In neighbor_arrives it is absent in samples 0 to 2999 and present from 3000 on.",
          "",
@@ -388,10 +395,15 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        "the desired signal falls to 0.2 of its amplitude in samples 3000 to 3999, so that the",
 +        "neighbor lock flag rises and falls and the desired lock flag falls and rises again.",
 +        "",
++        "detector_taps is new in release 1.1 as well. Its signals are set up as in workload, with",
++        "noise of its own, and it sets the detector's h1 and q1 to 0x040 and g and r to 0x010, with",
++        "h0 and q0 at 0x200, so that the tap differences h0 - h1 and q0 - q1 are 0x1C0. The other",
++        "cases keep h1 and q1 at 0, where both differences are 0x200.",
++        "",
          "case                  mode       samples  desired (Mbit/s, ppm)  neighbor (Mbit/s)",
      ]
      modes = {MODE_LIVE: "live", MODE_REPLAY: "replay", MODE_SIGNATURE: "signature"}
-@@ -339,13 +428,19 @@
+@@ -339,13 +440,19 @@
          lines.append("%-21s %-10s %7d  %5.1f %+5.0f              %s" % (
              entry["name"], modes[case["mode"]], case["samples"], case["desired"][0] / 1e6,
              case["desired"][1], neighbor))
