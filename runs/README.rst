@@ -108,6 +108,16 @@ step drew of the base revision and of revision B in run signoff-10.
      - -
      - -
      - 30 of 30 caught, 19 of 20 in control logic, 129 s
+   * - mutants-3
+     - 5788b22
+     - release 1.1 mutants, second draw (``--seed 2``), after two new bench parts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 30 caught (26 of 30 before), 20 of 20 in control logic, 155 s; mutants-3.rst
    * - cts-1
      - e91243e
      - scan chains and clock trees
