@@ -390,8 +390,8 @@ The findings concern what the plan left out.
        above 0, which 1.1 cannot give, and the signature of ``replay_signature`` changes.
      - The model, the cases (``tests/cases/wordflags/``) and this specification change with
        the RTL, in the same patches, and the patched bench reads the 1.1 cases.
-     - release 1.1 bench, all runs, and gate simulation (run signoff-10); the bench's check
-       that bit 14 at 0 leaves the neighbor field empty
+     - release 1.1 bench, all runs, and gate simulation (runs signoff-10 and signoff-11); the
+       bench's check that bit 14 at 0 leaves the neighbor field empty
    * - WF-2
      - medium
      - The plan named no sign-off configuration, ``[frozen]`` table or disturbance goal for
@@ -400,7 +400,7 @@ The findings concern what the plan left out.
      - Each revision's 1.1 database is an ECO on its own released database with its own
        configuration, ``[frozen]`` table and goal (*Release 1.1*). The
        ECO places each new register at the pins and cells it connects to.
-     - sign-off of both revisions' 1.1 configurations (run signoff-10)
+     - sign-off of both revisions' 1.1 configurations (runs signoff-10 and signoff-11)
    * - WF-3
      - low
      - Bit 14 is the neighbor flag of the cycle before the desired epoch, while the step's
@@ -468,5 +468,6 @@ Release 1.0 was reviewed after its hand-off. Each finding below was shown on its
        writes the time of writing into the library header and into each structure header.
      - The stream step writes the dates as zero. Two streams of one database, from two
        checkouts at other paths, gave the same bytes. The SPEF files still carry OpenROAD's
-       ``*DATE`` line.
-     - run gds-1
+       ``*DATE`` line. Release 1.1 of both revisions, built from empty twice, gave the same
+       GDS bytes.
+     - runs gds-1 and signoff-11

@@ -133,9 +133,9 @@ patched copy's RTL.
 Status
 ------
 
-In the closing run (run signoff-10) release 1.1 of both revisions passed sign-off, every own
-check and the release bars (the base revision's release run a second time, alone, after four
-runs side by side ran out of memory). The ECO added 222 cells and removed 65 on each revision (0.317%
+In the closing runs (runs signoff-10 and signoff-11) release 1.1 of both revisions passed
+sign-off, every own check and the release bars, and signoff-11 rebuilt both databases from
+empty with the bytes of signoff-10. The ECO added 222 cells and removed 65 on each revision (0.317%
 and 0.316% by the sign-off command's goal, against 2%), with setup at slow +0.309 ns on the
 base revision and +0.285 ns on revision B, and hold +0.065 ns at fast on both. Utilization is
 56.98% on the base revision and 56.9998% on revision B, inside the floorplan check's range of

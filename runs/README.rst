@@ -605,3 +605,16 @@ step drew of the base revision and of revision B in run signoff-10.
      - 0
      - -
      - signoff-10.rst
+   * - signoff-11
+     - 9b592eb, then 5f18d10 for release 1.1's sign-off and release bars
+     - closing run: ``make -j4 signoff`` from empty and ``make -j4 release`` in one invocation
+       each on all four configurations, ``make views``, ``make ports``; every figure and every
+       final DEF and GDS as in signoff-10
+     - +0.422, +0.286, +0.309, +0.285 (sign-off; base 1.0, revision B 1.0, base 1.1,
+       revision B 1.1)
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - -
+     - signoff-11.rst
