@@ -7,7 +7,7 @@ CONFIG := signoff/etching_acd.toml
 SIGNOFF_ARGS ?=
 BUILD := build
 
-.PHONY: ports release-base release-revb release-wordflags_base release-wordflags_revb signoff-wordflags-base signoff-wordflags-revb wordflags wordflags-src wordflags-synth all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final revb early revb-early check signoff signoff-base signoff-revb release views test clean FORCE
+.PHONY: ports release-base release-revb release-wordflags_base release-wordflags_revb release-replaywords_base release-replaywords_revb signoff-wordflags-base signoff-wordflags-revb signoff-replaywords-base signoff-replaywords-revb wordflags wordflags-src wordflags-synth replaywords replaywords-src replaywords-synth all model units function coverage mutants synth floorplan pdn place scan cts grt route eco final revb early revb-early check signoff signoff-base signoff-revb release views test clean FORCE
 
 all: place
 
@@ -90,10 +90,14 @@ check: place
 # sign-off starts after the base's, since both write runs/signoff.csv
 # under --record.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_HALVES := base revb wordflags_base wordflags_revb
+SIGNOFF_HALVES := base revb wordflags_base wordflags_revb replaywords_base replaywords_revb
 # Under --record each run writes runs/signoff.csv, so the runs follow one
 # another; otherwise they may run side by side under make -j. Release
 # 1.1's own arguments count too, since its runs write the same file.
+# Release 1.2's own --record alone orders nothing, so that its first
+# record runs beside the others: each run rewrites only its own lines, at
+# its end, and the two release 1.2 runs end apart because revision B's
+# chain of ECOs is the longer.
 RECORDING := $(findstring --record,$(SIGNOFF_ARGS) $(WORDFLAGS_SIGNOFF_ARGS))
 # At most two whole sign-off runs at a time, whatever make's -j: four side
 # by side ran out of the machine's 47 GB (run signoff-10). Each run of
@@ -103,9 +107,11 @@ SIGNOFF_SLOT_base := a
 SIGNOFF_SLOT_wordflags_base := a
 SIGNOFF_SLOT_revb := b
 SIGNOFF_SLOT_wordflags_revb := b
+SIGNOFF_SLOT_replaywords_base := a
+SIGNOFF_SLOT_replaywords_revb := b
 signoff_slot = flock $(SIGNOFF_STATUS)/slot_$(SIGNOFF_SLOT_$(1)).lock
 
-signoff: signoff-base signoff-revb signoff-wordflags-base signoff-wordflags-revb
+signoff: signoff-base signoff-revb signoff-wordflags-base signoff-wordflags-revb signoff-replaywords-base signoff-replaywords-revb
 	@for half in $(SIGNOFF_HALVES); do echo "signoff: $$half $$(cat $(SIGNOFF_STATUS)/$$half)"; done
 	@for half in $(SIGNOFF_HALVES); do grep -qx passed $(SIGNOFF_STATUS)/$$half || exit 1; done
 
@@ -145,8 +151,10 @@ RELEASE_CONFIG_base := $(CONFIG)
 RELEASE_CONFIG_revb := $(REVB_CONFIG)
 RELEASE_CONFIG_wordflags_base := signoff/etching_acd_wordflags.toml
 RELEASE_CONFIG_wordflags_revb := signoff/etching_acd_revb_wordflags.toml
-RELEASES := base revb wordflags_base wordflags_revb
-RELEASE_DEFINES := $(foreach name,revb wordflags_base wordflags_revb,$(eval RELEASE_DEFINE_$(name) := -D build=$(BUILD)))
+RELEASE_CONFIG_replaywords_base := signoff/etching_acd_replaywords.toml
+RELEASE_CONFIG_replaywords_revb := signoff/etching_acd_revb_replaywords.toml
+RELEASES := base revb wordflags_base wordflags_revb replaywords_base replaywords_revb
+RELEASE_DEFINES := $(foreach name,revb wordflags_base wordflags_revb replaywords_base replaywords_revb,$(eval RELEASE_DEFINE_$(name) := -D build=$(BUILD)))
 
 release: $(addprefix release-,$(RELEASES))
 	@for name in $(RELEASES); do echo "release: $$name $$(cat $(SIGNOFF_STATUS)/release_$$name)"; done
@@ -164,10 +172,14 @@ PORTS_ODB_base := $(BUILD)/flow
 PORTS_ODB_revb := $(REVB)
 PORTS_ODB_wordflags_base := $(BUILD)/wordflags/base
 PORTS_ODB_wordflags_revb := $(BUILD)/wordflags/revb
+PORTS_ODB_replaywords_base := $(BUILD)/replaywords/base
+PORTS_ODB_replaywords_revb := $(BUILD)/replaywords/revb
 PORTS_SDC_base := constraints/func.sdc
 PORTS_SDC_revb := eco/revb/func.sdc
 PORTS_SDC_wordflags_base := constraints/func.sdc
 PORTS_SDC_wordflags_revb := eco/revb/func.sdc
+PORTS_SDC_replaywords_base := constraints/func.sdc
+PORTS_SDC_replaywords_revb := eco/revb/func.sdc
 PORTS_SPEF_slow := final.slow.spef
 PORTS_SPEF_typ := final.spef
 PORTS_SPEF_fast := final.fast.spef
@@ -177,7 +189,9 @@ ports:
 	@for name in $(RELEASES); do for corner in slow typ fast; do \
 	  case $$name in base) from=$(PORTS_ODB_base) sdc=$(PORTS_SDC_base);; revb) from=$(PORTS_ODB_revb) sdc=$(PORTS_SDC_revb);; \
 	    wordflags_base) from=$(PORTS_ODB_wordflags_base) sdc=$(PORTS_SDC_wordflags_base);; \
-	    wordflags_revb) from=$(PORTS_ODB_wordflags_revb) sdc=$(PORTS_SDC_wordflags_revb);; esac; \
+	    wordflags_revb) from=$(PORTS_ODB_wordflags_revb) sdc=$(PORTS_SDC_wordflags_revb);; \
+	    replaywords_base) from=$(PORTS_ODB_replaywords_base) sdc=$(PORTS_SDC_replaywords_base);; \
+	    replaywords_revb) from=$(PORTS_ODB_replaywords_revb) sdc=$(PORTS_SDC_replaywords_revb);; esac; \
 	  spef=$$(case $$corner in slow) echo $(PORTS_SPEF_slow);; typ) echo $(PORTS_SPEF_typ);; fast) echo $(PORTS_SPEF_fast);; esac); \
 	  CELLS=signoff CORNER=$$corner ODB=$$from/final.odb SPEF=$$from/$$spef SDC=$(abspath .)/$$sdc FLOW=$(abspath flow) \
 	    REPORT=$(abspath $(BUILD))/ports/$${name}_$$corner.txt openroad -exit -no_splash eco/revb/port_timing.tcl \
@@ -186,18 +200,25 @@ ports:
 	done; done
 
 # Hand-off views of each revision into build/views/REVISION. Revision B
-# and the release 1.1 databases join once their ECOs have written them.
+# and the release 1.1 and 1.2 databases join once their ECOs have written
+# them.
 REVISIONS ?= base $(if $(wildcard $(BUILD)/revb/final.odb),revb) \
   $(if $(wildcard $(BUILD)/wordflags/base/final.odb),wordflags_base) \
-  $(if $(wildcard $(BUILD)/wordflags/revb/final.odb),wordflags_revb)
+  $(if $(wildcard $(BUILD)/wordflags/revb/final.odb),wordflags_revb) \
+  $(if $(wildcard $(BUILD)/replaywords/base/final.odb),replaywords_base) \
+  $(if $(wildcard $(BUILD)/replaywords/revb/final.odb),replaywords_revb)
 VIEWS_FROM_base := $(BUILD)/flow
 VIEWS_FROM_revb := $(BUILD)/revb
 VIEWS_FROM_wordflags_base := $(BUILD)/wordflags/base
 VIEWS_FROM_wordflags_revb := $(BUILD)/wordflags/revb
+VIEWS_FROM_replaywords_base := $(BUILD)/replaywords/base
+VIEWS_FROM_replaywords_revb := $(BUILD)/replaywords/revb
 VIEWS_CONFIG_base := signoff/etching_acd.toml
 VIEWS_CONFIG_revb := signoff/etching_acd_revb.toml
 VIEWS_CONFIG_wordflags_base := signoff/etching_acd_wordflags.toml
 VIEWS_CONFIG_wordflags_revb := signoff/etching_acd_revb_wordflags.toml
+VIEWS_CONFIG_replaywords_base := signoff/etching_acd_replaywords.toml
+VIEWS_CONFIG_replaywords_revb := signoff/etching_acd_revb_replaywords.toml
 
 views: final
 	$(foreach revision,$(REVISIONS),$(MAKE) --no-print-directory -C flow/views REVISION=$(revision) \
@@ -350,7 +371,8 @@ WORDFLAGS_MODELS := $(addprefix $(WORDFLAGS_KIT)/sg13g2_sram/verilog/,RM_IHPSG13
   $(addprefix $(WORDFLAGS_KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 WORDFLAGS_FILES = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
 
-# Build the bench into folder $(2) with the RTL that design description $(1) lists.
+# Build the bench into folder $(2) with the RTL that design description $(1) lists,
+# and the bench of design description $(3), release 1.1's by default.
 # The long function of the bench's processes is compiled without optimization,
 # which takes seconds instead of minutes.
 define wordflags_bench
@@ -361,7 +383,7 @@ define wordflags_bench
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL --x-initial unique --x-assign unique \
 	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0" --top-module etching_acd_tb \
 	  -Mdir $(2)/obj -o bench $(WORDFLAGS_MODELS) $(call WORDFLAGS_FILES,$(1),["files"]) \
-	  $(call WORDFLAGS_FILES,$(WORDFLAGS)/design.json,["bench"]["files"]) > $(2)/build.log 2>&1 \
+	  $(call WORDFLAGS_FILES,$(or $(3),$(WORDFLAGS)/design.json),["bench"]["files"]) > $(2)/build.log 2>&1 \
 	  || { tail -n 40 $(2)/build.log; exit 1; }
 endef
 
@@ -378,6 +400,144 @@ wordflags-check-1.0: wordflags-src
 	@echo "wordflags: lock_changes on the patched copy, which must pass"
 	$(call WORDFLAGS_LOCK_CHANGES,$(WORDFLAGS_CHECK)/release_1.1)
 	@echo "wordflags: lock_changes fails on release 1.0 and passes on release 1.1"
+
+# Release 1.2: a replay takes REPLAY_WORDS in its start clear. The RTL,
+# model and bench changes are patches in eco/replaywords/ that are applied
+# to a copy of release 1.1's patched sources in build/replaywords/src.
+REPLAYWORDS := $(BUILD)/replaywords
+REPLAYWORDS_SRC := $(REPLAYWORDS)/src
+REPLAYWORDS_PATCHES := eco/replaywords/rtl.patch eco/replaywords/model.patch eco/replaywords/bench.patch
+REPLAYWORDS_CONFIG := signoff/etching_acd_replaywords.toml
+
+replaywords-src: $(REPLAYWORDS)/design.json
+
+$(REPLAYWORDS)/design.json: $(WORDFLAGS)/design.json $(REPLAYWORDS_PATCHES)
+	rm -rf $(REPLAYWORDS_SRC)
+	mkdir -p $(REPLAYWORDS_SRC)
+	cp -r $(WORDFLAGS_SRC)/. $(REPLAYWORDS_SRC)/
+	for patch in $(REPLAYWORDS_PATCHES); do patch -p1 -s -d $(REPLAYWORDS_SRC) < $$patch || exit 1; done
+	$(PYTHON) eco/wordflags/design_json.py $(REPLAYWORDS_SRC)/design.json $(REPLAYWORDS_SRC) $@
+
+# The patched copy's synthesis, by the flow's own synthesis stage
+REPLAYWORDS_SYNTH := $(REPLAYWORDS)/synth/synth.v
+
+replaywords-synth: $(REPLAYWORDS)/design.json
+	$(MAKE) -C flow synth BUILD=$(abspath $(REPLAYWORDS)/synth) DESIGN_JSON=$(abspath $(REPLAYWORDS)/design.json)
+
+# The ECO on each revision's release 1.1 final database into
+# build/replaywords/REVISION. It runs release 1.1's edit, repair rounds
+# and final scripts, copied and patched by eco/replaywords/scripts.patch
+# so that the cells and nets that it adds take names of their own. It runs
+# again only when the content of its inputs changes.
+REPLAYWORDS_SCRIPTS := eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl \
+  flow/etching_acd/eco.tcl eco/wordflags/round.patch eco/replaywords/scripts.patch \
+  flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/lib/picture.py flow/etching_acd/setup.tcl \
+  flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl flow/lib/sram_outputs.tcl
+
+define replaywords_eco
+$(REPLAYWORDS)/$(1)/stamps/eco.sha: $(WORDFLAGS)/$(1)/stamps/eco.done replaywords-synth FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(WORDFLAGS)/$(1)/final.odb $(WORDFLAGS)/$(1)/final.slow.spef $(WORDFLAGS)/$(1)/final.fast.spef \
+	  $(REPLAYWORDS_SYNTH) $(WORDFLAGS)/$(1)/reports/scan_chains.txt $(WORDFLAGS_SDC_$(1)) $(REPLAYWORDS_SCRIPTS) \
+	  | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "replaywords $(1): inputs changed"; fi
+
+$(REPLAYWORDS)/$(1)/stamps/eco.done: $(REPLAYWORDS)/$(1)/stamps/eco.sha
+	@mkdir -p $(REPLAYWORDS)/$(1)/logs $(REPLAYWORDS)/$(1)/reports
+	rm -rf $(REPLAYWORDS)/$(1)/scripts
+	mkdir -p $(REPLAYWORDS)/$(1)/scripts
+	cp eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl $(REPLAYWORDS)/$(1)/scripts/
+	patch -s -o - flow/etching_acd/eco.tcl eco/wordflags/round.patch > $(REPLAYWORDS)/$(1)/scripts/round.tcl
+	patch -p1 -s -d $(REPLAYWORDS)/$(1)/scripts < eco/replaywords/scripts.patch
+	cp $(WORDFLAGS)/$(1)/final.odb $(REPLAYWORDS)/$(1)/base.odb
+	@echo "replaywords $(1): ECO started"
+	@start=$$$$(date +%s); \
+	export FLOW=$(abspath flow) ECO=$(abspath $(REPLAYWORDS)/$(1)/scripts) BUILD=$(abspath $(REPLAYWORDS)/$(1)) \
+	  BASE=$(abspath $(WORDFLAGS)/$(1)) NETLIST=$(abspath $(REPLAYWORDS_SYNTH)) \
+	  CHAINS=$(abspath $(WORDFLAGS)/$(1)/reports/scan_chains.txt) SDC=$(abspath $(WORDFLAGS_SDC_$(1))) \
+	  DESIGN_TOP=etching_acd TMPDIR=/tmp PYTHON=$(PYTHON); \
+	for step in edit:eco.tcl:0 round1:round.tcl:1 round2:round.tcl:2 final:final.tcl:0; do \
+	  name=$$$${step%%:*}; script=$(REPLAYWORDS)/$(1)/scripts/$$$$(echo $$$$step | cut -d: -f2); \
+	  ECO_ROUND=$$$${step##*:} openroad -exit -no_splash $$$$script > $(REPLAYWORDS)/$(1)/logs/$$$$name.log 2>&1; status=$$$$?; \
+	  grep '^FLOW\|^cone_patch: [0-9]' $(REPLAYWORDS)/$(1)/logs/$$$$name.log | sed 's/^FLOW/replaywords $(1) '$$$$name':/'; \
+	  echo "replaywords $(1): $$$$name exit $$$$status"; \
+	  [ $$$$status -eq 0 ] || break; \
+	done; \
+	echo "replaywords $(1): ECO took $$$$(( $$$$(date +%s) - start )) s, exit $$$$status"; \
+	exit $$$$status
+	@touch $$@
+endef
+$(foreach revision,base revb,$(eval $(call replaywords_eco,$(revision))))
+
+replaywords: $(REPLAYWORDS)/base/stamps/eco.done $(REPLAYWORDS)/revb/stamps/eco.done
+
+# Extra arguments of the release 1.2 sign-off runs alone, such as --record
+REPLAYWORDS_SIGNOFF_ARGS ?=
+
+# Release 1.2 of each revision: the sign-off command on its configuration,
+# then the own checks on its final database, with release 1.1's chain list
+# as its ECO passed it on and the patched copy's RTL for the four-state check
+REPLAYWORDS_CHECKS_base := \
+  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(REPLAYWORDS)/base/final.odb"
+REPLAYWORDS_CHECKS_revb := \
+  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(REPLAYWORDS)/revb/final.odb --decision-edge south" \
+  "budgets: $(PYTHON) scripts/check_revb_budgets.py eco/revb/func.sdc --layout $(REPLAYWORDS)/revb/final.odb" \
+  "budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(REPLAYWORDS)/revb/final.odb"
+REPLAYWORDS_SIGNOFF_CONFIG_base := $(REPLAYWORDS_CONFIG)
+REPLAYWORDS_SIGNOFF_CONFIG_revb := signoff/etching_acd_revb_replaywords.toml
+REPLAYWORDS_AFTER_base := signoff-wordflags-revb
+REPLAYWORDS_AFTER_revb := signoff-replaywords-base
+
+define replaywords_signoff
+signoff-replaywords-$(1): $(REPLAYWORDS)/$(1)/stamps/eco.done $(if $(RECORDING),$(REPLAYWORDS_AFTER_$(1)))
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/replaywords_$(1)
+	scripts/run_steps.sh signoff-replaywords-$(1) \
+	  "sign-off: $(call signoff_slot,replaywords_$(1)) $(SIGNOFF) run $(REPLAYWORDS_SIGNOFF_CONFIG_$(1)) $(SIGNOFF_ARGS) $(REPLAYWORDS_SIGNOFF_ARGS) -D build=$(BUILD)" \
+	  $(REPLAYWORDS_CHECKS_$(1)) \
+	  "clock report: $(PYTHON) scripts/clock_report.py $(REPLAYWORDS)/$(1)/final.odb --sdc $(WORDFLAGS_SDC_$(1)) --spef $(REPLAYWORDS)/$(1)/final.spef" \
+	  "scan shift: $(PYTHON) scripts/scan_shift.py $(REPLAYWORDS)/$(1)/final.odb --chains $(REPLAYWORDS)/$(1)/reports/scan_chains.txt --work $(REPLAYWORDS)/$(1)/scan_shift" \
+	  "scan shift with release 1.0's chain list: scripts/expect_fail.sh '^FAIL' $(PYTHON) scripts/scan_shift.py $(REPLAYWORDS)/$(1)/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt --work $(REPLAYWORDS)/$(1)/scan_shift_released" \
+	  "four-state reset check: $(PYTHON) scripts/four_state.py --source $(REPLAYWORDS_SRC) --work $(REPLAYWORDS)/$(1)/four_state" \
+	  && echo passed > $(SIGNOFF_STATUS)/replaywords_$(1) || echo failed > $(SIGNOFF_STATUS)/replaywords_$(1)
+endef
+$(foreach revision,base revb,$(eval $(call replaywords_signoff,$(revision))))
+
+# Unit tests, sources and bench, coverage and mutants of release 1.2's copy
+.PHONY: replaywords-units replaywords-function replaywords-coverage replaywords-mutants replaywords-check-1.1
+
+# The patches change the control units and their tests alone; the other
+# units stay as make units and make wordflags-units test them.
+replaywords-units: replaywords-src
+	scripts/run_steps.sh replaywords-units \
+	  "control: $(PYTHON) $(REPLAYWORDS_SRC)/tests/unit/control/run.py --work $(REPLAYWORDS)/unit/control"
+
+replaywords-function: replaywords-src
+	$(SIGNOFF) run $(REPLAYWORDS_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rw_function
+
+replaywords-coverage: replaywords-src
+	$(SIGNOFF) run $(REPLAYWORDS_CONFIG) --only coverage --out $(BUILD)/signoff/rw_coverage
+
+replaywords-mutants: replaywords-src
+	$(SIGNOFF) run $(REPLAYWORDS_CONFIG) --only mutants --out $(BUILD)/signoff/rw_mutants
+
+# The release 1.2 bench's replay_words test on the RTL of release 1.1,
+# where a replay whose REPLAY_WORDS is lowered below the words already
+# folded runs past its bound and the test must fail, then on the patched
+# copy, where it must pass
+REPLAYWORDS_CHECK := $(REPLAYWORDS)/check
+REPLAYWORDS_TEST = bash -c '$(1)/obj/bench +test=replay_words +period_ns=8.51 > $(1)/replay_words.log 2>&1; \
+  status=$$?; cat $(1)/replay_words.log; test $$status -eq 0 && grep -v "^- " $(1)/replay_words.log | tail -n 1 | grep -qx "BENCH PASS"'
+
+replaywords-check-1.1: replaywords-src
+	$(call wordflags_bench,$(WORDFLAGS)/design.json,$(REPLAYWORDS_CHECK)/release_1.1,$(REPLAYWORDS)/design.json)
+	$(call wordflags_bench,$(REPLAYWORDS)/design.json,$(REPLAYWORDS_CHECK)/release_1.2,$(REPLAYWORDS)/design.json)
+	@echo "replaywords: replay_words on the RTL of release 1.1, which must fail"
+	scripts/expect_fail.sh '^FAIL [0-9]+ ns: replay_words: lowered to 5: replay still busy [0-9]+ clk cycles after START' \
+	  $(call REPLAYWORDS_TEST,$(REPLAYWORDS_CHECK)/release_1.1)
+	@echo "replaywords: replay_words on the patched copy, which must pass"
+	$(call REPLAYWORDS_TEST,$(REPLAYWORDS_CHECK)/release_1.2)
+	@echo "replaywords: replay_words fails on release 1.1 and passes on release 1.2"
 
 # Everything that CI runs
 test:
@@ -398,7 +558,12 @@ test:
 	  "release 1.1 sources and bench: $(MAKE) --no-print-directory wordflags-function" \
 	  "release 1.1 coverage: $(MAKE) --no-print-directory wordflags-coverage" \
 	  "release 1.1 mutants: $(MAKE) --no-print-directory wordflags-mutants" \
-	  "release 1.1 lock_changes on the RTL of release 1.0 and on the patched copy: $(MAKE) --no-print-directory wordflags-check-1.0"
+	  "release 1.1 lock_changes on the RTL of release 1.0 and on the patched copy: $(MAKE) --no-print-directory wordflags-check-1.0" \
+	  "release 1.2 control unit tests: $(MAKE) --no-print-directory replaywords-units" \
+	  "release 1.2 sources and bench: $(MAKE) --no-print-directory replaywords-function" \
+	  "release 1.2 coverage: $(MAKE) --no-print-directory replaywords-coverage" \
+	  "release 1.2 mutants: $(MAKE) --no-print-directory replaywords-mutants" \
+	  "release 1.2 replay_words on the RTL of release 1.1 and on the patched copy: $(MAKE) --no-print-directory replaywords-check-1.1"
 
 clean:
 	$(MAKE) -C flow clean

@@ -89,8 +89,9 @@ Replay
 ~~~~~~
 
 A write of ``REPLAY_CMD.START`` while no replay is busy starts a replay with the current
-``REPLAY_ADDR``, ``REPLAY_LEN`` and ``REPLAY_CMD.SIGNATURE``. A start while a replay is busy is
-ignored. The replay runs whatever the value of ``CTRL.RUN``.
+``REPLAY_ADDR``, ``REPLAY_LEN`` and ``REPLAY_CMD.SIGNATURE``, and the start clear takes
+``REPLAY_WORDS``. A write of ``REPLAY_ADDR``, ``REPLAY_LEN`` or ``REPLAY_WORDS`` during a replay
+applies to the next replay. A start while a replay is busy is ignored. The replay runs whatever the value of ``CTRL.RUN``.
 
 .. list-table:: Replay sequence, in clock cycles from the start pulse in cycle s
    :header-rows: 1

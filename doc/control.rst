@@ -28,7 +28,7 @@ CLK reset. An ``hresetn`` alone changes no register.
    * - 0x000
      - ``ID``
      - RO
-     - 0xACD1_01nn
+     - 0xACD1_03nn
      - block code, revision, ``NUM_STATES``
    * - 0x004
      - ``CTRL``
@@ -139,8 +139,8 @@ clears.
      - 15:8
      - revision
      - RO
-     - 0x02
-     - design revision: 0x02 in release 1.1, 0x01 in release 1.0
+     - 0x03
+     - design revision: 0x03 in release 1.2, 0x02 in release 1.1, 0x01 in release 1.0
    * - ``ID``
      - 7:0
      - states
@@ -202,7 +202,8 @@ clears.
      - words
      - RW
      - 0
-     - words to fold. The replay ends when the MISR has folded them.
+     - words to fold. The replay ends when the MISR has folded them. Taken in the start clear, so
+       a write during a replay applies to the next one.
    * - ``STATUS``
      - 0
      - ``REPLAY_BUSY``
@@ -512,6 +513,11 @@ Concurrent requests
      - The count restarts at 1.
    * - ``REPLAY_CMD.START`` while a replay is busy
      - Ignored, including ``SIGNATURE``. ``STATUS.REPLAY_BUSY`` shows when you may start.
+   * - A write to ``REPLAY_ADDR``, ``REPLAY_LEN`` or ``REPLAY_WORDS`` while a replay is busy
+     - The replay goes on with the values that it started with, and the next replay takes the
+       new value. No write can land between ``REPLAY_CMD.START`` and the start clear two cycles
+       later, because between two writes the bridge's acknowledge and next request each cross
+       two synchronizer stages.
    * - ``CTRL.RUN`` rising while a replay is busy
      - No clear of its own. The clear at the end of the replay serves, and live samples enter
        from the next cycle.
@@ -670,8 +676,8 @@ folds each word as it is produced, ahead of the FIFO:
 
    next = {m[30:0], 0} xor (m[31] ? 0x0040_0007 : 0) xor {0x0000, word}
 
-The clear that starts a replay seeds it with 0xFFFF_FFFF and arms it. While armed it folds every
-produced word, and after ``REPLAY_WORDS`` words it stops. The formatter raises ``misr_stop`` in the
+The clear that starts a replay seeds it with 0xFFFF_FFFF, arms it and takes ``REPLAY_WORDS``. While
+armed it folds every produced word, and after that many words it stops. The formatter raises ``misr_stop`` in the
 datapath cycle that folds the last word and holds it until the next clear, so that the sample
 buffer decides no step after that word and ends the replay. The clear at the end of the replay leaves the signature for software to read, and the
 register keeps it until the next replay starts or a CLK reset. With ``REPLAY_WORDS`` at 0 the

@@ -423,6 +423,69 @@ The findings concern what the plan left out.
      - The ``ID`` revision field reads 0x02 in release 1.1 (0x01 in 1.0).
      - 1.1 bench ``ahb`` run and register unit test
 
+Review of the release 1.2 change
+--------------------------------
+
+The change that takes ``REPLAY_WORDS`` in a replay's start clear was reviewed after its RTL and
+model patches were written, with those patches and the documents of both releases, by a reviewer
+who had no part in it. The reviewer simulated release 1.1 and 1.2 side by side at the ports and
+worked writes of ``REPLAY_WORDS`` at every point of a replay (from before ``START`` to after the
+end clear, in the last fold's cycle and the cycles around it), counts of 0, 1, 2 and 65,535,
+normal and signature replays, ``dec_ready`` held at 0, a CLK reset at and after the start and at
+the last fold, and a ``RUN`` rise after a replay, and found the logic sound in each. Without a
+write during the replay, both releases behave the same at the ports but for ``ID``. The search
+for other running counts compared with a register that software may write found only the delay
+line's fill against ``CANCEL_DELAY``, which saturates and cannot run away.
+
+.. list-table:: Findings of the review of the release 1.2 change
+   :header-rows: 1
+   :widths: 6 8 40 34 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RW-1
+     - medium
+     - A write of ``REPLAY_WORDS`` during a replay met no row of *Concurrent requests*, and the
+       *Signature register* stopped the MISR after ``REPLAY_WORDS`` words, which reads as the
+       live register.
+     - A row of *Control and registers*, section *Concurrent requests*, and the *Signature
+       register* says that the start clear takes the count.
+     - documents
+   * - RW-2
+     - medium
+     - *Integration notes* had no row for release 1.2, so software that picks the expected
+       signature by the ``ID`` revision had none for 0x03.
+     - A row for release 1.2, whose signatures are release 1.1's.
+     - 1.2 bench ``replay_signature`` against the 1.1 cases
+   * - RW-3
+     - medium
+     - No top-level test wrote ``REPLAY_WORDS`` during a replay, and release 1.1's bench fails
+       on release 1.2's ``ID``.
+     - The 1.2 bench adds ``replay_words`` and reads revision 0x03.
+     - ``make replaywords-check-1.1`` in CI, and the 1.2 bench in sign-off
+   * - RW-4
+     - low
+     - The register map gave ``ID`` a reset of 0xACD1_01nn, stale since release 1.1.
+     - 0xACD1_03nn.
+     - 1.2 bench ``ahb`` run
+   * - RW-5
+     - low
+     - A write equal to the words already folded also ran on to the wrap in release 1.1, not
+       only a write below them.
+     - *Release 1.2* says "at or below".
+     - formatter unit test ``replay_rewrite``
+   * - RW-6
+     - low
+     - A ``CANCEL_DELAY`` write reaches the delay line one cycle later than *Control and
+       registers* says for configuration writes (strobe in cycle t, the delay line's value in
+       t + 2). This is not caused by the change.
+     - None in release 1.2, whose change is limited to the replay count. It is listed in the
+       README's weaknesses.
+     - none
+
 Review of release 1.0
 ---------------------
 

@@ -19,3 +19,4 @@ clocked at 117.5 MHz. The receiver carries two instances, one for each diversity
    integration
    revision_b
    release_1_1
+   release_1_2

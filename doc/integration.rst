@@ -11,7 +11,7 @@ with a core of 2,120.16 x 1,413.72 um about 10 um inside it on every side, as de
 Releases
 --------
 
-Two releases of each revision are delivered, with the same outline, pins and clock tree:
+Three releases of each revision are delivered, with the same outline, pins and clock tree:
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +28,21 @@ Two releases of each revision are delivered, with the same outline, pins and clo
      - 0x02
      - lock flags that the word's step sampled in its epoch cycle
      - ``build/wordflags/base``, ``build/wordflags/revb``
+   * - 1.2
+     - 0x03
+     - as in release 1.1
+     - ``build/replaywords/base``, ``build/replaywords/revb``
 
+Release 1.2 also takes ``REPLAY_WORDS`` once, in a replay's start clear, where release 1.1
+compared the running count with the live register (*Release 1.2*). Write ``REPLAY_WORDS``
+before ``REPLAY_CMD.START``, and a replay then folds the same words in both releases.
 Everything else that you see at the ports is the same. The power-on signature of a record
 depends on the release, because the MISR folds bits 15 and 14, so your software reads ``ID``
-and compares with the signature that the model of that release gives. Release 1.1 is an ECO on
-each revision's released database (*Release 1.1*): 25 registers and their logic are added
-inside the joint detector, and the views of both releases are built side by side.
+and compares with the signature that the model of that release gives, which is the same for
+releases 1.1 and 1.2. Release 1.1 is an ECO on each revision's released database (*Release
+1.1*): 25 registers and their logic are added inside the joint detector. Release 1.2 is an ECO
+on each revision's release 1.1 database that changes the formatter's fold count and the ``ID``
+constant. The views of every release are built side by side.
 
 Pins
 ----

@@ -1,0 +1,229 @@
+diff -ruN sa/cone_patch.py sb/cone_patch.py
+--- sa/cone_patch.py	2026-12-24 22:58:45.275870748 +0000
++++ sb/cone_patch.py	2026-12-24 22:58:50.525365358 +0000
+@@ -28,6 +28,8 @@
+ # after the repair rounds had stopped on RSZ-0074
+ FLOP_SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_2", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
+ DATA_PINS = ("D", "RESET_B")
++# Names of the new cells and nets, apart from those of release 1.1's edit
++PREFIX = "replaywords"
+ 
+ 
+ def log(message):
+@@ -671,7 +673,7 @@
+ 
+     def new_net(hint):
+         counter["net"] += 1
+-        name = f"wordflags_net_{counter['net']}"
++        name = f"{PREFIX}_net_{counter['net']}"
+         new_nets.add(name)
+         commands.append(f"wf_net {tcl(name)}")
+         return name
+@@ -760,7 +762,7 @@
+                 if negated:
+                     proven["complement"] += 1
+                     counter["cell"] += 1
+-                    cell = f"wordflags_cell_{counter['cell']}"
++                    cell = f"{PREFIX}_cell_{counter['cell']}"
+                     output = new_net(net)
+                     commands.append(f"wf_cell {tcl(cell)} sg13g2_inv_1")
+                     new_cells.append(cell)
+@@ -772,7 +774,7 @@
+                     result = old_net
+             else:
+                 counter["cell"] += 1
+-                cell = f"wordflags_cell_{counter['cell']}"
++                cell = f"{PREFIX}_cell_{counter['cell']}"
+                 output = new_net(net)
+                 connections = {}
+                 for input_pin, input_net in pins.items():
+@@ -946,8 +948,8 @@
+         for start in range(0, len(users), 4):
+             group = users[start:start + 4]
+             counter["tie"] += 1
+-            cell = f"wordflags_tie_{counter['tie']}"
+-            net = f"wordflags_tie_net_{counter['tie']}"
++            cell = f"{PREFIX}_tie_{counter['tie']}"
++            net = f"{PREFIX}_tie_net_{counter['tie']}"
+             tie_commands.append(f"wf_net {tcl(net)}")
+             tie_commands.append(f"wf_cell {tcl(cell)} {master}")
+             tie_commands.append(f"wf_connect {tcl(cell)} {output} {tcl(net)}")
+@@ -1027,8 +1029,8 @@
+ 
+             source = min(flexible[net], key=preference)
+             counter["split"] += 1
+-            buffer = f"wordflags_split_{counter['split']}"
+-            output = f"wordflags_split_net_{counter['split']}"
++            buffer = f"{PREFIX}_split_{counter['split']}"
++            output = f"{PREFIX}_split_net_{counter['split']}"
+             new_nets.add(output)
+             split_commands.append(f"wf_net {tcl(output)}")
+             split_commands.append(f"wf_cell {tcl(buffer)} sg13g2_buf_2")
+diff -ruN sa/eco.tcl sb/eco.tcl
+--- sa/eco.tcl	2026-12-24 22:58:45.271953407 +0000
++++ sb/eco.tcl	2026-12-24 22:58:50.526046335 +0000
+@@ -1,4 +1,4 @@
+-# Etching-ACD release 1.1 ECO: decision words with their step's lock flags
++# Etching-ACD release 1.2 ECO: REPLAY_WORDS taken in a replay's start clear
+ 
+ source $::env(FLOW)/lib/stage.tcl
+ source $::env(FLOW)/lib/checks.tcl
+@@ -176,7 +176,7 @@
+     dict unset touched $name
+   }
+ }
+-puts "FLOW wordflags removed [llength $removed] cells without loads"
++puts "FLOW replaywords removed [llength $removed] cells without loads"
+ 
+ # Settle the new cells at their places, registers first
+ set new_cells {}
+@@ -187,7 +187,7 @@
+   settle $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+   lappend new_cells $inst
+ }
+-puts "FLOW wordflags placed [llength $new_cells] new cells"
++puts "FLOW replaywords placed [llength $new_cells] new cells"
+ 
+ # Repair slew, capacitance, fanout and hold around the new logic, on the
+ # released database's extracted parasitics and placement estimates for the
+@@ -198,15 +198,15 @@
+ }
+ set held [free_case_ports]
+ if {[catch {repair_design -slew_margin 10 -cap_margin 10} error]} {
+-  puts "FLOW wordflags repair_design stopped: $error"
++  puts "FLOW replaywords repair_design stopped: $error"
+ }
+ if {[catch {repair_timing -hold -hold_margin 0.05 -verbose} error]} {
+-  puts "FLOW wordflags repair_timing -hold stopped: $error"
++  puts "FLOW replaywords repair_timing -hold stopped: $error"
+ }
+ restore_case_ports $held
+ if {[sta::worst_slack -max -corner slow] < 0.1} {
+   if {[catch {repair_timing -setup -setup_margin 0.1 -verbose} error]} {
+-    puts "FLOW wordflags repair_timing -setup stopped: $error"
++    puts "FLOW replaywords repair_timing -setup stopped: $error"
+   }
+ }
+ 
+@@ -254,7 +254,7 @@
+       incr moved
+     }
+   }
+-  puts "FLOW wordflags legalizer moved $moved new cells"
++  puts "FLOW replaywords legalizer moved $moved new cells"
+ }
+ set repaired [settle_repaired]
+ refresh_legalizer
+@@ -264,13 +264,13 @@
+ }
+ set held [free_case_ports]
+ if {[catch {repair_design -slew_margin 10 -cap_margin 10} error]} {
+-  puts "FLOW wordflags second repair_design stopped: $error"
++  puts "FLOW replaywords second repair_design stopped: $error"
+ }
+ restore_case_ports $held
+ set again [settle_repaired]
+ set repaired [concat $repaired $again]
+ refresh_legalizer
+-puts "FLOW wordflags settled [llength $repaired] repair cells, [llength $again] from the second repair"
++puts "FLOW replaywords settled [llength $repaired] repair cells, [llength $again] from the second repair"
+ 
+ # Unroute every touched net and every net on a new or changed cell, and route them again
+ foreach inst [concat $new_cells $repaired] {
+@@ -289,7 +289,7 @@
+     odb::dbWire_destroy [$net getWire]
+   }
+ }
+-puts "FLOW wordflags unrouted [dict size $nets] nets"
++puts "FLOW replaywords unrouted [dict size $nets] nets"
+ global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+ set route_args [list -verbose 1 -output_drc $build/reports/eco_drc.rpt]
+ detailed_route {*}$route_args
+@@ -324,7 +324,7 @@
+     if {[$net getSigType] eq "CLOCK"} {
+       error "antenna violation on clock net [$net getName] at $name/$pin"
+     }
+-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] WORDFLAGS_ANTENNA_[expr {[llength $diodes] + 1}]]
++    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] REPLAYWORDS_ANTENNA_[expr {[llength $diodes] + 1}]]
+     [$diode findITerm A] connect $net
+     $diode setPlacementStatus PLACED
+     lassign [$inst getLocation] x y
+@@ -335,7 +335,7 @@
+     }
+     dict set nets [$net getName] $net
+   }
+-  puts "FLOW wordflags antenna round $rounds: [llength [lsort -unique $gates]] diodes"
++  puts "FLOW replaywords antenna round $rounds: [llength [lsort -unique $gates]] diodes"
+   global_route -end_incremental
+   detailed_route {*}$route_args
+ }
+@@ -356,7 +356,7 @@
+ # and placed fill over one of them. Every cell is locked then, since a
+ # cell that moved now would leave its routed wires behind.
+ refresh_legalizer 1
+-filler_placement -prefix WORDFLAGS_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
++filler_placement -prefix REPLAYWORDS_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+ global_connect
+ 
+ # Save the routed edit for the repair rounds, with the released cells and
+diff -ruN sa/final.tcl sb/final.tcl
+--- sa/final.tcl	2026-12-24 22:58:45.276013045 +0000
++++ sb/final.tcl	2026-12-24 22:58:50.526528509 +0000
+@@ -1,4 +1,4 @@
+-# Etching-ACD release 1.1 ECO: count and write the final database
++# Etching-ACD release 1.2 ECO: count and write the final database
+ 
+ source $::env(FLOW)/lib/stage.tcl
+ source $::env(FLOW)/lib/checks.tcl
+@@ -91,10 +91,10 @@
+ lappend lines {*}$edit_lines
+ lappend lines [format "%-28s %.3f" disturbed_pct $percent]
+ set report [open $build/reports/eco_changes.txt w]
+-puts $report "Release 1.1 changes against the released database"
++puts $report "Release 1.2 changes against the released database"
+ foreach line $lines {
+   puts $report $line
+-  puts "FLOW wordflags $line"
++  puts "FLOW replaywords $line"
+ }
+ dict for {kind names} $lists {
+   puts $report "$kind: [lsort -dictionary $names]"
+diff -ruN sa/round.tcl sb/round.tcl
+--- sa/round.tcl	2026-12-24 22:58:45.279953407 +0000
++++ sb/round.tcl	2026-12-24 22:58:50.526993501 +0000
+@@ -143,7 +143,7 @@
+     set location [list [expr {[$box xCenter] / double($dbu)}] $y]
+     # name the buffer and its net: without names the command crashed
+     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
+-      -buffer_name eco${round}_sram_out_$sram_buffers -net_name eco${round}_sram_out_net_$sram_buffers
++      -buffer_name replaywords${round}_sram_out_$sram_buffers -net_name replaywords${round}_sram_out_net_$sram_buffers
+     incr sram_buffers
+   }
+   puts "FLOW eco sram_output_buffers $sram_buffers"
+@@ -245,7 +245,7 @@
+     }
+     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+-      -buffer_name eco${round}_split_$split_buffers -net_name eco${round}_split_net_$split_buffers
++      -buffer_name replaywords${round}_split_$split_buffers -net_name replaywords${round}_split_net_$split_buffers
+     incr split_buffers
+   }
+   # Split the loads of a driver over the fanout limit in two. A repair that
+@@ -268,7 +268,7 @@
+     set x [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / double([llength $half]) / $dbu}]
+     set y [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / double([llength $half]) / $dbu}]
+     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [lmap load $half {lindex $load 0}] \
+-      -location [list $x $y] -buffer_name eco${round}_split_$split_buffers -net_name eco${round}_split_net_$split_buffers
++      -location [list $x $y] -buffer_name replaywords${round}_split_$split_buffers -net_name replaywords${round}_split_net_$split_buffers
+     incr split_buffers
+   }
+   puts "FLOW eco split_buffers $split_buffers"
+@@ -359,7 +359,7 @@
+       }
+       set net [[$inst findITerm $pin] getNet]
+       incr diodes
+-      set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco${round}_antenna_$diodes]
++      set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] replaywords${round}_antenna_$diodes]
+       [$diode findITerm A] connect $net
+       $diode setPlacementStatus PLACED
+       lassign [$inst getLocation] x y
