@@ -82,7 +82,9 @@ The record holds 4,096 samples in the ``sample_data`` format. Record address a i
 bank a[11:9]. While ``CTRL.RECORD`` is 1 and no replay is busy, each valid sample at the pin
 register is written at ``WRITE_PTR``, which then increments modulo 4,096, so the record always
 holds the latest 4,096 samples. Recording runs on the free clock and does not depend on
-``CTRL.RUN``. Samples that arrive during a replay are neither recorded nor processed.
+``CTRL.RUN``. The sample buffer sees ``RUN`` and ``RECORD`` in the same cycle, so a ``CTRL`` write
+that sets both records the two samples that the clear drops, and the first sample processed is
+the third one recorded. Samples that arrive during a replay are neither recorded nor processed.
 ``WRITE_PTR`` keeps its value when recording stops, and a CLK reset sets it to 0.
 
 Replay

@@ -215,13 +215,14 @@ clears.
      - ``REPLAY_DONE``
      - W1C
      - 0
-     - set when a replay ends
+     - set when a replay ends, one ``clk`` cycle after ``REPLAY_BUSY`` falls. Poll
+       ``REPLAY_DONE``, not ``REPLAY_BUSY``, for the end of a replay.
    * - ``STATUS``
      - 2
      - ``OVERFLOW``
      - W1C
      - 0
-     - set when a live word is dropped
+     - set when a live word is dropped, one ``clk`` cycle after ``DROP_COUNT`` counts the drop
    * - ``STATUS``
      - 3
      - desired lock
