@@ -250,6 +250,38 @@ The second-order loop adds :math:`e_\varphi \cdot 2^{FREQ\_SHIFT}` to the freque
 one-cycle phase step to the NCO. The frequency register starts at ``CARRIER_FREQ`` times 2^8.
 ``carrier_freq`` is the upper 16 bits of the frequency register.
 
+With the gains of *Choosing the gains* the loop pulls in a carrier up to about 0.5% of the bit
+rate away from ``CARRIER_FREQ``, but quickly only up to about 0.3%. Set ``CARRIER_FREQ`` within
+0.3% of the bit rate of the signal's carrier (88 kHz at 29.2 Mbit/s). The table gives the
+desired bits from a clear until the decisions are right for 500 bits in a row, from the
+reference model with a clean desired signal alone at 0.92 to 29.2 Mbit/s (run acquisition-1).
+Each offset was run from 40 starts, which differ in bit rate, carrier phase, pulse timing and
+the sign of the offset. At the ports the words decided on the delay line's zeros come first, up
+to 10 of them at 29.2 Mbit/s.
+
+.. list-table:: Acquisition of a clean signal after a clear
+   :header-rows: 1
+
+   * - Carrier off ``CARRIER_FREQ``
+     - Bits to acquire
+   * - 0.1%, 0.2% and 0.3% of the bit rate
+     - at most 20 in 78 of 120 starts, at most 100 in 107, and at most 257 in all
+   * - 0.5%
+     - 189 to 1,186
+   * - 0.7%
+     - 683 to 1,931 in 32 starts, and more than 2,050 in 8 (7 of them at 29.2 Mbit/s)
+   * - 1%
+     - more than 2,050 in every start
+
+When the neighbor lock flag rises, the canceller starts to subtract the neighbor and the detector
+takes in the neighbor's term. In the same run, with clean signals at the rate pairs of the
+testbench cases, the desired decisions were right from the rise on when the two bit rates
+differed (29.2 and 14.6, 14.4 and 29.3, 25.0 and 7.5 Mbit/s), whether the neighbor was there
+from the clear or arrived later. With both signals at 29.2 Mbit/s and 14 MHz apart, they were
+right for 500 bits in a row from at most 264 bits after the rise, with up to 10 errors in all
+after it. The flag rose 40 to 1,017 desired bits after the clear or the neighbor's arrival, and
+up to 26 desired bits were wrong before it.
+
 Timing loop
 ~~~~~~~~~~~
 

@@ -118,6 +118,19 @@ step drew of the base revision and of revision B in run signoff-10.
      - -
      - -
      - 28 of 30 caught (26 of 30 before), 20 of 20 in control logic, 155 s; mutants-3.rst
+   * - acquisition-1
+     - 5024ef4 and ``model/acquisition.py``
+     - reference model: desired carrier pull-in and acquisition, and the desired decisions
+       after the neighbor lock flag rises
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - up to 0.3% of the bit rate off ``CARRIER_FREQ`` at most 257 bits, 0.5% 189 to 1,186, 1%
+       not within 2,050; settled at most 264 bits after the flag's rise, 1,311 s;
+       acquisition-1.rst
    * - cts-1
      - e91243e
      - scan chains and clock trees
