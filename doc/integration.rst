@@ -583,8 +583,8 @@ clean checkout of commit 0285795), and the views of both come from those databas
 views-2). Run on each revision: the sign-off command in both
 modes at slow, typical and fast (timing, electrical rules, clocks, DRC, LVS, equivalence,
 routing, antennas, IR drop, power, gate simulation, coverage and mutants), and the own checks
-(floorplan, clock insertion and skew, scan shift through every chain, four-state reset check,
-and revision B's budgets).
+on its database (floorplan, clock insertion and skew, scan shift through every chain, and
+revision B's budgets). The four-state reset check runs on the RTL of each release.
 
 Not run, or run only in part, as the sign-off command reports:
 

@@ -6,8 +6,8 @@ register, and the replay ends when the MISR has folded that many words, whatever
 the register while it runs (*Neighbor canceller and sample buffer*, section *Replay*). Release
 1.1 compared its running fold count with the live register, so a write at or below the words
 already folded let the replay run on until the 16-bit count wrapped. The ``ID`` register's
-revision field reads 0x03. Both revisions are
-delivered in release 1.2, and releases 1.0 and 1.1 of both stay buildable.
+revision field reads 0x03. Both revisions are delivered in release 1.2, and releases 1.0 and
+1.1 of both stay buildable.
 
 Design change
 -------------
@@ -51,7 +51,7 @@ ECO
 ``build/replaywords/synth/synth.v``, and the edit, the two repair rounds and the final stage run
 from copies of release 1.1's scripts with ``eco/replaywords/scripts.patch`` applied. The patch
 gives the cells, nets, diodes and fill that the ECO adds names of their own, apart from those of
-release 1.1, and changes nothing else. Since no register is added, the scan chains stay as
+release 1.1, and changes only the titles and labels of its log and report besides. Since no register is added, the scan chains stay as
 release 1.1's ECO wrote them.
 
 No clock cell is added, moved or resized. The script fails if one is, and so does the
@@ -83,4 +83,7 @@ database. ``make signoff`` builds and signs off all six configurations, releases
 Status
 ------
 
-To be written from the closing run.
+The patched copy passes its bench, coverage, mutants and control unit tests, and
+``replay_words`` and ``replay_rewrite`` fail on the RTL of release 1.1 (run replaywords-1). The
+ECO and the sign-off of both configurations have not yet run to their end, so release 1.2 is
+not signed off.

@@ -119,7 +119,7 @@ step drew of the base revision and of revision B in run signoff-10.
      - -
      - 28 of 30 caught (26 of 30 before), 20 of 20 in control logic, 155 s; mutants-3.rst
    * - acquisition-1
-     - 5024ef4 and ``model/acquisition.py``
+     - d3a18ff, with ``model/acquisition.py`` of e6d63b6
      - reference model: desired carrier pull-in and acquisition, and the desired decisions
        after the neighbor lock flag rises
      - -
@@ -631,3 +631,15 @@ step drew of the base revision and of revision B in run signoff-10.
      - 0
      - -
      - signoff-11.rst
+   * - replaywords-1
+     - 879c0c0 (sources), 5b35bb5 then 879c0c0 (databases)
+     - release 1.2: unit tests, bench, coverage and mutants of the patched copy, and the
+       released databases rebuilt from empty on this machine; release 1.2's ECO started, not
+       finished
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - replaywords-1.rst

@@ -1,8 +1,8 @@
 Run acquisition-1: carrier pull-in and acquisition of the desired decisions
 ===========================================================================
 
-``model/acquisition.py`` on the reference model of commit 5024ef4 (the model as at 5b35bb5),
-four processes, 1,311 s:
+``model/acquisition.py`` (commit e6d63b6) on the reference model of commit d3a18ff (the model
+as at 5b35bb5), four processes, 1,311 s:
 
 .. code-block:: text
 
