@@ -1,7 +1,15 @@
 diff -ruN sa/cone_patch.py sb/cone_patch.py
 --- sa/cone_patch.py	2026-12-24 22:58:45.275870748 +0000
-+++ sb/cone_patch.py	2026-12-24 22:58:50.525365358 +0000
-@@ -28,6 +28,8 @@
++++ sb/cone_patch.py	2026-12-25 03:50:05.314010514 +0000
+@@ -17,6 +17,7 @@
+ import numpy
+ 
+ WORDS = 16
++STRUCTURED_WORDS = 8
+ ONES = numpy.full(WORDS, numpy.uint64(0xFFFFFFFFFFFFFFFF))
+ ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
+ MAX_FANOUT = 8
+@@ -28,6 +29,8 @@
  # after the repair rounds had stopped on RSZ-0074
  FLOP_SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_2", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
  DATA_PINS = ("D", "RESET_B")
@@ -10,7 +18,137 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
  
  
  def log(message):
-@@ -671,7 +673,7 @@
+@@ -254,9 +257,55 @@
+         return {name for name in self.instances if self.is_flop(name)}
+ 
+ 
++INDEX = re.compile(r"\\?\[(\d+)\\?\]")
++WORD_VALUES = {}
++
++
++def word_of(key):
++    """The word that an anchor is a bit of, and the bit, from the last index in its name."""
++    kind, _, name = key.partition(":")
++    instance, _, pin = name.rpartition("/") if kind == "pin" else ("", "", name)
++    for part, rest in ((pin, instance), (instance, pin)):
++        found = list(INDEX.finditer(part))
++        if found:
++            last = found[-1]
++            word = part[:last.start()]
++            return f"{kind}:{rest}/{word}" if part is pin else f"{kind}:{word}/{rest}", int(last.group(1))
++    return None, 0
++
++
++def word_values(word):
++    """Values of a word in the structured patterns: 0 to 3, all ones, all ones less one, or random."""
++    if word not in WORD_VALUES:
++        seed = int.from_bytes(hashlib.sha256(word.encode()).digest()[:8], "little")
++        rng = numpy.random.default_rng(seed)
++        count = STRUCTURED_WORDS * 64
++        choice = rng.integers(0, 7, count)
++        values = rng.integers(0, 2 ** 64, count, dtype=numpy.uint64)
++        small = numpy.array([0, 1, 2, 3], dtype=numpy.uint64)
++        values = numpy.where(choice < 4, small[numpy.minimum(choice, 3)], values)
++        values = numpy.where(choice == 4, numpy.uint64(0xFFFFFFFFFFFFFFFF), values)
++        values = numpy.where(choice == 5, numpy.uint64(0xFFFFFFFFFFFFFFFE), values)
++        WORD_VALUES[word] = values
++    return WORD_VALUES[word]
++
++
+ def anchor_value(key):
+-    digest = hashlib.sha256(key.encode()).digest()
+-    return numpy.frombuffer(digest, dtype=numpy.uint64)[:WORDS].copy()
++    """Random bits in the first patterns. In the last STRUCTURED_WORDS x 64 patterns, the bits of
++    one word (a register bank, a bus) take a common value, which is often 0 to 3 or all ones, so
++    that comparisons of whole words, such as a count against a register, come true in some
++    patterns. Uniform patterns almost never make a 16-bit equality true."""
++    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
++    value = numpy.random.default_rng(seed).integers(0, 2 ** 64, WORDS, dtype=numpy.uint64)
++    word, bit = word_of(key)
++    if word is None or bit >= 64:
++        return value
++    bits = (word_values(word) >> numpy.uint64(bit)) & numpy.uint64(1)
++    packed = numpy.zeros(STRUCTURED_WORDS, dtype=numpy.uint64)
++    for position in range(64):
++        packed |= bits[position::64] << numpy.uint64(position)
++    value[WORDS - STRUCTURED_WORDS:] = packed
++    return value
+ 
+ 
+ class Simulator:
+@@ -592,12 +641,68 @@
+     if changed_ports:
+         sys.exit(f"cone_patch: FAIL output ports change: {' '.join(changed_ports)}")
+ 
+-    # clock gates must keep their enables
++    # A clock gate of the layout takes the new enable of its namesake like a
++    # register input, and a gate of another name must keep an enable that the
++    # layout has
+     old_gates = {old_sim.signature(pins["GATE"]) for master, pins in old.instances.values() if "slgcp" in master}
+     for name, (master, pins) in new.instances.items():
+-        if "slgcp" in master and new_sim.signature(pins["GATE"]) not in old_gates:
++        if "slgcp" not in master:
++            continue
++        if name in old.instances and "slgcp" in old.instances[name][0]:
++            if new_sim.signature(pins["GATE"]) != old_sim.signature(old.instances[name][1]["GATE"]):
++                changed.append((name, "GATE"))
++        elif new_sim.signature(pins["GATE"]) not in old_gates:
+             sys.exit(f"cone_patch: FAIL clock gate {name} has an enable that the layout lacks")
+-    log(f"changed register and macro inputs: {len(changed)}")
++    # A kept input in the fan-out of a changed register can differ only on
++    # patterns that random simulation does not make, such as a count that
++    # equals a register, so each one with an equal signature is proved equal
++    # to its namesake in the new netlist, or else rewired like the others
++    origins = set()
++    for name, pin in changed:
++        master, pins = new.instances[name]
++        if new.is_sequential(name):
++            origins.update(net for output, net in pins.items() if library.direction(master, output) == "output")
++    reached = set(origins)
++    stack = list(origins)
++    candidates = set()
++    while stack:
++        net = stack.pop()
++        for load, pin in new.loads.get(net, []):
++            if load == "assign":
++                continue
++            master, pins = new.instances[load]
++            if new.is_sequential(load) or master not in library.functions:
++                candidates.add((load, pin))
++                continue
++            for output, next_net in pins.items():
++                if library.direction(master, output) == "output" and next_net not in reached:
++                    reached.add(next_net)
++                    stack.append(next_net)
++        for target, source in new.aliases.items():
++            if source == net and target not in reached:
++                reached.add(target)
++                stack.append(target)
++    checker = Prover(library, old_sim, new_sim, os.path.dirname(os.path.abspath(arguments.out)))
++    known = set(changed)
++    checked = 0
++    for name, pin in sorted(candidates):
++        master = new.instances[name][0]
++        kept = name in old.instances and (
++            (name in common and pin in DATA_PINS)
++            or ("slgcp" in master and pin == "GATE")
++            or (master in library.sequential_macros and library.direction(master, pin) == "input"
++                and not pin.endswith("CLK")))
++        old_net = old.instances[name][1].get(pin) if kept else None
++        if old_net is None or (name, pin) in known:
++            continue
++        checked += 1
++        if not checker.equal(old_net, new.instances[name][1][pin], False):
++            changed.append((name, pin))
++            known.add((name, pin))
++    log(f"fan-out of the changed registers: {checked} kept inputs proved, "
++        f"{checker.counts['proved']} equal, {checker.counts['refuted']} refuted, "
++        f"{checker.counts['undecided']} undecided")
++    log(f"changed register, clock gate and macro inputs: {len(changed)}")
+     for name, pin in changed:
+         log(f"changed {name}/{pin}")
+ 
+@@ -671,7 +776,7 @@
  
      def new_net(hint):
          counter["net"] += 1
@@ -19,7 +157,7 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
          new_nets.add(name)
          commands.append(f"wf_net {tcl(name)}")
          return name
-@@ -760,7 +762,7 @@
+@@ -760,7 +865,7 @@
                  if negated:
                      proven["complement"] += 1
                      counter["cell"] += 1
@@ -28,7 +166,7 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
                      output = new_net(net)
                      commands.append(f"wf_cell {tcl(cell)} sg13g2_inv_1")
                      new_cells.append(cell)
-@@ -772,7 +774,7 @@
+@@ -772,7 +877,7 @@
                      result = old_net
              else:
                  counter["cell"] += 1
@@ -37,7 +175,7 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
                  output = new_net(net)
                  connections = {}
                  for input_pin, input_net in pins.items():
-@@ -946,8 +948,8 @@
+@@ -946,8 +1051,8 @@
          for start in range(0, len(users), 4):
              group = users[start:start + 4]
              counter["tie"] += 1
@@ -48,7 +186,7 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
              tie_commands.append(f"wf_net {tcl(net)}")
              tie_commands.append(f"wf_cell {tcl(cell)} {master}")
              tie_commands.append(f"wf_connect {tcl(cell)} {output} {tcl(net)}")
-@@ -1027,8 +1029,8 @@
+@@ -1027,8 +1132,8 @@
  
              source = min(flexible[net], key=preference)
              counter["split"] += 1
