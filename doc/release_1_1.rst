@@ -62,7 +62,7 @@ equivalence check compares against. The script does the following:
 
 #. Writes the released database's netlist and cell places, and runs
    ``eco/wordflags/cone_patch.py`` on them and on the new netlist. The patch matches registers
-   by name and gives every net of both netlists a signature from 1,024 random patterns over
+   by name and gives every net of both netlists a signature from 256 random patterns over
    shared sources (register outputs, ports and macro outputs). A kept register or macro input
    whose signature differs is changed. Each changed input is copied from the new netlist, gate
    by gate, back to registers, macros, ports and tie cells, or to a net of the layout that a SAT

@@ -51,8 +51,20 @@ ECO
 ``build/replaywords/synth/synth.v``, and the edit, the two repair rounds and the final stage run
 from copies of release 1.1's scripts with ``eco/replaywords/scripts.patch`` applied. The patch
 gives the cells, nets, diodes and fill that the ECO adds names of their own, apart from those of
-release 1.1, and changes only the titles and labels of its log and report besides. Since no register is added, the scan chains stay as
-release 1.1's ECO wrote them.
+release 1.1, and changes the titles and labels of its log and report. It also changes three
+things in the patch finder (``cone_patch.py``), because the change of the last-fold comparison
+is true in none of release 1.1's random patterns (run replaywords-1):
+
+* Half of its 1,024 patterns give each register bank or bus one value, often 0 to 3 or all
+  ones, so that comparisons of whole words come true.
+* Every kept register, clock gate and macro input in the combinational fan-out of a changed
+  register is proved equal to its namesake in the new netlist (Z3), and rewired where the proof
+  is refuted or undecided.
+* A clock gate takes the new enable of the gate of the same name in the new netlist. In release
+  1.2 this rewires the enables of the sample buffer's step and capture gates, which depend on
+  ``misr_stop``.
+
+Since no register is added, the scan chains stay as release 1.1's ECO wrote them.
 
 No clock cell is added, moved or resized. The script fails if one is, and so does the
 ``[frozen]`` check.

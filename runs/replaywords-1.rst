@@ -66,8 +66,9 @@ stopped at 02:29, right after the final stage and before any sign-off run had go
 ``make -j2 replaywords`` went on with the ECOs alone: revision B's and release 1.1's, then
 release 1.2's.
 
-The final GDS of release 1.0's base revision has the sha256 of runs handoff-1 and signoff-11
-(``3aaa7c7dd3e88261...``), so this machine rebuilds release 1.0 byte for byte.
+The final GDS of release 1.0 has the sha256 of runs handoff-1 and signoff-11 on both revisions
+(``3aaa7c7dd3e88261...`` for the base, ``3b40c43bcb279419...`` for revision B), so this machine
+rebuilds release 1.0 byte for byte. Revision B's ECO took 2,133 s (1,281 s in run signoff-11).
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +109,44 @@ At about 23:25, while the clock tree stage ran, ``/dev/null`` was for under a mi
 file, made by a mistyped command, and was then made again as the character device. A process
 that opened it in that window could have read a line of text or written into a file that is
 gone.
+
+Release 1.2's edit
+------------------
+
+The release 1.1 ECOs ended with the final GDS of run signoff-11 on the base revision
+(``43fa38a2fbfeb638...``). Release 1.2's edit began on it at 03:33 (commit 879c0c0), and its
+patch finder found only 17 changed inputs:
+
+.. code-block:: text
+
+   cone_patch: registers: 6390 in both, 0 new, 0 only in the layout
+   cone_patch: changed register and macro inputs: 17
+   cone_patch: 0 new registers, 17 inputs rewired, 103 logic cells, 0 tie cells
+
+These were the 16 ``fold_count`` inputs and ``reply_rdata[8]`` (the ``ID`` revision). The last
+fold's comparison changed from ``fold_count + 1 == REPLAY_WORDS`` to ``fold_count == 1``, and a
+16-bit equality is true in none of the finder's random patterns. So ``armed``, ``misr_done``
+and everything that ``misr_stop`` reaches kept release 1.1's logic, and the edit would have
+failed sign-off's equivalence check. The finder's anchors also held 256 patterns, where release
+1.1's documents say 1,024. The edit was stopped after 670 s.
+
+Commit 855fa8b changes release 1.2's copy of the finder (*Release 1.2*, section *ECO*). Run
+alone on the same layout netlist, outside OpenROAD, in 36 s:
+
+.. code-block:: text
+
+   cone_patch: FAIL clock gate u_sample_buffer.u_step_gate.u_cell has an enable that the layout lacks
+   (with the word patterns alone)
+   cone_patch: fan-out of the changed registers: 86 kept inputs proved, 66 equal, 20 refuted, 0 undecided
+   cone_patch: changed register, clock gate and macro inputs: 46
+   cone_patch: reused 61 layout nets proved equal and 8 proved complementary; 508 proofs refuted, 0 undecided
+   cone_patch: 0 new registers, 46 inputs rewired, 160 logic cells, 0 tie cells
+
+The 46 are the 17 above, ``armed``, ``misr_done``, ``dp_en[5:0]``, the enables of the step and
+capture clock gates, ``A_MEN`` of the 8 record banks and 11 registers of the replay control. A
+structural trace of the new netlist from the ``fold_count`` outputs reaches the same replay
+control registers, gates and banks. The ECO started again on the base revision at 03:50 with
+commit 855fa8b.
 
 Not run
 -------
