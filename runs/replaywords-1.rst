@@ -69,6 +69,9 @@ release 1.2's.
 The final GDS of release 1.0 has the sha256 of runs handoff-1 and signoff-11 on both revisions
 (``3aaa7c7dd3e88261...`` for the base, ``3b40c43bcb279419...`` for revision B), so this machine
 rebuilds release 1.0 byte for byte. Revision B's ECO took 2,133 s (1,281 s in run signoff-11).
+Release 1.1's ECOs took 4,157 s on revision B, and their final GDS have the sha256 of run
+signoff-11 on both revisions (``43fa38a2fbfeb638...`` for the base, ``d17db24eab595eac...`` for
+revision B).
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +116,8 @@ gone.
 Release 1.2's edit
 ------------------
 
-The release 1.1 ECOs ended with the final GDS of run signoff-11 on the base revision
-(``43fa38a2fbfeb638...``). Release 1.2's edit began on it at 03:33 (commit 879c0c0), and its
-patch finder found only 17 changed inputs:
+Release 1.2's edit began on the base revision's release 1.1 database at 03:33 (commit 879c0c0),
+and its patch finder found only 17 changed inputs:
 
 .. code-block:: text
 
@@ -146,10 +148,23 @@ The 46 are the 17 above, ``armed``, ``misr_done``, ``dp_en[5:0]``, the enables o
 capture clock gates, ``A_MEN`` of the 8 record banks and 11 registers of the replay control. A
 structural trace of the new netlist from the ``fold_count`` outputs reaches the same replay
 control registers, gates and banks. The ECO started again on the base revision at 03:50 with
-commit 855fa8b.
+commit 855fa8b:
+
+.. code-block:: text
+
+   FLOW replaywords removed 152 cells without loads
+   FLOW replaywords placed 185 new cells
+   FLOW replaywords settled 17 repair cells, 0 from the second repair
+   FLOW replaywords unrouted 341 nets
+   FLOW replaywords antenna round 1: 13 diodes
+
+It was still in the edit's routing after the first antenna round at 04:24, when the run was
+stopped to land the work. Its repair rounds and final stage, revision B's release 1.2 ECO, and
+the area that the edit leaves, were not reached.
 
 Not run
 -------
 
-Release 1.2's ECO and its sign-off, and the sign-off runs of releases 1.0 and 1.1 on this
-machine.
+Release 1.2's ECO to its end on either revision, its sign-off, release bars and views, and the
+sign-off runs of releases 1.0 and 1.1 on this machine. The stages that ended are saved in the
+build folder, with their stamps, for the next run.
