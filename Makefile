@@ -427,10 +427,12 @@ replaywords-synth: $(REPLAYWORDS)/design.json
 # The ECO on each revision's release 1.1 final database into
 # build/replaywords/REVISION. It runs release 1.1's edit, repair rounds
 # and final scripts, copied and patched by eco/replaywords/scripts.patch
-# so that the cells and nets that it adds take names of their own. It runs
-# again only when the content of its inputs changes.
+# so that the cells and nets that it adds take names of their own, with
+# the area recovery of eco/replaywords/area.tcl between the repair rounds
+# and the final step. It runs again only when the content of its inputs
+# changes.
 REPLAYWORDS_SCRIPTS := eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl \
-  flow/etching_acd/eco.tcl eco/wordflags/round.patch eco/replaywords/scripts.patch \
+  flow/etching_acd/eco.tcl eco/wordflags/round.patch eco/replaywords/scripts.patch eco/replaywords/area.tcl \
   flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/lib/picture.py flow/etching_acd/setup.tcl \
   flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl flow/lib/sram_outputs.tcl
 
@@ -449,6 +451,7 @@ $(REPLAYWORDS)/$(1)/stamps/eco.done: $(REPLAYWORDS)/$(1)/stamps/eco.sha
 	cp eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl $(REPLAYWORDS)/$(1)/scripts/
 	patch -s -o - flow/etching_acd/eco.tcl eco/wordflags/round.patch > $(REPLAYWORDS)/$(1)/scripts/round.tcl
 	patch -p1 -s -d $(REPLAYWORDS)/$(1)/scripts < eco/replaywords/scripts.patch
+	cp eco/replaywords/area.tcl $(REPLAYWORDS)/$(1)/scripts/
 	cp $(WORDFLAGS)/$(1)/final.odb $(REPLAYWORDS)/$(1)/base.odb
 	@echo "replaywords $(1): ECO started"
 	@start=$$$$(date +%s); \
@@ -456,7 +459,7 @@ $(REPLAYWORDS)/$(1)/stamps/eco.done: $(REPLAYWORDS)/$(1)/stamps/eco.sha
 	  BASE=$(abspath $(WORDFLAGS)/$(1)) NETLIST=$(abspath $(REPLAYWORDS_SYNTH)) \
 	  CHAINS=$(abspath $(WORDFLAGS)/$(1)/reports/scan_chains.txt) SDC=$(abspath $(WORDFLAGS_SDC_$(1))) \
 	  DESIGN_TOP=etching_acd TMPDIR=/tmp PYTHON=$(PYTHON); \
-	for step in edit:eco.tcl:0 round1:round.tcl:1 round2:round.tcl:2 final:final.tcl:0; do \
+	for step in edit:eco.tcl:0 round1:round.tcl:1 round2:round.tcl:2 area:area.tcl:0 final:final.tcl:0; do \
 	  name=$$$${step%%:*}; script=$(REPLAYWORDS)/$(1)/scripts/$$$$(echo $$$$step | cut -d: -f2); \
 	  ECO_ROUND=$$$${step##*:} openroad -exit -no_splash $$$$script > $(REPLAYWORDS)/$(1)/logs/$$$$name.log 2>&1; status=$$$$?; \
 	  grep '^FLOW\|^cone_patch: [0-9]' $(REPLAYWORDS)/$(1)/logs/$$$$name.log | sed 's/^FLOW/replaywords $(1) '$$$$name':/'; \

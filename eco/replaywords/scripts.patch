@@ -1,6 +1,6 @@
 diff -ruN sa/cone_patch.py sb/cone_patch.py
---- sa/cone_patch.py	2026-12-24 22:58:45.275870748 +0000
-+++ sb/cone_patch.py	2026-12-25 03:50:05.314010514 +0000
+--- sa/cone_patch.py	2026-12-25 08:22:36.450125045 +0000
++++ sb/cone_patch.py	2026-12-25 08:22:36.474044965 +0000
 @@ -17,6 +17,7 @@
  import numpy
  
@@ -76,7 +76,7 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
  
  
  class Simulator:
-@@ -592,12 +641,68 @@
+@@ -592,12 +641,99 @@
      if changed_ports:
          sys.exit(f"cone_patch: FAIL output ports change: {' '.join(changed_ports)}")
  
@@ -144,11 +144,42 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
 +    log(f"fan-out of the changed registers: {checked} kept inputs proved, "
 +        f"{checker.counts['proved']} equal, {checker.counts['refuted']} refuted, "
 +        f"{checker.counts['undecided']} undecided")
++    # The clock stage splits a gate whose loads lie apart into copies with
++    # the same enable (flow/etching_acd/clock.tcl), which the new netlist
++    # does not have. Each copy is matched to the one gate of the layout with
++    # a namesake whose enable it has, since synthesis gives each enable one
++    # gate, and it takes that gate's new enable wherever that gate does.
++    # A gate of the layout with neither a namesake nor a copy's enable must
++    # have an enable that the new netlist's gates have.
++    gate_of_enable = {}
++    for name, (master, pins) in old.instances.items():
++        if "slgcp" in master and name in new.instances:
++            gate_of_enable.setdefault(old_sim.signature(pins["GATE"]), []).append(name)
++    new_enables = {new_sim.signature(pins["GATE"]) for master, pins in new.instances.values() if "slgcp" in master}
++    copy_of = {}
++    unnamed = 0
++    for name, (master, pins) in sorted(old.instances.items()):
++        if "slgcp" not in master or name in new.instances:
++            continue
++        enable = old_sim.signature(pins["GATE"])
++        originals = gate_of_enable.get(enable, [])
++        if len(originals) == 1:
++            copy_of[name] = originals[0]
++        elif not originals and enable in new_enables:
++            unnamed += 1
++        else:
++            sys.exit(f"cone_patch: FAIL clock gate {name} of the layout matches {len(originals)} named gates "
++                     "by its enable, and its enable is not one of the new netlist's")
++    copies = [(name, "GATE") for name, original in sorted(copy_of.items()) if (original, "GATE") in known]
++    changed.extend(copies)
++    known.update(copies)
++    log(f"clock gates of the layout without a namesake: {len(copy_of)} copies matched to their gates, "
++        f"{len(copies)} of them take a new enable; {unnamed} keep an enable of the new netlist")
 +    log(f"changed register, clock gate and macro inputs: {len(changed)}")
      for name, pin in changed:
          log(f"changed {name}/{pin}")
  
-@@ -671,7 +776,7 @@
+@@ -671,7 +807,7 @@
  
      def new_net(hint):
          counter["net"] += 1
@@ -157,7 +188,7 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
          new_nets.add(name)
          commands.append(f"wf_net {tcl(name)}")
          return name
-@@ -760,7 +865,7 @@
+@@ -760,7 +896,7 @@
                  if negated:
                      proven["complement"] += 1
                      counter["cell"] += 1
@@ -166,7 +197,7 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
                      output = new_net(net)
                      commands.append(f"wf_cell {tcl(cell)} sg13g2_inv_1")
                      new_cells.append(cell)
-@@ -772,7 +877,7 @@
+@@ -772,7 +908,7 @@
                      result = old_net
              else:
                  counter["cell"] += 1
@@ -175,7 +206,16 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
                  output = new_net(net)
                  connections = {}
                  for input_pin, input_net in pins.items():
-@@ -946,8 +1051,8 @@
+@@ -816,7 +952,7 @@
+     # changed inputs of kept registers and macros
+     rewired = []
+     for name, pin in changed:
+-        source = resolve(new.instances[name][1][pin])
++        source = resolve(new.instances[copy_of.get(name, name)][1][pin])
+         old_net = old.instances[name][1].get(pin)
+         rewired.append((name, pin, old_net, source))
+         if source.startswith("const:"):
+@@ -946,8 +1082,8 @@
          for start in range(0, len(users), 4):
              group = users[start:start + 4]
              counter["tie"] += 1
@@ -186,7 +226,7 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
              tie_commands.append(f"wf_net {tcl(net)}")
              tie_commands.append(f"wf_cell {tcl(cell)} {master}")
              tie_commands.append(f"wf_connect {tcl(cell)} {output} {tcl(net)}")
-@@ -1027,8 +1132,8 @@
+@@ -1027,8 +1163,8 @@
  
              source = min(flexible[net], key=preference)
              counter["split"] += 1
@@ -198,8 +238,8 @@ diff -ruN sa/cone_patch.py sb/cone_patch.py
              split_commands.append(f"wf_net {tcl(output)}")
              split_commands.append(f"wf_cell {tcl(buffer)} sg13g2_buf_2")
 diff -ruN sa/eco.tcl sb/eco.tcl
---- sa/eco.tcl	2026-12-24 22:58:45.271953407 +0000
-+++ sb/eco.tcl	2026-12-24 22:58:50.526046335 +0000
+--- sa/eco.tcl	2026-12-25 08:22:36.449482029 +0000
++++ sb/eco.tcl	2026-12-25 08:22:36.464712693 +0000
 @@ -1,4 +1,4 @@
 -# Etching-ACD release 1.1 ECO: decision words with their step's lock flags
 +# Etching-ACD release 1.2 ECO: REPLAY_WORDS taken in a replay's start clear
@@ -305,14 +345,25 @@ diff -ruN sa/eco.tcl sb/eco.tcl
  
  # Save the routed edit for the repair rounds, with the released cells and
 diff -ruN sa/final.tcl sb/final.tcl
---- sa/final.tcl	2026-12-24 22:58:45.276013045 +0000
-+++ sb/final.tcl	2026-12-24 22:58:50.526528509 +0000
-@@ -1,4 +1,4 @@
+--- sa/final.tcl	2026-12-25 08:22:36.450629871 +0000
++++ sb/final.tcl	2026-12-25 08:22:36.480868703 +0000
+@@ -1,13 +1,13 @@
 -# Etching-ACD release 1.1 ECO: count and write the final database
 +# Etching-ACD release 1.2 ECO: count and write the final database
  
  source $::env(FLOW)/lib/stage.tcl
  source $::env(FLOW)/lib/checks.tcl
+ source $::env(FLOW)/etching_acd/setup.tcl
+ 
+-# Read the repaired database with the tree built
++# Read the repaired database after its area recovery, with the tree built
+ set ::clock_tree_built 1
+ set build $::env(BUILD)
+-load_stage eco
++load_stage area
+ set block [ord::get_db_block]
+ set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+ source $build/reports/base_cells.tcl
 @@ -91,10 +91,10 @@
  lappend lines {*}$edit_lines
  lappend lines [format "%-28s %.3f" disturbed_pct $percent]
@@ -327,8 +378,8 @@ diff -ruN sa/final.tcl sb/final.tcl
  dict for {kind names} $lists {
    puts $report "$kind: [lsort -dictionary $names]"
 diff -ruN sa/round.tcl sb/round.tcl
---- sa/round.tcl	2026-12-24 22:58:45.279953407 +0000
-+++ sb/round.tcl	2026-12-24 22:58:50.526993501 +0000
+--- sa/round.tcl	2026-12-25 08:22:36.454356605 +0000
++++ sb/round.tcl	2026-12-25 08:22:36.465270469 +0000
 @@ -143,7 +143,7 @@
      set location [list [expr {[$box xCenter] / double($dbu)}] $y]
      # name the buffer and its net: without names the command crashed

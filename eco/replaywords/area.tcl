@@ -1,0 +1,327 @@
+# Etching-ACD release 1.2 ECO: area recovery after the repair rounds
+#
+# The edit and its repairs add standard-cell area, and the floorplan
+# keeps the routed utilization within 55 to 57% (*Etching-ACD
+# specification*, section *Floorplan*). Where the repaired database lies
+# above TARGET_PCT, this step takes combinational cells one drive strength
+# down, largest saving first, until it is back at the target:
+#
+# - no clock cell, no cell on a clock net and no driver of an SRAM input
+#   (whose slew limit is 0.6 ns) changes;
+# - the cell's output has at least SETUP_MIN_NS of setup slack in the
+#   function mode's case analysis, read on the last round's extraction,
+#   and still has after the change; a cell with no constrained path there
+#   is left as it is, since it serves only the test modes;
+# - with the test enables free, the output and the drivers of the inputs
+#   have at least HOLD_MIN_NS of hold slack, so that neither the smaller
+#   cell nor its lighter input load brings a hold path near its limit;
+# - the output's slew at the slow corner stays under SLEW_MAX_NS after the
+#   change, and no slew, capacitance or fanout limit is broken.
+#
+# Each smaller cell keeps its origin, so it lies inside its old footprint
+# and nothing moves. The nets on the changed cells are routed again, the
+# rows filled, and the stage is extracted in a session of its own. A
+# database at or under the target passes through unchanged. Worst setup
+# and hold slack must not fall below the round's own figures (or 0.1 and
+# 0.05 ns where those are higher); the step fails otherwise.
+
+source $::env(FLOW)/lib/stage.tcl
+source $::env(FLOW)/lib/checks.tcl
+source $::env(FLOW)/etching_acd/setup.tcl
+
+set TARGET_PCT 56.9
+set SETUP_MIN_NS 2.0
+set HOLD_MIN_NS 0.15
+set SLEW_MAX_NS 1.0
+
+set ::clock_tree_built 1
+set build $::env(BUILD)
+load_stage eco
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+detailed_route_set_default_via Via2_YX_wire
+foreach {layer adjustment} {Metal2 0.45 Metal3 0.30 Metal4 0.05 Metal5 0.05} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc cell_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $macros}]
+  return [list $cells $free]
+}
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+lassign [cell_area] area_before free
+set target [expr {$TARGET_PCT / 100.0 * $free}]
+set excess [expr {$area_before - $target}]
+puts [format "FLOW area before %.0f um2, %.3f%%, target %.0f um2 at %.1f%%" \
+  $area_before [expr {100.0 * $area_before / $free}] $target $TARGET_PCT]
+
+set changed {}
+set recovered 0.0
+if {$excess > 0} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.$corner.spef
+  }
+  set setup_before [sta::worst_slack -max]
+  set held [free_case_ports]
+  set hold_before [sta::worst_slack -min]
+  restore_case_ports $held
+  puts [format "FLOW area worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
+
+  # Combinational cells with a smaller drive of the same function
+  set families {buf inv nand2 nand2b nand3 nand3b nand4 nor2 nor2b nor3 nor4 and2 and3 and4 or2 or3 or4
+    a21o a21oi a22oi a221oi o21ai xnor2 xor2 mux2}
+  set sizes {16 8 4 2 1}
+  set dont_use [dict create]
+  foreach name $::dont_use_cells {
+    dict set dont_use $name 1
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_([a-z0-9]+)_([0-9]+)$} $master -> family size] || [lsearch -exact $families $family] < 0} {
+      continue
+    }
+    set smaller ""
+    foreach next [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end] {
+      set name sg13g2_${family}_$next
+      if {[[ord::get_db] findMaster $name] ne "NULL" && ![dict exists $dont_use $name]} {
+        set smaller $name
+        break
+      }
+    }
+    set name [$inst getName]
+    if {$smaller eq "" || [$inst isDoNotTouch] || [string match {*[\\\[\]]*} $name]} {
+      continue
+    }
+    set clock 0
+    set macro 0
+    set output ""
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set output [[$iterm getMTerm] getName]
+        foreach load [$net getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} {
+            set macro 1
+          }
+        }
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs $net
+      }
+    }
+    # SRAM inputs have a slew limit of 0.6 ns, and their drivers were sized for it
+    if {$clock || $macro || $output eq ""} {
+      continue
+    }
+    lappend candidates [list $name $master $smaller [expr {[master_area $master] - [master_area $smaller]}] $output $inputs]
+  }
+
+  # Setup slack in the function mode, hold slack with the test enables free
+  set setup [dict create]
+  foreach candidate $candidates {
+    lassign $candidate name master smaller gain output
+    set slack [get_property [get_pins $name/$output] slack_max]
+    if {[string is double -strict $slack] && $slack >= $SETUP_MIN_NS && $slack < 1e6} {
+      dict set setup $name $slack
+    }
+  }
+  set held [free_case_ports]
+  set chosen {}
+  foreach candidate $candidates {
+    lassign $candidate name master smaller gain output inputs
+    if {![dict exists $setup $name]} {
+      continue
+    }
+    set hold [get_property [get_pins $name/$output] slack_min]
+    foreach net $inputs {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set slack [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_min]
+          set hold [expr {min($hold, $slack)}]
+        }
+      }
+    }
+    if {$hold >= $HOLD_MIN_NS} {
+      lappend chosen [list {*}$candidate [dict get $setup $name]]
+    }
+  }
+  restore_case_ports $held
+  puts "FLOW area candidates [llength $candidates], [llength $chosen] with setup and hold slack to spare"
+
+  # Largest saving first, then most setup slack (lsort keeps the order of equals)
+  set chosen [lsort -real -decreasing -index 6 $chosen]
+  set chosen [lsort -real -decreasing -index 3 $chosen]
+  # Downsize until the target is met, then give back each cell that drives
+  # a net that breaks a slew, capacitance or fanout limit, and go on down
+  # the list while the target is not met
+  set drivers [dict create]
+  set next 0
+  while {$recovered < $excess && $next < [llength $chosen]} {
+    while {$recovered < $excess && $next < [llength $chosen]} {
+      lassign [lindex $chosen $next] name master smaller gain output
+      incr next
+      set cell [get_cells $name]
+      set pin [get_pins $name/$output]
+      replace_cell $cell $smaller
+      set slew [get_property $pin slew_max]
+      set slack [get_property $pin slack_max]
+      if {$slew > $SLEW_MAX_NS || $slack < $SETUP_MIN_NS} {
+        replace_cell $cell $master
+        continue
+      }
+      dict set drivers $name [list $name $master $smaller]
+      set recovered [expr {$recovered + $gain}]
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+/\S+)\s} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_name [get_cells -of_objects $driver]]
+        if {[dict exists $drivers $inst]} {
+          lassign [dict get $drivers $inst] name master smaller
+          replace_cell [get_cells $name] $master
+          set recovered [expr {$recovered - ([master_area $master] - [master_area $smaller])}]
+          dict unset drivers $inst
+          puts "FLOW area $name back to $master: $line"
+        }
+      }
+    }
+  }
+  set changed [dict values $drivers]
+  foreach entry $changed {
+    puts "area: downsized [join $entry { }]"
+  }
+  set setup_after [sta::worst_slack -max]
+  set held [free_case_ports]
+  set hold_after [sta::worst_slack -min]
+  restore_case_ports $held
+  puts [format "FLOW area %d cells downsized, %.0f um2, estimated worst setup %.3f ns, worst hold %.3f ns" \
+    [llength $changed] $recovered $setup_after $hold_after]
+  if {$recovered < $excess} {
+    puts [format "FLOW FAIL area: %.0f um2 recovered of the %.0f um2 over the target" $recovered $excess]
+    exit 1
+  }
+
+  # Route the nets on the changed cells again
+  remove_fillers
+  global_route -start_incremental
+  set nets [dict create]
+  foreach entry $changed {
+    foreach iterm [[$block findInst [lindex $entry 0]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "FLOW area nets unrouted [dict size $nets]"
+  global_route -end_incremental -congestion_report_file $build/reports/area_congestion.rpt
+  set route_args [list -verbose 1 -output_drc $build/reports/area_drc.rpt]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas -report_file $build/reports/area_antennas_$rounds.txt] > 0 && $rounds < 3} {
+    incr rounds
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route {*}$route_args
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  puts "FLOW area antenna rounds $rounds"
+}
+set antennas [check_antennas -report_file $build/reports/area_antennas.txt]
+save_stage area
+
+set markers 0
+if {[file exists $build/reports/area_drc.rpt]} {
+  set file [open $build/reports/area_drc.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+}
+
+lassign [cell_area] area_after free
+set lines [list [format "%-28s %d" area_cells_downsized [llength $changed]] \
+  [format "%-28s %.0f" area_recovered_um2 [expr {$area_before - $area_after}]] \
+  [format "%-28s %.3f" area_utilization_pct [expr {100.0 * $area_after / $free}]] \
+  [format "%-28s %d" area_router_markers $markers] \
+  [format "%-28s %d" area_antenna_violations $antennas]]
+set failed 0
+if {[llength $changed] > 0} {
+  # The changed database on a fresh extraction, in a session of its own
+  set ::env(EXTRACT_STAGE) area
+  file delete $build/area.extracted.tcl
+  exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -exit -no_splash \
+    $::env(FLOW)/etching_acd/extract.tcl >@ stdout 2>@ stderr
+  source $build/area.extracted.tcl
+  set after $::extracted
+  foreach corner {slow fast} {
+    foreach kind {setup hold} {
+      lappend lines [format "%-28s %.3f" area_${kind}_wns_${corner}_ns [dict get $after ${kind}_$corner]]
+    }
+  }
+  foreach kind {slew capacitance fanout} {
+    lappend lines [format "%-28s %d" area_${kind}_violations [dict get $after ${kind}_violations]]
+    incr failed [dict get $after ${kind}_violations]
+  }
+  set setup_now [expr {min([dict get $after setup_slow], [dict get $after setup_fast])}]
+  set hold_now [expr {min([dict get $after hold_slow], [dict get $after hold_fast])}]
+  if {$setup_now < min($setup_before, 0.1) || $hold_now < min($hold_before, 0.05)} {
+    puts [format "FLOW FAIL area: worst setup %.3f ns and hold %.3f ns after, %.3f and %.3f before" \
+      $setup_now $hold_now $setup_before $hold_before]
+    incr failed
+  }
+}
+foreach line $lines {
+  puts "FLOW $line"
+}
+write_stage_report area {*}$lines
+incr failed [check_stage area]
+incr failed [expr {$markers + $antennas}]
+if {$failed > 0} {
+  exit 1
+}
