@@ -1,8 +1,8 @@
 # Etching-ACD release 1.2 ECO: area recovery after the repair rounds
 #
-# The edit and its repairs add standard-cell area, and the floorplan
-# keeps the routed utilization within 55 to 57% (*Etching-ACD
-# specification*, section *Floorplan*). Where the repaired database lies
+# The edit and its repairs add standard-cell area, and the floorplan check
+# (scripts/check_floorplan.py) holds the routed utilization to 55 to 57%,
+# around the 56% of *Etching-ACD specification*, section *Floorplan*. Where the repaired database lies
 # above TARGET_PCT, this step takes combinational cells one drive strength
 # down, largest saving first, until it is back at the target:
 #
@@ -12,18 +12,20 @@
 #   function mode's case analysis, read on the last round's extraction,
 #   and still has after the change; a cell with no constrained path there
 #   is left as it is, since it serves only the test modes;
-# - with the test enables free, the output and the drivers of the inputs
-#   have at least HOLD_MIN_NS of hold slack, so that neither the smaller
-#   cell nor its lighter input load brings a hold path near its limit;
+# - with the test enables free, after the change, the output and the
+#   drivers of the inputs have at least HOLD_MIN_NS of hold slack, so that
+#   neither the smaller cell nor its lighter input load brings a hold path
+#   near its limit;
 # - the output's slew at the slow corner stays under SLEW_MAX_NS after the
 #   change, and no slew, capacitance or fanout limit is broken.
 #
 # Each smaller cell keeps its origin, so it lies inside its old footprint
 # and nothing moves. The nets on the changed cells are routed again, the
 # rows filled, and the stage is extracted in a session of its own. A
-# database at or under the target passes through unchanged. Worst setup
-# and hold slack must not fall below the round's own figures (or 0.1 and
-# 0.05 ns where those are higher); the step fails otherwise.
+# database at or under the target passes through unchanged. The worst
+# extracted setup and hold slack must not fall below the last round's
+# extracted figures (or 0.1 and 0.05 ns where those are higher), and no
+# slew, capacitance or fanout limit may be broken; the step fails otherwise.
 
 source $::env(FLOW)/lib/stage.tcl
 source $::env(FLOW)/lib/checks.tcl
@@ -80,14 +82,22 @@ puts [format "FLOW area before %.0f um2, %.3f%%, target %.0f um2 at %.1f%%" \
 set changed {}
 set recovered 0.0
 if {$excess > 0} {
+  # The last round's extraction, made again here if that round had
+  # nothing to repair and passed its database through unextracted
+  if {![file exists $build/eco.extracted.tcl] || [file mtime $build/eco.extracted.tcl] < [file mtime $build/eco.odb]} {
+    set ::env(EXTRACT_STAGE) eco
+    exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -exit -no_splash \
+      $::env(FLOW)/etching_acd/extract.tcl >@ stdout 2>@ stderr
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $build/eco.$corner.spef
   }
-  set setup_before [sta::worst_slack -max]
-  set held [free_case_ports]
-  set hold_before [sta::worst_slack -min]
-  restore_case_ports $held
-  puts [format "FLOW area worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
+  # Its figures, which the step's own extraction is held to
+  source $build/eco.extracted.tcl
+  set before $::extracted
+  set setup_before [expr {min([dict get $before setup_slow], [dict get $before setup_fast])}]
+  set hold_before [expr {min([dict get $before hold_slow], [dict get $before hold_fast])}]
+  puts [format "FLOW area extracted worst setup %.3f ns, worst hold %.3f ns before" $setup_before $hold_before]
 
   # Combinational cells with a smaller drive of the same function
   set families {buf inv nand2 nand2b nand3 nand3b nand4 nor2 nor2b nor3 nor4 and2 and3 and4 or2 or3 or4
@@ -145,49 +155,33 @@ if {$excess > 0} {
     lappend candidates [list $name $master $smaller [expr {[master_area $master] - [master_area $smaller]}] $output $inputs]
   }
 
-  # Setup slack in the function mode, hold slack with the test enables free
-  set setup [dict create]
+  # Setup slack in the function mode's case analysis. Freeing the test
+  # enables and setting them again left this session's setup timing wrong
+  # (a worst slack of -7.9 ns that a fresh session did not show), so the
+  # test enables are freed only once, for the hold check at the end.
+  set chosen {}
   foreach candidate $candidates {
     lassign $candidate name master smaller gain output
     set slack [get_property [get_pins $name/$output] slack_max]
     if {[string is double -strict $slack] && $slack >= $SETUP_MIN_NS && $slack < 1e6} {
-      dict set setup $name $slack
+      lappend chosen [list {*}$candidate $slack]
     }
   }
-  set held [free_case_ports]
-  set chosen {}
-  foreach candidate $candidates {
-    lassign $candidate name master smaller gain output inputs
-    if {![dict exists $setup $name]} {
-      continue
-    }
-    set hold [get_property [get_pins $name/$output] slack_min]
-    foreach net $inputs {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set slack [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_min]
-          set hold [expr {min($hold, $slack)}]
-        }
-      }
-    }
-    if {$hold >= $HOLD_MIN_NS} {
-      lappend chosen [list {*}$candidate [dict get $setup $name]]
-    }
-  }
-  restore_case_ports $held
-  puts "FLOW area candidates [llength $candidates], [llength $chosen] with setup and hold slack to spare"
+  puts "FLOW area candidates [llength $candidates], [llength $chosen] with setup slack to spare"
 
-  # Largest saving first, then most setup slack (lsort keeps the order of equals)
+  # Largest saving first, then most setup slack (lsort keeps the order of
+  # equals). Downsize until the target and a tenth more are met, for the
+  # cells that the hold check gives back, then give back each cell that
+  # drives a net that breaks a slew, capacitance or fanout limit, and go on
+  # down the list while the target is not met.
   set chosen [lsort -real -decreasing -index 6 $chosen]
   set chosen [lsort -real -decreasing -index 3 $chosen]
-  # Downsize until the target is met, then give back each cell that drives
-  # a net that breaks a slew, capacitance or fanout limit, and go on down
-  # the list while the target is not met
+  set aim [expr {1.1 * $excess}]
   set drivers [dict create]
   set next 0
-  while {$recovered < $excess && $next < [llength $chosen]} {
-    while {$recovered < $excess && $next < [llength $chosen]} {
-      lassign [lindex $chosen $next] name master smaller gain output
+  while {$recovered < $aim && $next < [llength $chosen]} {
+    while {$recovered < $aim && $next < [llength $chosen]} {
+      lassign [lindex $chosen $next] name master smaller gain output inputs
       incr next
       set cell [get_cells $name]
       set pin [get_pins $name/$output]
@@ -198,7 +192,7 @@ if {$excess > 0} {
         replace_cell $cell $master
         continue
       }
-      dict set drivers $name [list $name $master $smaller]
+      dict set drivers $name [list $name $master $smaller $output $inputs]
       set recovered [expr {$recovered + $gain}]
     }
     sta::redirect_string_begin
@@ -224,16 +218,37 @@ if {$excess > 0} {
       }
     }
   }
-  set changed [dict values $drivers]
+  set setup_after [sta::worst_slack -max]
+
+  # Hold with the test enables free: give back each cell whose output or
+  # whose inputs' drivers have less than HOLD_MIN_NS
+  set held [free_case_ports]
+  set hold_backs 0
+  dict for {inst entry} $drivers {
+    lassign $entry name master smaller output inputs
+    set hold [get_property [get_pins $name/$output] slack_min]
+    foreach net $inputs {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set slack [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_min]
+          set hold [expr {min($hold, $slack)}]
+        }
+      }
+    }
+    if {$hold < $HOLD_MIN_NS} {
+      replace_cell [get_cells $name] $master
+      set recovered [expr {$recovered - ([master_area $master] - [master_area $smaller])}]
+      dict unset drivers $inst
+      incr hold_backs
+    }
+  }
+  set hold_after [sta::worst_slack -min]
+  set changed [lmap entry [dict values $drivers] {lrange $entry 0 2}]
   foreach entry $changed {
     puts "area: downsized [join $entry { }]"
   }
-  set setup_after [sta::worst_slack -max]
-  set held [free_case_ports]
-  set hold_after [sta::worst_slack -min]
-  restore_case_ports $held
-  puts [format "FLOW area %d cells downsized, %.0f um2, estimated worst setup %.3f ns, worst hold %.3f ns" \
-    [llength $changed] $recovered $setup_after $hold_after]
+  puts [format "FLOW area %d cells downsized, %d given back for hold, %.0f um2, estimated worst setup %.3f ns, worst hold %.3f ns" \
+    [llength $changed] $hold_backs $recovered $setup_after $hold_after]
   if {$recovered < $excess} {
     puts [format "FLOW FAIL area: %.0f um2 recovered of the %.0f um2 over the target" $recovered $excess]
     exit 1
