@@ -430,13 +430,18 @@ replaywords-synth: $(REPLAYWORDS)/design.json
 # so that the cells and nets that it adds take names of their own, with
 # the area recovery of eco/replaywords/area.tcl between the repair rounds
 # and the final step. It runs again only when the content of its inputs
-# changes.
+# changes, and then from the first step whose own inputs changed
+# (eco/replaywords/eco_steps.sh).
+REPLAYWORDS_FLOW_FILES := flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/lib/picture.py \
+  flow/etching_acd/setup.tcl flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl flow/lib/sram_outputs.tcl
 REPLAYWORDS_SCRIPTS := eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl \
   flow/etching_acd/eco.tcl eco/wordflags/round.patch eco/replaywords/scripts.patch eco/replaywords/area.tcl \
-  flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/lib/picture.py flow/etching_acd/setup.tcl \
-  flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl flow/lib/sram_outputs.tcl
+  eco/replaywords/eco_steps.sh $(REPLAYWORDS_FLOW_FILES)
 
 define replaywords_eco
+REPLAYWORDS_EDIT_INPUTS_$(1) := $(WORDFLAGS)/$(1)/final.odb $(WORDFLAGS)/$(1)/final.slow.spef $(WORDFLAGS)/$(1)/final.fast.spef \
+  $(REPLAYWORDS_SYNTH) $(WORDFLAGS)/$(1)/reports/scan_chains.txt $(WORDFLAGS_SDC_$(1)) $(REPLAYWORDS_FLOW_FILES)
+
 $(REPLAYWORDS)/$(1)/stamps/eco.sha: $(WORDFLAGS)/$(1)/stamps/eco.done replaywords-synth FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(WORDFLAGS)/$(1)/final.odb $(WORDFLAGS)/$(1)/final.slow.spef $(WORDFLAGS)/$(1)/final.fast.spef \
@@ -459,13 +464,8 @@ $(REPLAYWORDS)/$(1)/stamps/eco.done: $(REPLAYWORDS)/$(1)/stamps/eco.sha
 	  BASE=$(abspath $(WORDFLAGS)/$(1)) NETLIST=$(abspath $(REPLAYWORDS_SYNTH)) \
 	  CHAINS=$(abspath $(WORDFLAGS)/$(1)/reports/scan_chains.txt) SDC=$(abspath $(WORDFLAGS_SDC_$(1))) \
 	  DESIGN_TOP=etching_acd TMPDIR=/tmp PYTHON=$(PYTHON); \
-	for step in edit:eco.tcl:0 round1:round.tcl:1 round2:round.tcl:2 area:area.tcl:0 final:final.tcl:0; do \
-	  name=$$$${step%%:*}; script=$(REPLAYWORDS)/$(1)/scripts/$$$$(echo $$$$step | cut -d: -f2); \
-	  ECO_ROUND=$$$${step##*:} openroad -exit -no_splash $$$$script > $(REPLAYWORDS)/$(1)/logs/$$$$name.log 2>&1; status=$$$$?; \
-	  grep '^FLOW\|^cone_patch: [0-9]' $(REPLAYWORDS)/$(1)/logs/$$$$name.log | sed 's/^FLOW/replaywords $(1) '$$$$name':/'; \
-	  echo "replaywords $(1): $$$$name exit $$$$status"; \
-	  [ $$$$status -eq 0 ] || break; \
-	done; \
+	eco/replaywords/eco_steps.sh "replaywords $(1)" $(abspath $(REPLAYWORDS)/$(1)) $(abspath $(REPLAYWORDS)/$(1)/scripts) \
+	  $$(REPLAYWORDS_EDIT_INPUTS_$(1)); status=$$$$?; \
 	echo "replaywords $(1): ECO took $$$$(( $$$$(date +%s) - start )) s, exit $$$$status"; \
 	exit $$$$status
 	@touch $$@

@@ -155,10 +155,8 @@ if {$excess > 0} {
     lappend candidates [list $name $master $smaller [expr {[master_area $master] - [master_area $smaller]}] $output $inputs]
   }
 
-  # Setup slack in the function mode's case analysis. Freeing the test
-  # enables and setting them again left this session's setup timing wrong
-  # (a worst slack of -7.9 ns that a fresh session did not show), so the
-  # test enables are freed only once, for the hold check at the end.
+  # Setup slack in the function mode's case analysis; the test enables are
+  # freed only at the end, for the hold check after the change
   set chosen {}
   foreach candidate $candidates {
     lassign $candidate name master smaller gain output
@@ -218,7 +216,10 @@ if {$excess > 0} {
       }
     }
   }
-  set setup_after [sta::worst_slack -max]
+  # No worst setup slack is read here: after a few hundred changes in one
+  # session, OpenSTA's worst slack read -7.1 ns while report_checks in the
+  # same session, and a fresh session, read +0.110 ns (run replaywords-2).
+  # The step's own extraction judges the result.
 
   # Hold with the test enables free: give back each cell whose output or
   # whose inputs' drivers have less than HOLD_MIN_NS
@@ -242,13 +243,12 @@ if {$excess > 0} {
       incr hold_backs
     }
   }
-  set hold_after [sta::worst_slack -min]
   set changed [lmap entry [dict values $drivers] {lrange $entry 0 2}]
   foreach entry $changed {
     puts "area: downsized [join $entry { }]"
   }
-  puts [format "FLOW area %d cells downsized, %d given back for hold, %.0f um2, estimated worst setup %.3f ns, worst hold %.3f ns" \
-    [llength $changed] $hold_backs $recovered $setup_after $hold_after]
+  puts [format "FLOW area %d cells downsized, %d given back for hold, %.0f um2" \
+    [llength $changed] $hold_backs $recovered]
   if {$recovered < $excess} {
     puts [format "FLOW FAIL area: %.0f um2 recovered of the %.0f um2 over the target" $recovered $excess]
     exit 1
