@@ -49,7 +49,9 @@ ECO
 ``build/replaywords/base`` and ``build/replaywords/revb``. It is release 1.1's ECO (*Release
 1.1*, section *ECO*): the patched copy is synthesized by the flow's own synthesis stage into
 ``build/replaywords/synth/synth.v``, and the edit, the two repair rounds and the final stage run
-from copies of release 1.1's scripts with ``eco/replaywords/scripts.patch`` applied. The patch
+from copies of release 1.1's scripts with ``eco/replaywords/scripts.patch`` applied, with an
+area step of its own before the final stage (below). Each step saves its database, and
+``eco/replaywords/eco_steps.sh`` goes on from the first step whose script or inputs changed. The patch
 gives the cells, nets, diodes and fill that the ECO adds names of their own, apart from those of
 release 1.1, and changes the titles and labels of its log and report. It also changes three
 things in the patch finder (``cone_patch.py``), because the change of the last-fold comparison
@@ -63,8 +65,34 @@ is true in none of release 1.1's random patterns (run replaywords-1):
 * A clock gate takes the new enable of the gate of the same name in the new netlist. In release
   1.2 this rewires the enables of the sample buffer's step and capture gates, which depend on
   ``misr_stop``.
+* The clock stage splits a gate whose loads lie apart into copies with the same enable
+  (``clock_gate_copy_N``), which the new netlist does not have. Each copy is matched to the one
+  gate with a namesake whose enable it has, since synthesis gives each enable one gate, and takes
+  that gate's new enable with it. A gate with neither a namesake nor a match must keep an enable
+  that the new netlist has, or the finder fails. In release 1.2 this rewires four copies of the
+  step and capture gates, 50 inputs in all.
 
 Since no register is added, the scan chains stay as release 1.1's ECO wrote them.
+
+The edit and its repair rounds add about 700 um2 of cells, which left both revisions over the
+floorplan check's 57.0% (57.01% and 57.04%, run replaywords-2). A step of its own,
+``eco/replaywords/area.tcl``, runs between the repair rounds and the final step. Where the
+database lies above 56.9%, it takes combinational cells one drive strength down, largest saving
+first, until it is back at 56.9%:
+
+* no clock cell, cell on a clock net or driver of an SRAM input changes;
+* the cell's output keeps at least 2 ns of setup slack in the function mode, before and after
+  the change, on the last round's extraction, and a cell with no constrained path in that mode
+  is left alone;
+* with the test enables free, the output and the drivers of the inputs keep at least 0.15 ns of
+  hold slack after the change, or the cell is given back;
+* the output's slew stays under 1 ns at the slow corner, and a cell that drives a net over a
+  slew, capacitance or fanout limit is given back.
+
+A smaller cell keeps its origin, so it lies inside its old footprint and nothing moves. The nets
+on the changed cells are routed again and the rows filled. The step fails if its own extraction
+reads less setup or hold slack than the last round's (or than 0.1 and 0.05 ns where those are
+higher), or any slew, capacitance or fanout miss.
 
 No clock cell is added, moved or resized. The script fails if one is, and so does the
 ``[frozen]`` check.
@@ -96,6 +124,8 @@ Status
 ------
 
 The patched copy passes its bench, coverage, mutants and control unit tests, and
-``replay_words`` and ``replay_rewrite`` fail on the RTL of release 1.1 (run replaywords-1). The
-ECO and the sign-off of both configurations have not yet run to their end, so release 1.2 is
-not signed off.
+``replay_words`` and ``replay_rewrite`` fail on the RTL of release 1.1 (run replaywords-1).
+The ECO's first run to its end (run replaywords-2) failed equivalence, since the clock gate
+copies kept their old enables, and left both revisions over 57.0% utilization; both are mended
+as above. The mended ECO and the sign-off of both configurations have not yet run to their end,
+so release 1.2 is not signed off.

@@ -643,3 +643,15 @@ step drew of the base revision and of revision B in run signoff-10.
      - -
      - -
      - replaywords-1.rst
+   * - replaywords-2
+     - 4b485a6, then 12dede6 to 59787d6
+     - release 1.2's ECO to its end on both revisions: equivalence failed on the base revision
+       (gate copies left on their old enables) and both revisions over 57.0% utilization; both
+       mended, the mended ECO started again and not finished
+     - +0.188, +0.110 (flow's extraction; base, revision B)
+     - 0.000
+     - +0.050 (fast, flow's extraction)
+     - 0
+     - 0
+     - 1,035,503 and 1,035,953 (57.01%, 57.04%)
+     - replaywords-2.rst
