@@ -31,13 +31,17 @@ BITS = 2600
 # Decisions must be right for this many bits in a row to count as acquired
 CLEAN_BITS = 500
 
-# Desired and neighbor pairs of make_cases.py: (bit rate, ppm, carrier Hz, amplitude)
+# Desired and neighbor pairs: (bit rate, ppm, carrier Hz, amplitude). The first four are those
+# of make_cases.py and are run by default; the others are taken with --pairs.
 PAIRS = {
     "29.2/29.2": ((29.2e6, 50.0, 7e6, 5000.0), (29.2e6, -30.0, -7e6, 5000.0)),
     "29.2/14.6": ((29.2e6, 50.0, 10e6, 5000.0), (14.6e6, -30.0, -10e6, 5000.0)),
     "14.4/29.3": ((14.4e6, 20.0, 11e6, 5000.0), (29.3e6, -40.0, -11e6, 4000.0)),
     "25.0/7.5": ((25.0e6, -20.0, 9e6, 5000.0), (7.5e6, 60.0, -9e6, 5000.0)),
+    "20.0/10.0": ((20.0e6, 30.0, 7e6, 2500.0), (10.0e6, -30.0, -7e6, 5000.0)),
+    "10.0/20.0": ((10.0e6, 30.0, 7e6, 2500.0), (20.0e6, -30.0, -7e6, 5000.0)),
 }
+DEFAULT_PAIRS = ("29.2/29.2", "29.2/14.6", "14.4/29.3", "25.0/7.5")
 NEIGHBOR_SEEDS = (19, 20, 21, 22)
 NEIGHBOR_BITS = 3000
 
@@ -105,7 +109,7 @@ def configure_desired(top, rate, carrier, amplitude):
 
 def desired_alone(job):
     """Bits to acquire a clean desired signal with its carrier off CARRIER_FREQ."""
-    rate, offset, seed = job
+    rate, offset, seed, bits = job
     started = time.time()
     samples_per_bit = channel.SAMPLE_RATE / rate
     source = channel.Channel(seed=seed)
@@ -114,7 +118,7 @@ def desired_alone(job):
     delay = float(generator.uniform(0.0, 1.0))
     signal = source.add(channel.Signal(bit_rate=rate, ppm=PPM, carrier=CARRIER + offset * rate,
                                        phase=phase, delay=delay, amplitude=AMPLITUDE))
-    samples = to_words(*source.samples(int(BITS * samples_per_bit)))
+    samples = to_words(*source.samples(int(bits * samples_per_bit)))
 
     # set the desired tracker for the nominal carrier, keep the neighbor tracker unlocked
     top = etching_acd.EtchingAcd(4)
@@ -254,13 +258,15 @@ def span(values):
 
 
 def summarize_alone(results):
+    offsets = sorted({abs(r["offset"]) for r in results})
+    rates = [rate for rate in RATES if any(r["rate"] == rate for r in results)]
     for key, title in (("acquired", "Bits after the clear"), ("word", "Main words at the ports")):
         print("\n%s to the first of %d right decisions in a row, over seeds and both signs"
               % (title, CLEAN_BITS), flush=True)
-        print("offset " + "".join("%26s" % ("%.2f Mbit/s" % (rate / 1e6)) for rate in RATES))
-        for offset in OFFSETS:
+        print("offset " + "".join("%26s" % ("%.2f Mbit/s" % (rate / 1e6)) for rate in rates))
+        for offset in offsets:
             cells = []
-            for rate in RATES:
+            for rate in rates:
                 group = [r for r in results if r["rate"] == rate and abs(r["offset"]) == offset]
                 acquired = [r[key] for r in group if r[key] is not None]
                 missed = len(group) - len(acquired)
@@ -274,22 +280,44 @@ def summarize_alone(results):
             print("%5.1f%% " % (offset * 100) + "".join(cells), flush=True)
 
     print("\nRuns acquired by bit 20 and by bit 100", flush=True)
-    print("offset " + "".join("%26s" % ("%.2f Mbit/s" % (rate / 1e6)) for rate in RATES))
-    for offset in OFFSETS:
+    print("offset " + "".join("%26s" % ("%.2f Mbit/s" % (rate / 1e6)) for rate in rates))
+    for offset in offsets:
         cells = []
-        for rate in RATES:
+        for rate in rates:
             group = [r["acquired"] for r in results
                      if r["rate"] == rate and abs(r["offset"]) == offset]
             early = [sum(bit is not None and bit <= limit for bit in group) for limit in (20, 100)]
             cells.append("%26s" % ("%d and %d of %d" % (early[0], early[1], len(group))))
         print("%5.1f%% " % (offset * 100) + "".join(cells), flush=True)
 
+    print("\nBits after the clear to acquisition over all rates, seeds and both signs:"
+          " share of starts acquired by then", flush=True)
+    for offset in offsets:
+        group = [r for r in results if abs(r["offset"]) == offset]
+        acquired = sorted(r["acquired"] for r in group if r["acquired"] is not None)
+        missed = len(group) - len(acquired)
+        if not acquired:
+            print("%5.1f%%  %d starts, none acquired" % (offset * 100, len(group)), flush=True)
+            continue
+        shares = []
+        for share in (0.5, 0.9, 0.95, 0.99):
+            needed = int(math.ceil(share * len(group)))
+            shares.append("%.0f%% by %s" % (share * 100, "%d" % acquired[needed - 1]
+                                             if needed <= len(acquired) else "-"))
+        print("%5.1f%%  %d starts: %s, %s" % (
+            offset * 100, len(group), ", ".join(shares),
+            "all by %d" % acquired[-1] if not missed else
+            "the acquired ones by %d, %d not acquired by bit %d" % (
+                acquired[-1], missed, min(r["limit"] for r in group if r["acquired"] is None))),
+            flush=True)
+
 
 def summarize_neighbor(results):
     print("\nDesired bits from the neighbor lock flag's rise to %d right decisions in a row"
           % CLEAN_BITS, flush=True)
+    names = [name for name in PAIRS if any(r["pair"] == name for r in results)]
     for arrives in (False, True):
-        for name in PAIRS:
+        for name in names:
             group = [r for r in results if r["pair"] == name and r["arrives"] == arrives]
             rises = [r["rise"] for r in group if r["rise"] is not None]
             counts = [r["rises"] for r in group]
@@ -312,13 +340,32 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", choices=("alone", "neighbor"))
+    parser.add_argument("--seeds", type=int, default=len(SEEDS),
+                        help="seeds a point: 1 to N alone, 19 to 18 + N with a neighbor")
+    parser.add_argument("--offsets", default=",".join("%g" % (o * 100) for o in OFFSETS),
+                        help="carrier offsets alone, in percent of the bit rate")
+    parser.add_argument("--rates", default=",".join("%g" % (r / 1e6) for r in RATES),
+                        help="bit rates alone, in Mbit/s, of: "
+                        + ", ".join("%g" % (r / 1e6) for r in RATES))
+    parser.add_argument("--bits", type=int, default=BITS, help="desired bits a run alone")
+    parser.add_argument("--pairs", default=",".join(DEFAULT_PAIRS),
+                        help="rate pairs with a neighbor, of: " + ", ".join(PAIRS))
     args = parser.parse_args()
+    offsets = [float(text) / 100 for text in args.offsets.split(",")]
+    rates = [rate for rate in RATES if "%g" % (rate / 1e6) in args.rates.split(",")]
+    pairs = args.pairs.split(",")
+    unknown = [name for name in pairs if name not in PAIRS]
+    if len(rates) != len(args.rates.split(",")):
+        parser.error("--rates takes only: " + ", ".join("%g" % (r / 1e6) for r in RATES))
+    if unknown or args.seeds < 1:
+        parser.error("unknown pair %s" % ", ".join(unknown) if unknown else "--seeds below 1")
     started = time.time()
 
     # longest runs first, so that the pool ends together
-    alone = [(rate, sign * offset, seed) for rate in RATES for offset in OFFSETS
-             for sign in (1, -1) for seed in SEEDS]
-    neighbor = [(name, seed, arrives) for name in PAIRS for seed in NEIGHBOR_SEEDS
+    alone = [(rate, sign * offset, seed, args.bits) for rate in rates for offset in offsets
+             for sign in (1, -1) for seed in range(1, args.seeds + 1)]
+    neighbor = [(name, seed, arrives) for name in pairs
+                for seed in range(NEIGHBOR_SEEDS[0], NEIGHBOR_SEEDS[0] + args.seeds)
                 for arrives in (False, True)]
     jobs = []
     if args.only != "neighbor":
