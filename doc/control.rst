@@ -289,11 +289,11 @@ Unit configuration
 ------------------
 
 The register block stores the unit fields and drives each one to its unit on a port of its own.
-A field takes effect in the unit from the clock edge after the write, and the fields of one
-register change together. Change the configuration only while the datapath is stopped
-(``CTRL.RUN`` at 0 and no replay busy) if you need results that the model reproduces. What the
-fields mean is given in *Signal trackers*, *Joint detector* and *Neighbor canceller and sample
-buffer*.
+A field takes effect in the unit from the clock edge after the write (``CANCEL_DELAY`` one edge
+later), and the fields of one register change together. Change the configuration only while the
+datapath is stopped (``CTRL.RUN`` at 0 and no replay busy) if you need results that the model
+reproduces. What the fields mean is given in *Signal trackers*, *Joint detector* and *Neighbor
+canceller and sample buffer*.
 
 .. list-table:: Tracker configuration (desired at 0x040, neighbor at 0x060, offsets from there)
    :header-rows: 1
@@ -523,7 +523,8 @@ Concurrent requests
      - No clear of its own. The clear at the end of the replay serves, and live samples enter
        from the next cycle.
    * - A configuration write while the datapath runs
-     - The unit uses the new value from the next cycle, in the middle of whatever it was doing.
+     - The unit uses the new value from the next cycle (``CANCEL_DELAY`` one edge later), in the
+       middle of whatever it was doing.
    * - A write to ``MEM_ADDR`` and the increment after ``MEM_DATA``
      - They cannot meet, because the bridge carries one access at a time.
    * - A word produced while the FIFO is full, in live operation, even if a word leaves in the

@@ -482,8 +482,8 @@ line's fill against ``CANCEL_DELAY``, which saturates and cannot run away.
      - A ``CANCEL_DELAY`` write reaches the delay line one cycle later than *Control and
        registers* says for configuration writes (strobe in cycle t, the delay line's value in
        t + 2). This is not caused by the change.
-     - None in release 1.2, whose change is limited to the replay count. It is listed in the
-       README's weaknesses.
+     - None in release 1.2, whose change is limited to the replay count. *Unit configuration*
+       and *Concurrent requests* now give ``CANCEL_DELAY`` its edge.
      - none
 
 Review of release 1.0

@@ -254,33 +254,41 @@ With the gains of *Choosing the gains* the loop pulls in a carrier up to about 0
 rate away from ``CARRIER_FREQ``, but quickly only up to about 0.3%. Set ``CARRIER_FREQ`` within
 0.3% of the bit rate of the signal's carrier (88 kHz at 29.2 Mbit/s). The table gives the
 desired bits from a clear until the decisions are right for 500 bits in a row, from the
-reference model with a clean desired signal alone at 0.92 to 29.2 Mbit/s (run acquisition-1).
-Each offset was run from 40 starts, which differ in bit rate, carrier phase, pulse timing and
-the sign of the offset. At the ports the words decided on the delay line's zeros come first, up
-to 10 of them at 29.2 Mbit/s.
+reference model with a clean desired signal alone. The starts differ in bit rate, carrier
+phase, pulse timing and the sign of the offset. The figures are the spread of the starts that
+were run, not limits: the times have a long tail, and more starts find later ones. At the ports
+the words decided on the delay line's zeros come first, up to 10 of them at 29.2 Mbit/s.
 
-.. list-table:: Acquisition of a clean signal after a clear
+.. list-table:: Acquisition of a clean signal after a clear, spread of the starts run
    :header-rows: 1
 
    * - Carrier off ``CARRIER_FREQ``
      - Bits to acquire
    * - 0.1%, 0.2% and 0.3% of the bit rate
-     - at most 20 in 78 of 120 starts, at most 100 in 107, and at most 257 in all
+     - at most 20 in 527 of 816 starts at 3.65 to 29.2 Mbit/s, at most 138 in 90% of them, at
+       most 332 in 99%, and 561 in the latest (run acquisition-2); at 0.92 Mbit/s at most 193
+       in 24 starts (run acquisition-1)
    * - 0.5%
-     - 189 to 1,186
+     - at most 512 in half of 328 starts at 0.92 to 29.2 Mbit/s, at most 1,025 in 90%, at most
+       1,526 in 99%, and 1,821 in the latest, at 29.2 Mbit/s (run acquisition-2)
    * - 0.7%
-     - 683 to 1,931 in 32 starts, and more than 2,050 in 8 (7 of them at 29.2 Mbit/s)
+     - 683 to 1,931 in 32 of 40 starts, and more than 2,050 in 8 (7 of them at 29.2 Mbit/s; run
+       acquisition-1)
    * - 1%
-     - more than 2,050 in every start
+     - more than 2,050 in each of 40 starts (run acquisition-1)
 
 When the neighbor lock flag rises, the canceller starts to subtract the neighbor and the detector
-takes in the neighbor's term. In the same run, with clean signals at the rate pairs of the
-testbench cases, the desired decisions were right from the rise on when the two bit rates
-differed (29.2 and 14.6, 14.4 and 29.3, 25.0 and 7.5 Mbit/s), whether the neighbor was there
-from the clear or arrived later. With both signals at 29.2 Mbit/s and 14 MHz apart, they were
-right for 500 bits in a row from at most 264 bits after the rise, with up to 10 errors in all
-after it. The flag rose 40 to 1,017 desired bits after the clear or the neighbor's arrival, and
-up to 26 desired bits were wrong before it.
+takes in the neighbor's term. The model was run with clean signals at the rate pairs of the
+testbench cases (29.2 and 14.6, 14.4 and 29.3, 25.0 and 7.5 Mbit/s, and both at 29.2), and at
+20 and 10 Mbit/s both ways with the neighbor at twice the desired amplitude, 14 MHz apart, each
+pair from 12 starts with the neighbor there from the clear and 12 with it arriving later (run
+acquisition-2). When the two bit rates differed, the desired decisions were right for 500 bits
+in a row from at most 28 bits after the rise, with up to 5 errors after it, and in 116 of the
+120 starts from the rise on. With both signals at 29.2 Mbit/s and 14 MHz apart, they were
+right for 500 bits in a row from at most 305 bits after the rise, with up to 10 errors after
+it, the latest 2,596 bits after the rise. The flag rose 31 to 1,194 desired bits after the
+clear or the neighbor's arrival, and up to 63 desired bits were wrong before it. These too are
+the spread of the starts run, not limits.
 
 Timing loop
 ~~~~~~~~~~~

@@ -131,6 +131,19 @@ step drew of the base revision and of revision B in run signoff-10.
      - up to 0.3% of the bit rate off ``CARRIER_FREQ`` at most 257 bits, 0.5% 189 to 1,186, 1%
        not within 2,050; settled at most 264 bits after the flag's rise, 1,311 s;
        acquisition-1.rst
+   * - acquisition-2
+     - 44482a9
+     - reference model: acquisition over 816 starts at 0.1% to 0.3% and 328 at 0.5%, and the
+       desired decisions after the neighbor lock flag rises at six rate pairs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.1% to 0.3%: 99% by 332 bits, latest 561; 0.5%: 99% by 1,526, latest 1,821; settled at
+       most 28 bits after the rise at differing rates and 305 at equal rates, 3,826 s;
+       acquisition-2.rst
    * - cts-1
      - e91243e
      - scan chains and clock trees
