@@ -275,11 +275,63 @@ if {$excess > 0} {
   global_route -end_incremental -congestion_report_file $build/reports/area_congestion.rpt
   set route_args [list -verbose 1 -output_drc $build/reports/area_drc.rpt]
   detailed_route {*}$route_args
+  # a diode beside each violating gate, in a free place, as the repair rounds
+  # place them: the router's repair_antennas crashes on the edited database
+  # (Signal 11 in RepairAntennas::setDiodeLoc)
+  source $::env(ECO)/place.tcl
   set rounds 0
+  set diodes 0
   while {[check_antennas -report_file $build/reports/area_antennas_$rounds.txt] > 0 && $rounds < 3} {
+    set gates {}
+    set gate ""
+    set file [open $build/reports/area_antennas_$rounds.txt]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> name pin]} {
+        set gate [list $name $pin]
+      } elseif {[string match "*(VIOLATED)*" $line] && $gate ne ""} {
+        lappend gates $gate
+      }
+    }
+    close $file
+    if {[llength $gates] == 0} {
+      error "area: check_antennas counts violations that its report does not name"
+    }
     incr rounds
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_route -start_incremental
+    foreach gate [lsort -unique $gates] {
+      lassign $gate name pin
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "area: the antenna report names $name, which the database does not hold"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      incr diodes
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] replaywords_area_antenna_$diodes]
+      [$diode findITerm A] connect $net
+      $diode setPlacementStatus PLACED
+      lassign [$inst getLocation] x y
+      settle $diode $x $y
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "FLOW area antenna round $rounds: [llength [lsort -unique $gates]] diodes"
+    global_route -end_incremental
     detailed_route {*}$route_args
+  }
+  # the legalizer learns the diodes, every cell locked, before the fill
+  if {$diodes > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
