@@ -304,12 +304,21 @@ if {$excess > 0} {
       if {$inst eq "NULL"} {
         error "area: the antenna report names $name, which the database does not hold"
       }
-      set net [[$inst findITerm $pin] getNet]
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
       incr diodes
       set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] replaywords_area_antenna_$diodes]
       [$diode findITerm A] connect $net
       $diode setPlacementStatus PLACED
-      lassign [$inst getLocation] x y
+      if {[[$inst getMaster] isBlock]} {
+        # an SRAM input: beside the pin, on the macro's edge, since rows may lie
+        # nowhere near the macro's origin
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [$inst getLocation] x y
+      }
       settle $diode $x $y
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
