@@ -12,6 +12,9 @@
 #   function mode's case analysis, read on the last round's extraction,
 #   and still has after the change; a cell with no constrained path there
 #   is left as it is, since it serves only the test modes;
+# - the drivers of its inputs have at least SETUP_MIN_NS too, or no
+#   constrained path, since their nets are routed again and their loads
+#   change; a cell on a net from an input port is left as it is;
 # - with the test enables free, after the change, the output and the
 #   drivers of the inputs have at least HOLD_MIN_NS of hold slack, so that
 #   neither the smaller cell nor its lighter input load brings a hold path
@@ -164,9 +167,29 @@ if {$excess > 0} {
   # freed only at the end, for the hold check after the change
   set chosen {}
   foreach candidate $candidates {
-    lassign $candidate name master smaller gain output
+    lassign $candidate name master smaller gain output inputs
     set slack [get_property [get_pins $name/$output] slack_max]
-    if {[string is double -strict $slack] && $slack >= $SETUP_MIN_NS && $slack < 1e6} {
+    if {![string is double -strict $slack] || $slack < $SETUP_MIN_NS || $slack >= 1e6} {
+      continue
+    }
+    # The input nets are routed again too, which changes their drivers'
+    # loads, so their drivers need the same slack to spare; an input port
+    # is not taken
+    set spare 1
+    foreach net $inputs {
+      if {[llength [$net getBTerms]] > 0} {
+        set spare 0
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+          if {[string is double -strict $driver] && $driver < $SETUP_MIN_NS} {
+            set spare 0
+          }
+        }
+      }
+    }
+    if {$spare} {
       lappend chosen [list {*}$candidate $slack]
     }
   }
