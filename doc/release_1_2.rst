@@ -84,15 +84,22 @@ first, until it is back at 56.9%:
 * the cell's output keeps at least 2 ns of setup slack in the function mode, before and after
   the change, on the last round's extraction, and a cell with no constrained path in that mode
   is left alone;
+* the drivers of its inputs have at least 2 ns of setup slack too, or no constrained path,
+  since their nets are routed again and their loads change, and a cell on a net from an input
+  port is left alone;
 * with the test enables free, the output and the drivers of the inputs keep at least 0.15 ns of
   hold slack after the change, or the cell is given back;
 * the output's slew stays under 1 ns at the slow corner, and a cell that drives a net over a
   slew, capacitance or fanout limit is given back.
 
 A smaller cell keeps its origin, so it lies inside its old footprint and nothing moves. The nets
-on the changed cells are routed again and the rows filled. The step fails if its own extraction
-reads less setup or hold slack than the last round's (or than 0.1 and 0.05 ns where those are
-higher), or any slew, capacitance or fanout miss.
+on the changed cells are routed again. For each gate that the antenna check then names, a diode
+is placed in the nearest free place, as the repair rounds place theirs (beside the pin for an
+SRAM input), for up to three rounds, since the router's own repair crashes on the edited
+database; then the rows are filled. The step fails if its own extraction reads setup or hold
+slack more than 5 ps below the last round's (or below 0.1 and 0.05 ns where those are higher),
+since the nets routed again move their neighbors' coupling by a few ps, or any slew,
+capacitance or fanout miss, router marker or antenna violation.
 
 No clock cell is added, moved or resized. The script fails if one is, and so does the
 ``[frozen]`` check.

@@ -26,13 +26,15 @@
 # and nothing moves. The nets on the changed cells are routed again, the
 # rows filled, and the stage is extracted in a session of its own. A
 # database at or under the target passes through unchanged. The worst
-# extracted setup and hold slack must not fall below the last round's
-# extracted figures (or 0.1 and 0.05 ns where those are higher) by more than
-# REROUTE_NS, and no slew, capacitance or fanout limit may be broken; the
-# step fails otherwise. REROUTE_NS allows for the nets routed again, which
-# move the coupling of their neighbors' paths by a few ps: on revision B the
-# worst hold at fast went from 0.0505 to 0.0499 ns on a path that the step
-# did not choose (run replaywords-3).
+# extracted setup and hold slack must each stay at or above the last round's
+# figure or 0.05 ns, whichever is lower, less REROUTE_NS; 0.05 ns is the
+# margin under which a repair round repairs setup or hold, so the step leaves
+# nothing that a round would take up. REROUTE_NS allows for the routing,
+# which moves wires of nearby nets too and with them the coupling of paths
+# that the step did not choose: on revision B the worst hold at fast went from
+# 0.0505 to 0.0499 ns, and on the base revision the net of the worst setup
+# path, none of whose cells changed, gained 15 fF (run replaywords-3). No
+# slew, capacitance or fanout limit may be broken; the step fails otherwise.
 
 source $::env(FLOW)/lib/stage.tcl
 source $::env(FLOW)/lib/checks.tcl
@@ -414,7 +416,7 @@ if {[llength $changed] > 0} {
   }
   set setup_now [expr {min([dict get $after setup_slow], [dict get $after setup_fast])}]
   set hold_now [expr {min([dict get $after hold_slow], [dict get $after hold_fast])}]
-  if {$setup_now < min($setup_before, 0.1) - $REROUTE_NS
+  if {$setup_now < min($setup_before, 0.05) - $REROUTE_NS
       || $hold_now < min($hold_before, 0.05) - $REROUTE_NS} {
     puts [format "FLOW FAIL area: worst setup %.4f ns and hold %.4f ns after, %.4f and %.4f before" \
       $setup_now $hold_now $setup_before $hold_before]
