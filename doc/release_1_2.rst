@@ -132,7 +132,6 @@ Status
 
 The patched copy passes its bench, coverage, mutants and control unit tests, and
 ``replay_words`` and ``replay_rewrite`` fail on the RTL of release 1.1 (run replaywords-1).
-The ECO's first run to its end (run replaywords-2) failed equivalence, since the clock gate
-copies kept their old enables, and left both revisions over 57.0% utilization; both are mended
-as above. The mended ECO and the sign-off of both configurations have not yet run to their end,
-so release 1.2 is not signed off.
+The ECO's edit, repair rounds and area step have ended on both revisions (run replaywords-3,
+commit e3630f1); its final step and the sign-off of both configurations have not yet run to
+their end, so release 1.2 is not signed off.

@@ -668,3 +668,18 @@ step drew of the base revision and of revision B in run signoff-10.
      - 0
      - 1,035,503 and 1,035,953 (57.01%, 57.04%)
      - replaywords-2.rst
+   * - replaywords-3
+     - 2085818, then 6abac8f, a3577da, c05ba36, e30233d and e3630f1
+     - release 1.2's repair rounds on both revisions; the area step crashed in the router's
+       antenna repair, then failed its own closing check on the base revision twice (setup
+       0.079 and 0.0949 ns against 0.110 ns); at e3630f1 the area step passed on both
+       revisions and the final step had not ended; releases 1.0 and 1.1 signed off again at
+       c05ba36; CI 22 of 22 at c05ba36
+     - +0.110, +0.176 after the rounds; +0.0949, +0.1666 after the area step of e30233d and
+       e3630f1 (flow's extraction; base, revision B)
+     - 0.000
+     - +0.051, +0.050 (fast, flow's extraction)
+     - 0
+     - 0
+     - 1,033,279 and 1,033,248 after the area step of e30233d and e3630f1 (56.891%, 56.890%)
+     - replaywords-3.rst
