@@ -132,6 +132,6 @@ Status
 
 The patched copy passes its bench, coverage, mutants and control unit tests, and
 ``replay_words`` and ``replay_rewrite`` fail on the RTL of release 1.1 (run replaywords-1).
-The ECO's edit, repair rounds and area step have ended on both revisions (run replaywords-3,
-commit e3630f1); its final step and the sign-off of both configurations have not yet run to
-their end, so release 1.2 is not signed off.
+The ECO has run to its end on both revisions (run replaywords-3, commit e3630f1); the sign-off
+of both configurations has not yet run on its final databases, so release 1.2 is not signed
+off.

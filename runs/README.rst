@@ -13,7 +13,9 @@ the base revision's lines that run signoff-9 had written. The command's check ``
 compares later runs with it.
 ``pictures/`` holds the layout pictures and routing usage maps that the flow's final stage
 draws; ``wordflags-6.png`` and ``wordflags-7.png`` are those that the release 1.1 ECO's final
-step drew of the base revision and of revision B in run signoff-10.
+step drew of the base revision and of revision B in run signoff-10, and
+``replaywords-3-base.png`` and ``replaywords-3-revb.png`` those of release 1.2's ECO in run
+replaywords-3.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -672,8 +674,8 @@ step drew of the base revision and of revision B in run signoff-10.
      - 2085818, then 6abac8f, a3577da, c05ba36, e30233d and e3630f1
      - release 1.2's repair rounds on both revisions; the area step crashed in the router's
        antenna repair, then failed its own closing check on the base revision twice (setup
-       0.079 and 0.0949 ns against 0.110 ns); at e3630f1 the area step passed on both
-       revisions and the final step had not ended; releases 1.0 and 1.1 signed off again at
+       0.079 and 0.0949 ns against 0.110 ns); at e3630f1 the area and final steps passed
+       on both revisions, release 1.2's sign-off not run; releases 1.0 and 1.1 signed off again at
        c05ba36; CI 22 of 22 at c05ba36
      - +0.110, +0.176 after the rounds; +0.0949, +0.1666 after the area step of e30233d and
        e3630f1 (flow's extraction; base, revision B)

@@ -193,15 +193,16 @@ the ECO of e30233d was stopped in revision B's final step, which the new one red
 The area step of e3630f1 ended on both revisions at about 18:03 and passed its closing check,
 with the same choices and the same figures as that of e30233d: setup at slow 0.0949 ns (base)
 and 0.1666 ns (revision B), hold at fast 0.0506 and 0.0504 ns, utilization 56.891% and 56.890%,
-no router marker and no antenna violation. Its step keys are saved. The final step was running
-on both revisions when this record was written and the runs were stopped to land; it runs
-again from the saved area step.
+no router marker and no antenna violation. Its step keys are saved. The final step then ended on
+both revisions (``make -j2 replaywords`` exit 0 at 18:08; 69,261 and 69,260 standard cells,
+1,033,279 and 1,033,248 um2, 56.9%, no failed check after the stage), and its pictures are
+``runs/pictures/replaywords-3-base.png`` and ``replaywords-3-revb.png``.
 
 Not run
 -------
 
-* The final step of commit e3630f1 to its end on either revision, and release 1.2's sign-off,
-  own checks, release bars, port timing, views and layout pictures.
+* Release 1.2's sign-off, own checks, release bars, port timing and views on the final
+  databases of commit e3630f1.
 * ``make signoff`` with all six configurations in one invocation since release 1.2's ECO
   changed: releases 1.0 and 1.1 passed in the invocation of c05ba36, whose inputs to them are
   those of e3630f1.
