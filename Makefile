@@ -428,15 +428,17 @@ replaywords-synth: $(REPLAYWORDS)/design.json
 # build/replaywords/REVISION. It runs release 1.1's edit, repair rounds
 # and final scripts, copied and patched by eco/replaywords/scripts.patch
 # so that the cells and nets that it adds take names of their own, with
-# the area recovery of eco/replaywords/area.tcl between the repair rounds
-# and the final step. It runs again only when the content of its inputs
+# the area recovery of eco/replaywords/area.tcl after the repair rounds and
+# the clock gate step of eco/replaywords/gates.tcl (with gate_patch.py,
+# made from the patched cone_patch.py by eco/replaywords/gates.patch)
+# before the final step. It runs again only when the content of its inputs
 # changes, and then from the first step whose own inputs changed
 # (eco/replaywords/eco_steps.sh).
 REPLAYWORDS_FLOW_FILES := flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/stream.py flow/lib/picture.py \
   flow/etching_acd/setup.tcl flow/etching_acd/rc.tcl flow/etching_acd/extract.tcl flow/lib/sram_outputs.tcl
 REPLAYWORDS_SCRIPTS := eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl \
   flow/etching_acd/eco.tcl eco/wordflags/round.patch eco/replaywords/scripts.patch eco/replaywords/area.tcl \
-  eco/replaywords/eco_steps.sh $(REPLAYWORDS_FLOW_FILES)
+  eco/replaywords/gates.tcl eco/replaywords/gates.patch eco/replaywords/eco_steps.sh $(REPLAYWORDS_FLOW_FILES)
 
 define replaywords_eco
 REPLAYWORDS_EDIT_INPUTS_$(1) := $(WORDFLAGS)/$(1)/final.odb $(WORDFLAGS)/$(1)/final.slow.spef $(WORDFLAGS)/$(1)/final.fast.spef \
@@ -456,7 +458,8 @@ $(REPLAYWORDS)/$(1)/stamps/eco.done: $(REPLAYWORDS)/$(1)/stamps/eco.sha
 	cp eco/wordflags/eco.tcl eco/wordflags/cone_patch.py eco/wordflags/place.tcl eco/wordflags/final.tcl $(REPLAYWORDS)/$(1)/scripts/
 	patch -s -o - flow/etching_acd/eco.tcl eco/wordflags/round.patch > $(REPLAYWORDS)/$(1)/scripts/round.tcl
 	patch -p1 -s -d $(REPLAYWORDS)/$(1)/scripts < eco/replaywords/scripts.patch
-	cp eco/replaywords/area.tcl $(REPLAYWORDS)/$(1)/scripts/
+	cp eco/replaywords/area.tcl eco/replaywords/gates.tcl $(REPLAYWORDS)/$(1)/scripts/
+	patch -s -o - $(REPLAYWORDS)/$(1)/scripts/cone_patch.py eco/replaywords/gates.patch > $(REPLAYWORDS)/$(1)/scripts/gate_patch.py
 	cp $(WORDFLAGS)/$(1)/final.odb $(REPLAYWORDS)/$(1)/base.odb
 	@echo "replaywords $(1): ECO started"
 	@start=$$$$(date +%s); \

@@ -50,7 +50,7 @@ ECO
 1.1*, section *ECO*): the patched copy is synthesized by the flow's own synthesis stage into
 ``build/replaywords/synth/synth.v``, and the edit, the two repair rounds and the final stage run
 from copies of release 1.1's scripts with ``eco/replaywords/scripts.patch`` applied, with an
-area step of its own before the final stage (below). Each step saves its database, and
+area step and a clock gate step of its own before the final stage (below). Each step saves its database, and
 ``eco/replaywords/eco_steps.sh`` goes on from the first step whose script or inputs changed. The patch
 gives the cells, nets, diodes and fill that the ECO adds names of their own, apart from those of
 release 1.1, and changes the titles and labels of its log and report. It also changes three
@@ -69,8 +69,23 @@ is true in none of release 1.1's random patterns (run replaywords-1):
   (``clock_gate_copy_N``), which the new netlist does not have. Each copy is matched to the one
   gate with a namesake whose enable it has, since synthesis gives each enable one gate, and takes
   that gate's new enable with it. A gate with neither a namesake nor a match must keep an enable
-  that the new netlist has, or the finder fails. In release 1.2 this rewires four copies of the
-  step and capture gates, 50 inputs in all.
+  whose signature a gate of the new netlist has, or the finder fails. In release 1.2 this
+  rewires four copies of the step and capture gates, 50 inputs in all.
+
+A signature match is not a proof. Three gates of the replay's address and length counters
+(``_219676_``, ``clock_gate_copy_22`` and ``clock_gate_copy_23``, 25 registers), whose names the
+new netlist lacks, kept release 1.1's enable that way: it differs from release 1.2's only in a
+state where the fold count meets ``REPLAY_WORDS``, which no pattern made. A clock gate step,
+``eco/replaywords/gates.tcl``, therefore runs on the area step's database before the final stage.
+It runs the patch finder again, from ``gate_patch.py``, which ``eco/replaywords/gates.patch``
+makes from the patched ``cone_patch.py``: each gate of the layout is matched to the gate of the
+new netlist that clocks the same registers, its enable is proved equal to that gate's (Z3) or
+else rewired to it, and the finder fails if the registers of one gate are clocked by several
+gates of the new netlist or by none. The step places the new cells with the area step's cells
+locked, routes the touched nets again, places antenna diodes as the area step does and fills
+the rows. It repairs nothing, and fails on its own extraction as the area step does (below), or
+if the scan chain list changes. The edit keeps its signature match, so that its saved database
+and every step after it stay as they were.
 
 Since no register is added, the scan chains stay as release 1.1's ECO wrote them.
 
@@ -96,10 +111,11 @@ A smaller cell keeps its origin, so it lies inside its old footprint and nothing
 on the changed cells are routed again. For each gate that the antenna check then names, a diode
 is placed in the nearest free place, as the repair rounds place theirs (beside the pin for an
 SRAM input), for up to three rounds, since the router's own repair crashes on the edited
-database; then the rows are filled. The step fails if its own extraction reads setup or hold
-slack more than 5 ps below the last round's (or below 0.1 and 0.05 ns where those are higher),
-since the nets routed again move their neighbors' coupling by a few ps, or any slew,
-capacitance or fanout miss, router marker or antenna violation.
+database; then the rows are filled. The step fails if its own extraction reads worst setup or hold
+slack more than 5 ps below the last round's figure or 0.05 ns, whichever is lower (0.05 ns is
+the margin under which a round repairs), since the nets routed again move their neighbors'
+coupling by a few ps, or on any slew, capacitance or fanout miss, router marker or antenna
+violation.
 
 No clock cell is added, moved or resized. The script fails if one is, and so does the
 ``[frozen]`` check.

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Release 1.2 ECO steps, each saving its database in the build folder:
-# edit (route.odb), round1 (eco_1.odb), round2 (eco.odb), area (area.odb)
-# and final (final.odb). A step runs again only when its key changes: the
-# edit's key is the content of the inputs given on the command line and of
-# its scripts, and each later step's key is the previous key with its own
-# script's content. Once a step runs, every later step runs too.
+# edit (route.odb), round1 (eco_1.odb), round2 (eco.odb), area (area.odb),
+# gates (gates.odb) and final (final.odb). A step runs again only when its
+# key changes: the edit's key is the content of the inputs given on the
+# command line and of its scripts, and each later step's key is the
+# previous key with the content of its own scripts (the script that
+# OpenROAD runs, then any that it calls, joined by '+'). Once a step runs,
+# every later step runs too.
 #
 # usage: eco_steps.sh LABEL BUILD SCRIPTS [--keys] INPUT...
 #   LABEL    prefix of the lines it prints, such as "replaywords base"
@@ -30,7 +32,8 @@ if [ $# -eq 0 ]; then
   exit 2
 fi
 
-steps="edit:eco.tcl:0:route round1:round.tcl:1:eco_1 round2:round.tcl:2:eco area:area.tcl:0:area final:final.tcl:0:final"
+steps="edit:eco.tcl:0:route round1:round.tcl:1:eco_1 round2:round.tcl:2:eco area:area.tcl:0:area
+  gates:gates.tcl+gate_patch.py:0:gates final:final.tcl:0:final"
 
 # The edit's key: its inputs and scripts
 key=$(sha256sum "$@" "$scripts/eco.tcl" "$scripts/cone_patch.py" "$scripts/place.tcl" | cut -d' ' -f1 | sha256sum | cut -d' ' -f1) || {
@@ -43,8 +46,8 @@ rerun=0
 for step in $steps; do
   IFS=: read -r name script round output <<< "$step"
   if [ "$name" != edit ]; then
-    script_sum=$(sha256sum "$scripts/$script" | cut -d' ' -f1) || {
-      echo "$label: FAIL $scripts/$script cannot be read" >&2
+    script_sum=$(for file in ${script//+/ }; do sha256sum "$scripts/$file" | cut -d' ' -f1 || exit 1; done | paste -sd' ') || {
+      echo "$label: FAIL a script of $script cannot be read" >&2
       exit 2
     }
     key=$(printf '%s\n%s\n%s\n%s\n' "$key" "$name" "$round" "$script_sum" | sha256sum | cut -d' ' -f1)
@@ -60,7 +63,7 @@ for step in $steps; do
   fi
   rerun=1
   rm -f "$stamp"
-  ECO_ROUND=$round openroad -exit -no_splash "$scripts/$script" > "$build/logs/$name.log" 2>&1
+  ECO_ROUND=$round openroad -exit -no_splash "$scripts/${script%%+*}" > "$build/logs/$name.log" 2>&1
   status=$?
   grep '^FLOW\|^cone_patch: [0-9]' "$build/logs/$name.log" | sed "s/^FLOW/$label $name:/"
   echo "$label: $name exit $status"

@@ -356,11 +356,11 @@ diff -ruN sa/final.tcl sb/final.tcl
  source $::env(FLOW)/etching_acd/setup.tcl
  
 -# Read the repaired database with the tree built
-+# Read the repaired database after its area recovery, with the tree built
++# Read the repaired database after its area recovery and clock gate step, with the tree built
  set ::clock_tree_built 1
  set build $::env(BUILD)
 -load_stage eco
-+load_stage area
++load_stage gates
  set block [ord::get_db_block]
  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
  source $build/reports/base_cells.tcl
