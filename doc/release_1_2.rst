@@ -146,8 +146,7 @@ database. ``make signoff`` builds and signs off all six configurations, releases
 Status
 ------
 
-The patched copy passes its bench, coverage, mutants and control unit tests, and
-``replay_words`` and ``replay_rewrite`` fail on the RTL of release 1.1 (run replaywords-1).
-The ECO has run to its end on both revisions (run replaywords-3, commit e3630f1); the sign-off
-of both configurations has not yet run on its final databases, so release 1.2 is not signed
-off.
+Release 1.2 passes sign-off on both revisions, with every own check, port timing and the views'
+read-back (run replaywords-4). The patched copy passes its bench, coverage, mutants and control
+unit tests, and ``replay_words`` and ``replay_rewrite`` fail on the RTL of release 1.1 (run
+replaywords-1).

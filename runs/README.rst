@@ -9,13 +9,15 @@ standard-cell area of every cell but fill. A dash marks a figure that the stage 
 lines of release 1.0's two configurations by runs signoff-7 and signoff-8 (the same lines), which
 runs signoff-9 and signoff-10 compared with and left as they were, and those of release 1.1
 (``etching_acd_wordflags`` and ``etching_acd_revb_wordflags``) by run signoff-10, which replaced
-the base revision's lines that run signoff-9 had written. The command's check ``record``
-compares later runs with it.
+the base revision's lines that run signoff-9 had written, and those of release 1.2
+(``etching_acd_replaywords`` and ``etching_acd_revb_replaywords``) by run replaywords-4. The
+command's check ``record`` compares later runs with it.
 ``pictures/`` holds the layout pictures and routing usage maps that the flow's final stage
 draws; ``wordflags-6.png`` and ``wordflags-7.png`` are those that the release 1.1 ECO's final
 step drew of the base revision and of revision B in run signoff-10, and
 ``replaywords-3-base.png`` and ``replaywords-3-revb.png`` those of release 1.2's ECO in run
-replaywords-3.
+replaywords-3, before its clock gate step, and ``replaywords-4-base.png`` and
+``replaywords-4-revb.png`` those of the signed-off release 1.2 databases.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -685,3 +687,16 @@ replaywords-3.
      - 0
      - 1,033,279 and 1,033,248 after the area step of e30233d and e3630f1 (56.891%, 56.890%)
      - replaywords-3.rst
+   * - replaywords-4
+     - d93fe54, then e0003d5
+     - release 1.2's sign-off failed equivalence and gate simulation on both revisions (three
+       clock gates left on release 1.1's enable); releases 1.0 and 1.1 signed off again at
+       d93fe54; the clock gate step added, and release 1.2 signed off on both revisions at
+       e0003d5, with its own checks, port timing, views and release bars
+     - +0.251, +0.325 (sign-off, slow; base, revision B)
+     - 0.000
+     - +0.066, +0.066 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,032,334 and 1,032,310 (56.84%)
+     - replaywords-4.rst

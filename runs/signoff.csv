@@ -22,6 +22,30 @@ etching_acd,setup_slack_ns,0.422124
 etching_acd,synth_cells,116327
 etching_acd,timed_endpoints,36382
 etching_acd,wire_length_um,3.4497e+06
+etching_acd_replaywords,bench_canceller_bit_errors,1
+etching_acd_replaywords,bench_canceller_off_bit_errors,52
+etching_acd_replaywords,bench_desired_mbps,29.207
+etching_acd_replaywords,bench_limits_bit_errors,24
+etching_acd_replaywords,bench_limits_disabled_bit_errors,24
+etching_acd_replaywords,bench_neighbor_arrives_bit_errors,2
+etching_acd_replaywords,bench_neighbor_arrives_disabled_bit_errors,12
+etching_acd_replaywords,bench_neighbor_leaves_bit_errors,0
+etching_acd_replaywords,bench_neighbor_leaves_disabled_bit_errors,0
+etching_acd_replaywords,cell_area_um2,1.03233e+06
+etching_acd_replaywords,core_area_um2,2.99731e+06
+etching_acd_replaywords,die_area_um2,3.07436e+06
+etching_acd_replaywords,die_aspect,1.49006
+etching_acd_replaywords,excepted_endpoints,10086
+etching_acd_replaywords,exceptions,24
+etching_acd_replaywords,hold_slack_ns,0.06578
+etching_acd_replaywords,max_delays_ns,28.51
+etching_acd_replaywords,period_ns,8.51
+etching_acd_replaywords,power_mw,49.8865
+etching_acd_replaywords,replaywords_disturbed_pct,0.323765
+etching_acd_replaywords,setup_slack_ns,0.251233
+etching_acd_replaywords,synth_cells,115890
+etching_acd_replaywords,timed_endpoints,36490
+etching_acd_replaywords,wire_length_um,3.4996e+06
 etching_acd_revb,bench_canceller_bit_errors,1
 etching_acd_revb,bench_canceller_off_bit_errors,52
 etching_acd_revb,bench_desired_mbps,29.207
@@ -46,6 +70,30 @@ etching_acd_revb,setup_slack_ns,0.286476
 etching_acd_revb,synth_cells,116327
 etching_acd_revb,timed_endpoints,36382
 etching_acd_revb,wire_length_um,3.45327e+06
+etching_acd_revb_replaywords,bench_canceller_bit_errors,1
+etching_acd_revb_replaywords,bench_canceller_off_bit_errors,52
+etching_acd_revb_replaywords,bench_desired_mbps,29.207
+etching_acd_revb_replaywords,bench_limits_bit_errors,24
+etching_acd_revb_replaywords,bench_limits_disabled_bit_errors,24
+etching_acd_revb_replaywords,bench_neighbor_arrives_bit_errors,2
+etching_acd_revb_replaywords,bench_neighbor_arrives_disabled_bit_errors,12
+etching_acd_revb_replaywords,bench_neighbor_leaves_bit_errors,0
+etching_acd_revb_replaywords,bench_neighbor_leaves_disabled_bit_errors,0
+etching_acd_revb_replaywords,cell_area_um2,1.03231e+06
+etching_acd_revb_replaywords,core_area_um2,2.99731e+06
+etching_acd_revb_replaywords,die_area_um2,3.07436e+06
+etching_acd_revb_replaywords,die_aspect,1.49006
+etching_acd_revb_replaywords,excepted_endpoints,10086
+etching_acd_revb_replaywords,exceptions,24
+etching_acd_revb_replaywords,hold_slack_ns,0.065975
+etching_acd_revb_replaywords,max_delays_ns,28.51
+etching_acd_revb_replaywords,period_ns,8.51
+etching_acd_revb_replaywords,power_mw,49.8857
+etching_acd_revb_replaywords,replaywords_disturbed_pct,0.32666
+etching_acd_revb_replaywords,setup_slack_ns,0.32514
+etching_acd_revb_replaywords,synth_cells,115890
+etching_acd_revb_replaywords,timed_endpoints,36490
+etching_acd_revb_replaywords,wire_length_um,3.50367e+06
 etching_acd_revb_wordflags,bench_canceller_bit_errors,1
 etching_acd_revb_wordflags,bench_canceller_off_bit_errors,52
 etching_acd_revb_wordflags,bench_desired_mbps,29.207
