@@ -146,7 +146,7 @@ database. ``make signoff`` builds and signs off all six configurations, releases
 Status
 ------
 
-Release 1.2 passes sign-off on both revisions, with every own check, port timing and the views'
-read-back (run replaywords-4). The patched copy passes its bench, coverage, mutants and control
-unit tests, and ``replay_words`` and ``replay_rewrite`` fail on the RTL of release 1.1 (run
-replaywords-1).
+Release 1.2, at commit 7a2a4b5, passes sign-off on both revisions, with every own check, port
+timing and the views' read-back (run replaywords-4). The patched copy passes its bench,
+coverage, mutants and control unit tests, and ``replay_words`` and ``replay_rewrite`` fail on
+the RTL of release 1.1 (run replaywords-1).
