@@ -186,6 +186,10 @@ release-replaywords_base release-replaywords_revb``, 23:06 to 23:29), and passed
 The command notes that the kit's extra rules were not run, since the release has over 10,000
 cells.
 
+CI (``.ci/run`` with an empty HOME) ran on a clean clone of e0003d5 from 23:04 to 23:51 at nice
+10, beside the release bars, and passed 22 of 22 steps, ``replay_words`` failing on release
+1.1's RTL and passing on the patched copy among them.
+
 Not run
 -------
 
