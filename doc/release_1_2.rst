@@ -147,6 +147,7 @@ Status
 ------
 
 Release 1.2, at commit 7a2a4b5, passes sign-off on both revisions, with every own check, port
-timing and the views' read-back (run replaywords-4). The patched copy passes its bench,
-coverage, mutants and control unit tests, and ``replay_words`` and ``replay_rewrite`` fail on
-the RTL of release 1.1 (run replaywords-1).
+timing and the views' read-back (run replaywords-4), and one ``make signoff`` on a clean
+checkout signs off all six configurations, with the release bars passing on each (run
+signoff-12). The patched copy passes its bench, coverage, mutants and control unit tests, and
+``replay_words`` and ``replay_rewrite`` fail on the RTL of release 1.1 (run replaywords-1).

@@ -11,7 +11,8 @@ runs signoff-9 and signoff-10 compared with and left as they were, and those of 
 (``etching_acd_wordflags`` and ``etching_acd_revb_wordflags``) by run signoff-10, which replaced
 the base revision's lines that run signoff-9 had written, and those of release 1.2
 (``etching_acd_replaywords`` and ``etching_acd_revb_replaywords``) by run replaywords-4. The
-command's check ``record`` compares later runs with it.
+command's check ``record`` compares later runs with it; run signoff-12 compared all six
+configurations with it and left it as it was.
 ``pictures/`` holds the layout pictures and routing usage maps that the flow's final stage
 draws; ``wordflags-6.png`` and ``wordflags-7.png`` are those that the release 1.1 ECO's final
 step drew of the base revision and of revision B in run signoff-10, and
@@ -700,3 +701,15 @@ replaywords-3, before its clock gate step, and ``replaywords-4-base.png`` and
      - 0 (sign-off DRC)
      - 1,032,334 and 1,032,310 (56.84%)
      - replaywords-4.rst
+   * - signoff-12
+     - 4cb8022 (the inputs of 7a2a4b5)
+     - release 1.2 closing run: ``make -j6 signoff`` and ``make -j6 release`` in one invocation
+       each on all six configurations, every stage kept by its key; every figure as recorded
+     - +0.422, +0.286, +0.309, +0.285, +0.251, +0.325 (sign-off, slow; base and revision B of
+       releases 1.0, 1.1 and 1.2)
+     - 0.000
+     - +0.065, +0.065, +0.065, +0.065, +0.066, +0.066 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,032,334 and 1,032,310 for release 1.2 (56.84%)
+     - signoff-12.rst
