@@ -713,3 +713,15 @@ replaywords-3, before its clock gate step, and ``replaywords-4-base.png`` and
      - 0 (sign-off DRC)
      - 1,032,334 and 1,032,310 for release 1.2 (56.84%)
      - signoff-12.rst
+   * - replaywords-5
+     - 4cb8022
+     - release 1.2's ECO from its edit to its final step in one invocation on both revisions, in
+       a copy of run signoff-12's build folder: every step's key and database, and the final
+       DEF and GDS, with the same bytes as those signed off in run signoff-12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,032,334 and 1,032,310 (56.84%; the same databases)
+     - replaywords-5.rst

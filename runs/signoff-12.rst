@@ -125,8 +125,9 @@ Not run
 
 * A build from an empty folder. The flow, revision B's ECO and release 1.1's ECO last ran from
   empty in run signoff-11. Release 1.2's ECO steps ran in this build folder over runs
-  replaywords-2 to replaywords-4, each under the scripts whose content its key holds, and have
-  not run from the edit to the final step in one invocation.
+  replaywords-2 to replaywords-4, each under the scripts whose content its key holds; run
+  replaywords-5 then ran them from the edit to the final step in one invocation, in a copy of
+  this build folder, and got the same bytes.
 * ``make views`` and ``make ports``: release 1.2's ran in run replaywords-4 on these databases,
   releases 1.0 and 1.1's in run signoff-11.
 * CI: it ran on a clean clone of e0003d5 in run replaywords-4 (22 of 22), whose tested inputs
