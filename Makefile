@@ -90,7 +90,7 @@ check: place
 # sign-off starts after the base's, since both write runs/signoff.csv
 # under --record.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_HALVES := base revb wordflags_base wordflags_revb replaywords_base replaywords_revb
+SIGNOFF_HALVES := base revb wordflags_base wordflags_revb replaywords_base replaywords_revb diodes_base diodes_revb
 # Under --record each run writes runs/signoff.csv, so the runs follow one
 # another; otherwise they may run side by side under make -j. Release
 # 1.1's own arguments count too, since its runs write the same file.
@@ -109,9 +109,12 @@ SIGNOFF_SLOT_revb := b
 SIGNOFF_SLOT_wordflags_revb := b
 SIGNOFF_SLOT_replaywords_base := a
 SIGNOFF_SLOT_replaywords_revb := b
+SIGNOFF_SLOT_diodes_base := a
+SIGNOFF_SLOT_diodes_revb := b
 signoff_slot = flock $(SIGNOFF_STATUS)/slot_$(SIGNOFF_SLOT_$(1)).lock
 
-signoff: signoff-base signoff-revb signoff-wordflags-base signoff-wordflags-revb signoff-replaywords-base signoff-replaywords-revb
+signoff: signoff-base signoff-revb signoff-wordflags-base signoff-wordflags-revb signoff-replaywords-base signoff-replaywords-revb \
+  signoff-diodes-base signoff-diodes-revb
 	@for half in $(SIGNOFF_HALVES); do echo "signoff: $$half $$(cat $(SIGNOFF_STATUS)/$$half)"; done
 	@for half in $(SIGNOFF_HALVES); do grep -qx passed $(SIGNOFF_STATUS)/$$half || exit 1; done
 
@@ -153,8 +156,10 @@ RELEASE_CONFIG_wordflags_base := signoff/etching_acd_wordflags.toml
 RELEASE_CONFIG_wordflags_revb := signoff/etching_acd_revb_wordflags.toml
 RELEASE_CONFIG_replaywords_base := signoff/etching_acd_replaywords.toml
 RELEASE_CONFIG_replaywords_revb := signoff/etching_acd_revb_replaywords.toml
-RELEASES := base revb wordflags_base wordflags_revb replaywords_base replaywords_revb
-RELEASE_DEFINES := $(foreach name,revb wordflags_base wordflags_revb replaywords_base replaywords_revb,$(eval RELEASE_DEFINE_$(name) := -D build=$(BUILD)))
+RELEASE_CONFIG_diodes_base := signoff/etching_acd_diodes.toml
+RELEASE_CONFIG_diodes_revb := signoff/etching_acd_revb_diodes.toml
+RELEASES := base revb wordflags_base wordflags_revb replaywords_base replaywords_revb diodes_base diodes_revb
+RELEASE_DEFINES := $(foreach name,revb wordflags_base wordflags_revb replaywords_base replaywords_revb diodes_base diodes_revb,$(eval RELEASE_DEFINE_$(name) := -D build=$(BUILD)))
 
 release: $(addprefix release-,$(RELEASES))
 	@for name in $(RELEASES); do echo "release: $$name $$(cat $(SIGNOFF_STATUS)/release_$$name)"; done
@@ -174,12 +179,16 @@ PORTS_ODB_wordflags_base := $(BUILD)/wordflags/base
 PORTS_ODB_wordflags_revb := $(BUILD)/wordflags/revb
 PORTS_ODB_replaywords_base := $(BUILD)/replaywords/base
 PORTS_ODB_replaywords_revb := $(BUILD)/replaywords/revb
+PORTS_ODB_diodes_base := $(BUILD)/diodes/base
+PORTS_ODB_diodes_revb := $(BUILD)/diodes/revb
 PORTS_SDC_base := constraints/func.sdc
 PORTS_SDC_revb := eco/revb/func.sdc
 PORTS_SDC_wordflags_base := constraints/func.sdc
 PORTS_SDC_wordflags_revb := eco/revb/func.sdc
 PORTS_SDC_replaywords_base := constraints/func.sdc
 PORTS_SDC_replaywords_revb := eco/revb/func.sdc
+PORTS_SDC_diodes_base := constraints/func.sdc
+PORTS_SDC_diodes_revb := eco/revb/func.sdc
 PORTS_SPEF_slow := final.slow.spef
 PORTS_SPEF_typ := final.spef
 PORTS_SPEF_fast := final.fast.spef
@@ -191,7 +200,9 @@ ports:
 	    wordflags_base) from=$(PORTS_ODB_wordflags_base) sdc=$(PORTS_SDC_wordflags_base);; \
 	    wordflags_revb) from=$(PORTS_ODB_wordflags_revb) sdc=$(PORTS_SDC_wordflags_revb);; \
 	    replaywords_base) from=$(PORTS_ODB_replaywords_base) sdc=$(PORTS_SDC_replaywords_base);; \
-	    replaywords_revb) from=$(PORTS_ODB_replaywords_revb) sdc=$(PORTS_SDC_replaywords_revb);; esac; \
+	    replaywords_revb) from=$(PORTS_ODB_replaywords_revb) sdc=$(PORTS_SDC_replaywords_revb);; \
+	    diodes_base) from=$(PORTS_ODB_diodes_base) sdc=$(PORTS_SDC_diodes_base);; \
+	    diodes_revb) from=$(PORTS_ODB_diodes_revb) sdc=$(PORTS_SDC_diodes_revb);; esac; \
 	  spef=$$(case $$corner in slow) echo $(PORTS_SPEF_slow);; typ) echo $(PORTS_SPEF_typ);; fast) echo $(PORTS_SPEF_fast);; esac); \
 	  CELLS=signoff CORNER=$$corner ODB=$$from/final.odb SPEF=$$from/$$spef SDC=$(abspath .)/$$sdc FLOW=$(abspath flow) \
 	    REPORT=$(abspath $(BUILD))/ports/$${name}_$$corner.txt openroad -exit -no_splash eco/revb/port_timing.tcl \
@@ -200,25 +211,31 @@ ports:
 	done; done
 
 # Hand-off views of each revision into build/views/REVISION. Revision B
-# and the release 1.1 and 1.2 databases join once their ECOs have written
+# and the release 1.1, 1.2 and 1.3 databases join once their ECOs have written
 # them.
 REVISIONS ?= base $(if $(wildcard $(BUILD)/revb/final.odb),revb) \
   $(if $(wildcard $(BUILD)/wordflags/base/final.odb),wordflags_base) \
   $(if $(wildcard $(BUILD)/wordflags/revb/final.odb),wordflags_revb) \
   $(if $(wildcard $(BUILD)/replaywords/base/final.odb),replaywords_base) \
-  $(if $(wildcard $(BUILD)/replaywords/revb/final.odb),replaywords_revb)
+  $(if $(wildcard $(BUILD)/replaywords/revb/final.odb),replaywords_revb) \
+  $(if $(wildcard $(BUILD)/diodes/base/final.odb),diodes_base) \
+  $(if $(wildcard $(BUILD)/diodes/revb/final.odb),diodes_revb)
 VIEWS_FROM_base := $(BUILD)/flow
 VIEWS_FROM_revb := $(BUILD)/revb
 VIEWS_FROM_wordflags_base := $(BUILD)/wordflags/base
 VIEWS_FROM_wordflags_revb := $(BUILD)/wordflags/revb
 VIEWS_FROM_replaywords_base := $(BUILD)/replaywords/base
 VIEWS_FROM_replaywords_revb := $(BUILD)/replaywords/revb
+VIEWS_FROM_diodes_base := $(BUILD)/diodes/base
+VIEWS_FROM_diodes_revb := $(BUILD)/diodes/revb
 VIEWS_CONFIG_base := signoff/etching_acd.toml
 VIEWS_CONFIG_revb := signoff/etching_acd_revb.toml
 VIEWS_CONFIG_wordflags_base := signoff/etching_acd_wordflags.toml
 VIEWS_CONFIG_wordflags_revb := signoff/etching_acd_revb_wordflags.toml
 VIEWS_CONFIG_replaywords_base := signoff/etching_acd_replaywords.toml
 VIEWS_CONFIG_replaywords_revb := signoff/etching_acd_revb_replaywords.toml
+VIEWS_CONFIG_diodes_base := signoff/etching_acd_diodes.toml
+VIEWS_CONFIG_diodes_revb := signoff/etching_acd_revb_diodes.toml
 
 views: final
 	$(foreach revision,$(REVISIONS),$(MAKE) --no-print-directory -C flow/views REVISION=$(revision) \
@@ -545,6 +562,99 @@ replaywords-check-1.1: replaywords-src
 	$(call REPLAYWORDS_TEST,$(REPLAYWORDS_CHECK)/release_1.2)
 	@echo "replaywords: replay_words fails on release 1.1 and passes on release 1.2"
 
+# Release 1.3: antenna diodes at the SRAMs' nets, a layout ECO on each
+# revision's release 1.2 final database into build/diodes/REVISION, with
+# no RTL change (the design, its synthesis and its bench stay release
+# 1.2's). eco/diodes/diodes.tcl places the diodes and routes their nets
+# again, reusing release 1.1's row places (eco/wordflags/place.tcl), and
+# eco/diodes/final.tcl counts the changes and writes the final database.
+# It runs again only when the content of its inputs changes.
+DIODES := $(BUILD)/diodes
+DIODES_SCRIPTS := eco/diodes/diodes.tcl eco/diodes/final.tcl eco/wordflags/place.tcl $(REPLAYWORDS_FLOW_FILES)
+
+define diodes_eco
+$(DIODES)/$(1)/stamps/eco.sha: $(REPLAYWORDS)/$(1)/stamps/eco.done FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(REPLAYWORDS)/$(1)/final.odb $(REPLAYWORDS)/$(1)/final.extracted.tcl \
+	  $(REPLAYWORDS)/$(1)/reports/scan_chains.txt $(WORDFLAGS_SDC_$(1)) $(DIODES_SCRIPTS) | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "diodes $(1): inputs changed"; fi
+
+$(DIODES)/$(1)/stamps/eco.done: $(DIODES)/$(1)/stamps/eco.sha
+	@mkdir -p $(DIODES)/$(1)/logs $(DIODES)/$(1)/reports
+	cp $(REPLAYWORDS)/$(1)/final.odb $(DIODES)/$(1)/base.odb
+	cp $(REPLAYWORDS)/$(1)/reports/scan_chains.txt $(DIODES)/$(1)/reports/scan_chains.txt
+	@echo "diodes $(1): ECO started"
+	@start=$$$$(date +%s); \
+	export FLOW=$(abspath flow) ECO=$(abspath eco/wordflags) BUILD=$(abspath $(DIODES)/$(1)) \
+	  BASE=$(abspath $(REPLAYWORDS)/$(1)) SDC=$(abspath $(WORDFLAGS_SDC_$(1))) DESIGN_TOP=etching_acd TMPDIR=/tmp; \
+	for step in diodes final; do \
+	  openroad -exit -no_splash eco/diodes/$$$$step.tcl > $(DIODES)/$(1)/logs/$$$$step.log 2>&1; status=$$$$?; \
+	  grep '^FLOW' $(DIODES)/$(1)/logs/$$$$step.log | sed 's/^FLOW/diodes $(1) '$$$$step':/'; \
+	  echo "diodes $(1): $$$$step exit $$$$status"; \
+	  [ $$$$status -eq 0 ] || break; \
+	done; \
+	echo "diodes $(1): ECO took $$$$(( $$$$(date +%s) - start )) s, exit $$$$status"; \
+	exit $$$$status
+	@touch $$@
+endef
+$(foreach revision,base revb,$(eval $(call diodes_eco,$(revision))))
+
+diodes: $(DIODES)/base/stamps/eco.done $(DIODES)/revb/stamps/eco.done
+
+# Extra arguments of the release 1.3 sign-off runs alone, such as --record
+DIODES_SIGNOFF_ARGS ?=
+
+# The strict copy of the kit's antenna deck on a GDS (scripts/strict_antenna.py),
+# which lists the gates from half the limit
+STRICT_ANTENNA = $(PYTHON) scripts/strict_antenna.py $(1) --top etching_acd --work $(2) --threads 4 --list-above 100
+
+# Release 1.3 of each revision: the sign-off command on its configuration,
+# then the own checks on its final database, with release 1.2's chain list
+# and RTL, and the strict antenna deck on its GDS
+DIODES_CHECKS_base := \
+  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(DIODES)/base/final.odb"
+DIODES_CHECKS_revb := \
+  "floorplan check: $(PYTHON) scripts/check_floorplan.py $(DIODES)/revb/final.odb --decision-edge south" \
+  "budgets: $(PYTHON) scripts/check_revb_budgets.py eco/revb/func.sdc --layout $(DIODES)/revb/final.odb" \
+  "budgets on the base SDC: scripts/expect_fail.sh '^FAIL sample inputs' $(PYTHON) scripts/check_revb_budgets.py constraints/func.sdc --layout $(DIODES)/revb/final.odb"
+DIODES_SIGNOFF_CONFIG_base := signoff/etching_acd_diodes.toml
+DIODES_SIGNOFF_CONFIG_revb := signoff/etching_acd_revb_diodes.toml
+DIODES_AFTER_base := signoff-replaywords-revb
+DIODES_AFTER_revb := signoff-diodes-base
+
+define diodes_signoff
+signoff-diodes-$(1): $(DIODES)/$(1)/stamps/eco.done $(if $(RECORDING),$(DIODES_AFTER_$(1)))
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/diodes_$(1)
+	scripts/run_steps.sh signoff-diodes-$(1) \
+	  "sign-off: $(call signoff_slot,diodes_$(1)) $(SIGNOFF) run $(DIODES_SIGNOFF_CONFIG_$(1)) $(SIGNOFF_ARGS) $(DIODES_SIGNOFF_ARGS) -D build=$(BUILD)" \
+	  $(DIODES_CHECKS_$(1)) \
+	  "clock report: $(PYTHON) scripts/clock_report.py $(DIODES)/$(1)/final.odb --sdc $(WORDFLAGS_SDC_$(1)) --spef $(DIODES)/$(1)/final.spef" \
+	  "scan shift: $(PYTHON) scripts/scan_shift.py $(DIODES)/$(1)/final.odb --chains $(DIODES)/$(1)/reports/scan_chains.txt --work $(DIODES)/$(1)/scan_shift" \
+	  "scan shift with release 1.0's chain list: scripts/expect_fail.sh '^FAIL' $(PYTHON) scripts/scan_shift.py $(DIODES)/$(1)/final.odb --chains $(BUILD)/flow/reports/scan_chains.txt --work $(DIODES)/$(1)/scan_shift_released" \
+	  "four-state reset check: $(PYTHON) scripts/four_state.py --source $(REPLAYWORDS_SRC) --work $(DIODES)/$(1)/four_state" \
+	  "strict antenna deck: $(call STRICT_ANTENNA,$(DIODES)/$(1)/final.gds,$(DIODES)/$(1)/strict_antenna)" \
+	  && echo passed > $(SIGNOFF_STATUS)/diodes_$(1) || echo failed > $(SIGNOFF_STATUS)/diodes_$(1)
+endef
+$(foreach revision,base revb,$(eval $(call diodes_signoff,$(revision))))
+
+# The strict antenna deck on the GDS of releases 1.0, 1.1 and 1.2, which
+# are handed off as they are: it lists their violations, and fails
+STRICT_RELEASED_GDS_base := $(BUILD)/flow/final.gds
+STRICT_RELEASED_GDS_revb := $(REVB)/final.gds
+STRICT_RELEASED_GDS_wordflags_base := $(WORDFLAGS)/base/final.gds
+STRICT_RELEASED_GDS_wordflags_revb := $(WORDFLAGS)/revb/final.gds
+STRICT_RELEASED_GDS_replaywords_base := $(REPLAYWORDS)/base/final.gds
+STRICT_RELEASED_GDS_replaywords_revb := $(REPLAYWORDS)/revb/final.gds
+.PHONY: diodes signoff-diodes-base signoff-diodes-revb release-diodes_base release-diodes_revb strict-antenna-test \
+  $(addprefix strict-antenna-,base revb wordflags_base wordflags_revb replaywords_base replaywords_revb)
+$(addprefix strict-antenna-,base revb wordflags_base wordflags_revb replaywords_base replaywords_revb): strict-antenna-%:
+	$(call STRICT_ANTENNA,$(STRICT_RELEASED_GDS_$*),$(BUILD)/strict_antenna/$*)
+
+# The strict antenna deck on two small layouts, one that it must fail
+strict-antenna-test:
+	$(PYTHON) tests/antenna/strict_antenna_test.py
+
 # Everything that CI runs
 test:
 	scripts/run_steps.sh test \
@@ -569,7 +679,8 @@ test:
 	  "release 1.2 sources and bench: $(MAKE) --no-print-directory replaywords-function" \
 	  "release 1.2 coverage: $(MAKE) --no-print-directory replaywords-coverage" \
 	  "release 1.2 mutants: $(MAKE) --no-print-directory replaywords-mutants" \
-	  "release 1.2 replay_words on the RTL of release 1.1 and on the patched copy: $(MAKE) --no-print-directory replaywords-check-1.1"
+	  "release 1.2 replay_words on the RTL of release 1.1 and on the patched copy: $(MAKE) --no-print-directory replaywords-check-1.1" \
+	  "strict antenna deck on small layouts, one of which it must fail: $(MAKE) --no-print-directory strict-antenna-test"
 
 clean:
 	$(MAKE) -C flow clean

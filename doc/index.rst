@@ -20,3 +20,4 @@ clocked at 117.5 MHz. The receiver carries two instances, one for each diversity
    revision_b
    release_1_1
    release_1_2
+   release_1_3

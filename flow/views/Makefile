@@ -33,6 +33,7 @@ READBACK ?= $(abspath $(OUT)/../../readback/$(REVISION))
 PIN_ORDER_revb := $(ROOT)/eco/revb/pin_order.txt
 PIN_ORDER_wordflags_revb := $(ROOT)/eco/revb/pin_order.txt
 PIN_ORDER_replaywords_revb := $(ROOT)/eco/revb/pin_order.txt
+PIN_ORDER_diodes_revb := $(ROOT)/eco/revb/pin_order.txt
 PIN_ORDER ?= $(PIN_ORDER_$(REVISION))
 READBACK_CORNERS := slow typ fast
 READBACK_REPORTS := $(foreach corner,$(READBACK_CORNERS),$(READBACK)/readback_$(corner).txt)

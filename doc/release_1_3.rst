@@ -1,0 +1,96 @@
+Release 1.3
+===========
+
+Release 1.3 protects the gates of the SRAMs' nets from antenna damage. It is a layout ECO on
+each revision's release 1.2 final database: it adds antenna diodes (``sg13g2_antennanp``)
+beside SRAM input pins and beside gates that SRAM outputs drive, routes those nets again and
+fills the rows. Logic, clock tree, placement of every released cell, outline and pins stay as
+they were, and the RTL, its synthesis, the bench and the ``ID`` register's revision (0x03) are
+release 1.2's. Both revisions are delivered in release 1.3, and releases 1.0, 1.1 and 1.2 of
+both stay buildable as they were handed off.
+
+The fault
+---------
+
+The technology LEF holds each gate's cumulative metal area to 200 times its gate area
+(``ANTENNACUMAREARATIO``); a diffusion joined to the gate by a metal at or below the one being
+etched protects it. The final GDS of releases 1.0, 1.1 and 1.2, on both revisions, breaks that
+rule on one net: the input ``A_DIN[0]`` of the survivor store's low macro
+(``u_detector.u_survivor_low.u_macro``, net ``net15171``) reaches its driver only through
+Metal5, and its gate, counted with the SRAM's own metal inside the macro, sees a cumulative
+ratio of 221 at Metal4. The sign-off command's antenna check runs ``check_antennas``, which
+sees of an SRAM only what its LEF states and counts none of the SRAM's own metal, and the
+kit's antenna deck takes a net as protected once any diffusion joins it at any metal, so
+neither shows the fault.
+
+The check
+---------
+
+``scripts/strict_antenna.py`` writes a copy of the kit's antenna deck in which each metal
+counts against the gates unless a diffusion of more than 0.16 um2 joins them by that metal and
+those below it, and runs it on the whole GDS, with the SRAMs' own metal and gates. It fails on
+any marker of rule Ant.b at or above a ratio of 200, and on any marker of the deck's other
+rules; with ``--list-above 100`` it also lists every gate from half the limit with its ratio.
+It fails when KLayout fails or does not finish in its time-out, or when the report is missing
+or cannot be read. ``make strict-antenna-test`` (in CI) runs it on three small layouts that
+the test draws: a gate of 0.5 um2 under 200 um2 of Metal2 whose diffusion joins only at Metal3,
+which it must fail, and two that it must pass. ``make strict-antenna-NAME`` runs it on the
+GDS of release 1.0, 1.1 or 1.2 (NAME ``base``, ``revb``, ``wordflags_base``,
+``wordflags_revb``, ``replaywords_base`` or ``replaywords_revb``).
+
+ECO
+---
+
+``make diodes`` runs the ECO on each revision's release 1.2 final database
+(``build/replaywords/base/final.odb`` and ``build/replaywords/revb/final.odb``) into
+``build/diodes/base`` and ``build/diodes/revb``, in two steps: ``eco/diodes/diodes.tcl``
+places and routes the diodes, and ``eco/diodes/final.tcl`` counts the changes and writes the
+final database, DEF, netlist, GDS, picture and extraction. It runs again only when the content
+of its inputs changes.
+
+The diodes step estimates the ratio that each gate of the SRAMs' nets sees in the GDS:
+
+* at an SRAM input pin, the largest cumulative ratio that ``check_antennas -verbose`` reports
+  for the pin on the routed wires, plus the SRAM's own ratio that its LEF gives for the pin
+  (``ANTENNAMAXAREACAR``, up to 82 of the 200 on the address inputs of the two-port macros);
+* at a gate that an SRAM output drives, the largest cumulative ratio that ``check_antennas``
+  reports for it.
+
+Each pin estimated at or above 100, half the limit, gets a diode in the nearest free place
+where only fill lies: beside the pin for an SRAM input, on the macro's pin edge, and beside the
+cell for a gate. The step lists every candidate with its estimate in
+``reports/diode_candidates.txt``. Clock nets take no diode, since the clock tree is frozen: a
+clock pin at or above 100 stops the step. The diodes' nets are routed again (incremental
+global route, then detailed route), and any gate that ``check_antennas`` then names gets a diode
+too, for up to three rounds, as the release 1.1 ECO places them. The legalizer is brought up to
+date and the freed sites filled. The step fails on any router marker or ``check_antennas``
+violation, and on its own extraction, in a session of its own, if the worst setup or hold
+slack at either corner falls more than 5 ps below release 1.2's figure or 0.05 ns, whichever is
+lower, or on any slew, capacitance or fanout miss.
+
+The final step fails if a cell of release 1.2 is removed, moved or resized, or an added cell
+is anything but a diode or fill, or lies on a clock net. The scan chains are release 1.2's.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Start of ``[frozen]``
+     - Kept
+   * - ``signoff/etching_acd_diodes.toml``
+     - ``build/replaywords/base/final.odb``
+     - logic, clock tree, placement, outline, pins
+   * - ``signoff/etching_acd_revb_diodes.toml``
+     - ``build/replaywords/revb/final.odb``
+     - logic, clock tree, placement, outline, pins and the decision pins' order on the south
+       edge
+
+Both include the locked limits, check equivalence against release 1.2's synthesis and its RTL
+against release 1.2's patched sources, and hold the cells added and moved to 2% of the release
+1.2 database's placed cells (the goal ``diodes_disturbed_pct``). ``make signoff-diodes-base``
+and ``make signoff-diodes-revb`` run the sign-off command, then the own checks of release 1.2
+on the new database, and the strict antenna deck on its GDS. ``make signoff`` builds and signs
+off all eight configurations.
