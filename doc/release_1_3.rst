@@ -14,14 +14,32 @@ The fault
 
 The technology LEF holds each gate's cumulative metal area to 200 times its gate area
 (``ANTENNACUMAREARATIO``); a diffusion joined to the gate by a metal at or below the one being
-etched protects it. The final GDS of releases 1.0, 1.1 and 1.2, on both revisions, breaks that
-rule on one net: the input ``A_DIN[0]`` of the survivor store's low macro
-(``u_detector.u_survivor_low.u_macro``, net ``net15171``) reaches its driver only through
-Metal5, and its gate, counted with the SRAM's own metal inside the macro, sees a cumulative
-ratio of 221 at Metal4. The sign-off command's antenna check runs ``check_antennas``, which
-sees of an SRAM only what its LEF states and counts none of the SRAM's own metal, and the
-kit's antenna deck takes a net as protected once any diffusion joins it at any metal, so
-neither shows the fault.
+etched protects it. The final GDS of release 1.0 of the base revision breaks that rule at three
+SRAM inputs, each of which reaches its driver's diffusion only through Metal5, so that its
+gate, counted with the SRAM's own metal inside the macro, carries the wire of Metal2 to Metal4
+alone (the strict deck below, run diodes-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM input
+     - Net
+     - Cumulative ratio at Metal4
+   * - ``u_detector.u_survivor_low.u_macro/A_DIN[0]``
+     - ``net15171``
+     - 220.0
+   * - ``u_canceller.u_delay.g_macro[0].u_sram.u_macro/A_DIN[23]``
+     - ``net22152``
+     - 208.7
+   * - ``u_sample_buffer.g_bank[7].u_sram.u_macro/A_MEN``
+     - ``net21908``
+     - 206.0
+
+The sign-off command's antenna check runs ``check_antennas``, which sees of an SRAM only what
+its LEF states and counts none of the SRAM's own metal (it read 199.3, 187.9 and 189.8 for
+these pins), and the kit's antenna deck takes a net as protected once any diffusion joins it
+at any metal, so neither shows the fault. Releases 1.0, 1.1 and 1.2 of both revisions are
+handed off as they are, with the fault; run diodes-1 lists its figures in each.
 
 The check
 ---------

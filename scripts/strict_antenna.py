@@ -175,6 +175,7 @@ def main():
     violations = 0
     listed = 0
     worst = []
+    bad_gates = set()
     for name in sorted(categories):
         markers = categories[name]
         metal = name[len("Ant.b_"):] if name.startswith("Ant.b_") else None
@@ -191,6 +192,7 @@ def main():
             worst.append((ratio, name, center))
         bad = [entry for entry in judged if entry[0]]
         below = [entry for entry in judged if not entry[0]]
+        bad_gates.update(entry[2] for entry in bad)
         violations += len(bad)
         listed += len(below)
         print(f"{name:16s} {len(bad)} violations" + (f", {len(below)} listed below {LIMIT:.0f}" if below else ""))
@@ -211,9 +213,9 @@ def main():
                 break
     threshold = f", Ant.b listed from {args.list_above:g}" if args.list_above is not None else ""
     print(f"strict antenna deck on {args.gds}: {len(categories)} categories{threshold}, "
-          f"{violations} violations, {listed} markers below the limit, {seconds:.0f} s")
+          f"{violations} violations on {len(bad_gates)} gate shapes, {listed} markers below the limit, {seconds:.0f} s")
     if violations > 0:
-        fail(f"{violations} violations")
+        fail(f"{violations} violations on {len(bad_gates)} gate shapes")
     print("PASS strict antenna: no violation")
 
 

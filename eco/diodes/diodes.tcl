@@ -5,26 +5,38 @@
 # gives that metal as the pin's ANTENNAMAXAREACAR. This step estimates the
 # cumulative ratio that each SRAM input pin's gate sees in the GDS as that
 # figure plus the largest cumulative ratio that check_antennas reports for
-# the pin on the routed wires, and the ratio of each gate that an SRAM
-# output drives as check_antennas reports it. Every pin estimated at or
-# above SELECT_RATIO gets an sg13g2_antennanp beside it, at the nearest free
-# place where only fill lies; its net is routed again with the diode, the
-# rows filled, and the database saved as diodes.odb. The strict copy of the
+# the pin on the routed wires at a metal where no diffusion joins it, and
+# the ratio of each gate that an SRAM output drives as check_antennas
+# reports it there.
+#
+# Each SRAM input estimated at or above SELECT_RATIO, and each such gate at
+# or above LOAD_SELECT_RATIO, gets an sg13g2_antennanp beside it, at the
+# nearest free place where only fill lies, unless the diode would take the
+# net's driver over MAX_FANOUT loads or load an SRAM output, whose
+# capacitance the release 1.0 ECO keeps within 10% of its limit. Such a
+# pin, or a pin on a clock net (the clock tree is frozen), stops the step
+# if it is estimated at or above REQUIRED_RATIO and is otherwise left as it
+# is. reports/diode_candidates.txt lists every candidate with its estimate
+# and what the step did. The diodes' nets are routed again, the rows
+# filled, and the database saved as diodes.odb. The strict copy of the
 # kit's antenna deck (scripts/strict_antenna.py) judges the GDS.
 #
-# Clock nets get no diode, since the clock tree is frozen: a clock pin of
-# an SRAM at or above SELECT_RATIO stops the step. The stage is then
-# extracted in a session of its own, and its worst setup and hold slack at
-# both corners must each stay at or above the released figure or 0.05 ns,
-# whichever is lower, less REROUTE_NS, with no slew, capacitance or fanout
-# miss.
+# The stage is then extracted in a session of its own, and its worst setup
+# and hold slack at both corners must each stay at or above the released
+# figure or 0.05 ns, whichever is lower, less REROUTE_NS, with no slew,
+# capacitance or fanout miss.
 
 source $::env(FLOW)/lib/stage.tcl
 source $::env(FLOW)/lib/checks.tcl
 source $::env(FLOW)/etching_acd/setup.tcl
 
 set SELECT_RATIO 100.0
+set LOAD_SELECT_RATIO 180.0
+set REQUIRED_RATIO 180.0
+set MAX_FANOUT 8
 set REROUTE_NS 0.005
+# The technology LEF's cumulative area ratio of each metal, without a diode
+set PLAIN_LIMIT 200.0
 
 set ::clock_tree_built 1
 set build $::env(BUILD)
@@ -86,8 +98,8 @@ if {[dict size $own] == 0} {
   error "no ANTENNAMAXAREACAR in the SRAM LEFs $macro_lefs"
 }
 
-# Largest cumulative ratio of each gate pin on the routed wires, from the
-# verbose report of check_antennas
+# Largest cumulative ratio of each gate pin on the routed wires at a metal
+# where no diffusion joins it, from the verbose report of check_antennas
 set violations [check_antennas -verbose -report_file $build/reports/base_antennas.txt]
 set ratios [dict create]
 set file [open $build/reports/base_antennas.txt]
@@ -97,13 +109,20 @@ foreach line [split [read $file] "\n"] {
   if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
     set ratio ""
   } elseif {[regexp {Cumulative area ratio:\s+([0-9.eE+-]+)} $line -> ratio]} {
-  } elseif {[regexp {Required ratio:.*\(Cumulative area\)} $line]} {
-    # the ratio just read is the cumulative area ratio, not the side area's
+  } elseif {[regexp {Required ratio:\s+([0-9.eE+-]+)\s+\(Cumulative area\)} $line -> required]} {
+    # the ratio just read is the cumulative area ratio, not the side
+    # area's; it counts where the limit is the LEF's plain 200, that is
+    # where no diffusion joins the gate's wire by that metal (a joined
+    # diffusion raises the limit to thousands)
     if {$pin eq "" || $ratio eq ""} {
       error "the verbose antenna report has a cumulative area limit without its pin and ratio: $line"
     }
-    if {![dict exists $ratios $pin] || [dict get $ratios $pin] < $ratio} {
-      dict set ratios $pin $ratio
+    if {$required > 0 && $required <= $PLAIN_LIMIT} {
+      if {![dict exists $ratios $pin] || [dict get $ratios $pin] < $ratio} {
+        dict set ratios $pin $ratio
+      }
+    } elseif {![dict exists $ratios $pin]} {
+      dict set ratios $pin 0.0
     }
     set ratio ""
   }
@@ -156,28 +175,65 @@ foreach inst [$block getInsts] {
   }
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
+
+# Loads on each net, for the fanout limit that a diode counts against
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc sram_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set targets {}
+set skipped {}
+set added [dict create]
 set file [open $build/reports/diode_candidates.txt w]
-puts $file [format "%-64s %-8s %9s %9s %9s  %s" pin kind estimate sram wires net]
+puts $file [format "%-64s %-5s %9s %9s %9s  %-34s %s" pin kind estimate sram wires net choice]
 foreach candidate $candidates {
   lassign $candidate estimate inside outside iterm
   set inst [$iterm getInst]
   set net [$iterm getNet]
   set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "load"}]
   set name [$inst getName]/[[$iterm getMTerm] getName]
-  puts $file [format "%-64s %-8s %9.2f %9.2f %9.2f  %s" $name $kind $estimate $inside $outside [$net getName]]
-  if {$estimate >= $SELECT_RATIO} {
+  set choice ""
+  if {$estimate >= ($kind eq "sram" ? $SELECT_RATIO : $LOAD_SELECT_RATIO)} {
+    set fanout [expr {[net_loads $net] + ([dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0) + 1}]
     if {[$net getSigType] eq "CLOCK"} {
       lappend clock_pins $name
+      set choice "clock net: stops the step"
+    } elseif {$fanout > $MAX_FANOUT || [sram_driven $net]} {
+      # a diode there would break the driver's fanout limit, or the
+      # capacitance limit of an SRAM output, which the ECO's own buffers
+      # keep within 10%
+      set why [expr {$fanout > $MAX_FANOUT ? "fanout $fanout" : "SRAM output"}]
+      if {$estimate >= $REQUIRED_RATIO} {
+        lappend skipped $name
+        set choice "no diode ($why): stops the step"
+      } else {
+        set choice "no diode ($why)"
+      }
     } else {
       lappend targets $iterm
+      dict incr added [$net getName]
+      set choice diode
     }
   }
+  puts $file [format "%-64s %-5s %9.2f %9.2f %9.2f  %-34s %s" $name $kind $estimate $inside $outside [$net getName] $choice]
 }
 close $file
-puts "FLOW diodes candidates [llength $candidates], [llength $targets] at or above $SELECT_RATIO"
-if {[llength $clock_pins] > 0} {
-  puts "FLOW FAIL diodes: clock pins at or above $SELECT_RATIO: $clock_pins"
+puts "FLOW diodes candidates [llength $candidates], [llength $targets] diodes"
+if {[llength $clock_pins] > 0 || [llength $skipped] > 0} {
+  puts "FLOW FAIL diodes: pins at or above the limits that take no diode: $clock_pins $skipped"
   exit 1
 }
 
@@ -279,9 +335,29 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-# Fill the freed sites and connect the diodes to the rails, the legalizer
-# first brought up to date, since it does not know the diodes
-refresh_legalizer 1
+# Fill the freed sites and connect the diodes to the rails. The legalizer
+# is first brought up to date with every cell locked, since it does not
+# know the diodes and would place fill over them; a cell that moved now
+# would leave its routed wires behind, so the step fails if one did.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+dict for {name place} $::settled {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] ne $place} {
+    incr moved
+    puts "FLOW FAIL diodes: the legalizer moved $name"
+  }
+}
 filler_placement -prefix DIODES_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
@@ -305,7 +381,7 @@ source $::env(BASE)/final.extracted.tcl
 set before $::extracted
 source $build/diodes.extracted.tcl
 set after $::extracted
-set failed [expr {$markers + $antennas}]
+set failed [expr {$markers + $antennas + $moved}]
 set lines {}
 foreach corner {slow fast} {
   foreach kind {setup hold} {
