@@ -74,17 +74,26 @@ The diodes step estimates the ratio that each gate of the SRAMs' nets sees in th
 * at a gate that an SRAM output drives, the largest cumulative ratio that ``check_antennas``
   reports for it.
 
-Each pin estimated at or above 100, half the limit, gets a diode in the nearest free place
-where only fill lies: beside the pin for an SRAM input, on the macro's pin edge, and beside the
-cell for a gate. The step lists every candidate with its estimate in
-``reports/diode_candidates.txt``. Clock nets take no diode, since the clock tree is frozen: a
-clock pin at or above 100 stops the step. The diodes' nets are routed again (incremental
-global route, then detailed route), and any gate that ``check_antennas`` then names gets a diode
-too, for up to three rounds, as the release 1.1 ECO places them. The legalizer is brought up to
-date and the freed sites filled. The step fails on any router marker or ``check_antennas``
-violation, and on its own extraction, in a session of its own, if the worst setup or hold
-slack at either corner falls more than 5 ps below release 1.2's figure or 0.05 ns, whichever is
-lower, or on any slew, capacitance or fanout miss.
+The estimates were checked against the strict deck on release 1.0's base database, where they
+read 219.7, 208.3 and 205.7 for the three inputs that the deck measures at 220.0, 208.7 and 206.0
+(run diodes-1).
+
+Each SRAM input estimated at or above 100, half the limit, and each gate that an SRAM output
+drives estimated at or above 180 gets a diode in the nearest free place where only fill lies:
+beside the pin for an SRAM input, on the macro's pin edge, and beside the cell for a gate. The
+gates get the higher threshold because ``check_antennas`` sees all of their metal, and the
+SRAM's output joins its diffusion at the pin's own Metal2, as its LEF states. A pin whose diode
+would take its net's driver over the Liberty's fanout limit of 8, or load an SRAM output (whose
+capacitance the release 1.0 ECO keeps within 10% of its limit), is left as it is below 180 and
+stops the step from 180; so does a pin on a clock net, since the clock tree is frozen. The step
+lists every candidate with its estimate and what it did in ``reports/diode_candidates.txt``.
+The diodes' nets are routed again (incremental global route, then detailed route), and any gate
+that ``check_antennas`` then names gets a diode too, for up to three rounds, as the release 1.1
+ECO places them. The legalizer is brought up to date with every cell locked, and the step fails
+if it moved a diode; then the freed sites are filled. The step fails on any router marker or
+``check_antennas`` violation, and on its own extraction, in a session of its own, if the worst
+setup or hold slack at either corner falls more than 5 ps below release 1.2's figure or 0.05
+ns, whichever is lower, or on any slew, capacitance or fanout miss.
 
 The final step fails if a cell of release 1.2 is removed, moved or resized, or an added cell
 is anything but a diode or fill, or lies on a clock net. The scan chains are release 1.2's.

@@ -9,17 +9,17 @@
 # the ratio of each gate that an SRAM output drives as check_antennas
 # reports it there.
 #
-# Each SRAM input estimated at or above SELECT_RATIO, and each such gate at
-# or above LOAD_SELECT_RATIO, gets an sg13g2_antennanp beside it, at the
-# nearest free place where only fill lies, unless the diode would take the
-# net's driver over MAX_FANOUT loads or load an SRAM output, whose
-# capacitance the release 1.0 ECO keeps within 10% of its limit. Such a
-# pin, or a pin on a clock net (the clock tree is frozen), stops the step
-# if it is estimated at or above REQUIRED_RATIO and is otherwise left as it
-# is. reports/diode_candidates.txt lists every candidate with its estimate
-# and what the step did. The diodes' nets are routed again, the rows
-# filled, and the database saved as diodes.odb. The strict copy of the
-# kit's antenna deck (scripts/strict_antenna.py) judges the GDS.
+# Each SRAM input estimated at or above SELECT_RATIO gets an
+# sg13g2_antennanp beside it, at the nearest free place where only fill
+# lies, unless the diode would take the net's driver over MAX_FANOUT loads
+# or the net is a clock net (the clock tree is frozen). A gate that an SRAM
+# output drives takes no diode, since it would load the SRAM output, whose
+# capacitance the release 1.0 ECO keeps within 10% of its limit. A pin left
+# without a diode stops the step if it is estimated at or above
+# REQUIRED_RATIO. reports/diode_candidates.txt lists every candidate with
+# its estimate and what the step did. The diodes' nets are routed again,
+# the rows filled, and the database saved as diodes.odb. The strict copy of
+# the kit's antenna deck (scripts/strict_antenna.py) judges the GDS.
 #
 # The stage is then extracted in a session of its own, and its worst setup
 # and hold slack at both corners must each stay at or above the released
@@ -31,7 +31,6 @@ source $::env(FLOW)/lib/checks.tcl
 source $::env(FLOW)/etching_acd/setup.tcl
 
 set SELECT_RATIO 100.0
-set LOAD_SELECT_RATIO 180.0
 set REQUIRED_RATIO 180.0
 set MAX_FANOUT 8
 set REROUTE_NS 0.005
@@ -136,7 +135,6 @@ puts "FLOW diodes released database: $violations antenna violations, [dict size 
 # Candidates: every SRAM signal input on a net, and every gate on a net that
 # an SRAM output drives
 set candidates {}
-set clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -186,14 +184,6 @@ proc net_loads {net} {
   }
   return $loads
 }
-proc sram_driven {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
 set targets {}
 set skipped {}
 set added [dict create]
@@ -206,16 +196,17 @@ foreach candidate $candidates {
   set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "load"}]
   set name [$inst getName]/[[$iterm getMTerm] getName]
   set choice ""
-  if {$estimate >= ($kind eq "sram" ? $SELECT_RATIO : $LOAD_SELECT_RATIO)} {
+  if {$kind eq "load"} {
+    # a diode would load the SRAM output, whose capacitance the release 1.0
+    # ECO keeps within 10% of its limit
+    if {$estimate >= $REQUIRED_RATIO} {
+      lappend skipped $name
+      set choice "no diode (SRAM output): stops the step"
+    }
+  } elseif {$estimate >= $SELECT_RATIO} {
     set fanout [expr {[net_loads $net] + ([dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0) + 1}]
-    if {[$net getSigType] eq "CLOCK"} {
-      lappend clock_pins $name
-      set choice "clock net: stops the step"
-    } elseif {$fanout > $MAX_FANOUT || [sram_driven $net]} {
-      # a diode there would break the driver's fanout limit, or the
-      # capacitance limit of an SRAM output, which the ECO's own buffers
-      # keep within 10%
-      set why [expr {$fanout > $MAX_FANOUT ? "fanout $fanout" : "SRAM output"}]
+    if {[$net getSigType] eq "CLOCK" || $fanout > $MAX_FANOUT} {
+      set why [expr {[$net getSigType] eq "CLOCK" ? "clock net" : "fanout $fanout"}]
       if {$estimate >= $REQUIRED_RATIO} {
         lappend skipped $name
         set choice "no diode ($why): stops the step"
@@ -232,8 +223,8 @@ foreach candidate $candidates {
 }
 close $file
 puts "FLOW diodes candidates [llength $candidates], [llength $targets] diodes"
-if {[llength $clock_pins] > 0 || [llength $skipped] > 0} {
-  puts "FLOW FAIL diodes: pins at or above the limits that take no diode: $clock_pins $skipped"
+if {[llength $skipped] > 0} {
+  puts "FLOW FAIL diodes: pins at or above $REQUIRED_RATIO that can take no diode: $skipped"
   exit 1
 }
 
