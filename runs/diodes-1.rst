@@ -1,0 +1,95 @@
+Run diodes-1: antenna ratios with the SRAMs' own metal, and release 1.3's ECO
+============================================================================
+
+Where does the final GDS break the technology LEF's antenna rule once the SRAMs' own metal and
+gates count, and a diffusion protects a gate only from the metal that joins it? And does
+release 1.3's ECO (``make diodes``, *Release 1.3*) remove every such fault?
+
+A clean clone of 6487980 beside the locked limits, ``build/`` a link to a new, empty folder on
+a new machine. ``make -j2 replaywords`` from 23:39 built the whole chain in one invocation at 8
+threads: release 1.0's flow, revision B's ECO, release 1.1's ECO and release 1.2's ECO on both
+revisions. The ECO scripts and the check were written beside it (commits a7455dc to 784db64),
+and changed none of the chain's inputs.
+
+The check
+---------
+
+``scripts/strict_antenna.py`` runs the strict copy of the kit's antenna deck on a GDS, at 4
+threads, with ``--list-above 100`` (*Release 1.3*, section *The check*). On the three small
+layouts of ``make strict-antenna-test`` it failed the gate that only Metal3 protects (ratio
+400.3 on Ant.b_Metal2 to TopMetal2) and passed the other two, listing the gate at 158.9 when
+asked; CI ran them (23 of 23 steps on a clean clone of a7455dc, 1,550 s, empty HOME).
+
+Releases 1.0 to 1.2
+-------------------
+
+Release 1.0's GDS files, built here from empty, have the bytes that run handoff-1 recorded
+(``3aaa7c7d`` base, ``3b40c43b`` revision B). The deck took 847 s and 803 s on them and found the
+same three gates over the limit in both, each drawn as two gate shapes, on each metal from the
+one named (28 markers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - First over 200 at
+     - Gate (by ``scripts/antenna_places.py``)
+     - Net
+     - Estimate of the ECO
+   * - 220.0
+     - Metal3 (212.6)
+     - ``u_detector.u_survivor_low.u_macro``, at ``A_DIN[0]``
+     - ``net15171``
+     - 219.7 (20.4 + 199.3)
+   * - 208.7
+     - Metal4
+     - ``u_canceller.u_delay.g_macro[0].u_sram.u_macro``, at ``A_DIN[23]``
+     - ``net22152``
+     - 208.3 (20.4 + 187.9)
+   * - 206.0
+     - Metal3 (205.3)
+     - ``u_sample_buffer.g_bank[7].u_sram.u_macro``, at ``A_MEN``
+     - ``net21908``
+     - 205.7 (16.0 + 189.8)
+
+The deck reported 3,553 markers from a ratio of 100 on the base revision and 3,503 on revision
+B. The highest below the limit lie on standard-cell gates of logic nets (198.5 on
+``place16375``, a ``sg13g2_buf_2``; 197.5 on ``u_canceller.clean_i[1]``), which
+``check_antennas`` sees in full. The ECO's estimate, the pin's ``ANTENNAMAXAREACAR`` from the
+SRAM's LEF plus the largest cumulative ratio that ``check_antennas -verbose`` gives at a metal
+without a joined diffusion, came within 0.4 of the deck on all three. Each of the three inputs
+reaches its driver only through Metal5, where ``check_antennas`` reads a limit of 56,544 or
+113,088 for the joined diffusion.
+
+The trial on release 1.0
+------------------------
+
+Release 1.3's ECO starts from release 1.2's databases, which the chain built last, so its
+scripts were tried first on a copy of release 1.0's base database (``BASE=build/flow``, 4
+threads, outside ``build/``). This trial is not a release.
+
+1. The first reading took every metal's cumulative ratio, those with a joined diffusion too, and
+   selected 448 pins (u_survivor_low's ``A_DIN[0]`` at 868). Stopped at detailed routing.
+2. Taking only the metals whose limit is the plain 200 selected 44 pins on 34 nets. The step
+   stopped at ``refresh_legalizer``, a procedure of release 1.1's edit script that it does not
+   source.
+3. With its own legalizer update, the step routed clean and repaired one gate in one antenna
+   round (``place13191/A`` on ``net20462``, which the new route took to 217 by ``check_antennas``), but its
+   extraction broke two limits: ``place14678`` drove 9 loads against the Liberty's 8, one of them
+   the new diode on ``A_DIN[11]`` of the delay line's macro 0, and bank 6's ``A_DOUT[9]`` read
+   0.07 pF against 0.06, with a diode beside ``u_sample_buffer.captured[41]``. Setup and hold
+   held within 1 ps.
+4. With those pins spared (*Release 1.3*, section *ECO*): 41 diodes on 31 nets, no antenna
+   round, no router marker, no ``check_antennas`` violation, no slew, capacitance or fanout miss,
+   setup +0.281 ns at slow (release 1.0's flow figure +0.282) and hold +0.050 ns at fast (the
+   same), 16 minutes at 4 threads beside the chain. The final step counted 41 cells added, all
+   diodes, and none removed, moved or resized among 69,034.
+
+The deck on the trial's GDS passed: no violation, 3,189 markers from 100, the highest 198.5 on
+``place16375`` as before. The SRAM gates' highest was 142.8 at ``A_DIN[11]`` of the delay
+line's macro 0 (estimated 142.5), the pin left without a diode for its driver's fanout. The
+sign-off command on the trial, with release 1.0's database as the ``[frozen]`` start and
+``--only frozen,goals,placement,antenna,routing``, passed ``frozen`` (logic, clock tree,
+placement, outline and pins kept), ``placement``, ``antenna`` and ``routing``, and gave
+``diodes_disturbed_pct`` 0, since its count leaves diodes and fill out (``goals`` lacked only
+the bench's figure, which that run does not make).
