@@ -38,8 +38,10 @@ alone (the strict deck below, run diodes-1):
 The sign-off command's antenna check runs ``check_antennas``, which sees of an SRAM only what
 its LEF states and counts none of the SRAM's own metal (it read 199.3, 187.9 and 189.8 for
 these pins), and the kit's antenna deck takes a net as protected once any diffusion joins it
-at any metal, so neither shows the fault. Releases 1.0, 1.1 and 1.2 of both revisions are
-handed off as they are, with the fault; run diodes-1 lists its figures in each.
+at any metal, so neither shows the fault. The GDS of release 1.0 of revision B and of release 1.1 of both
+revisions hold the same three, and release 1.2's the first two at the same ratios; there bank 7's ``A_MEN`` lies on
+another net, ``net22431`` (run diodes-1). Releases 1.0, 1.1 and 1.2 of both
+revisions are handed off as they are, with the fault.
 
 The check
 ---------

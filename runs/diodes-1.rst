@@ -52,8 +52,17 @@ one named (28 markers):
      - ``net21908``
      - 205.7 (16.0 + 189.8)
 
-The deck reported 3,553 markers from a ratio of 100 on the base revision and 3,503 on revision
-B. The highest below the limit lie on standard-cell gates of logic nets (198.5 on
+Release 1.2's GDS files, built here too, also have their recorded bytes (``edc86c47`` base,
+``fbc1f74e`` revision B), and so do release 1.1's (``43fa38a2``, ``d17db24e``): the chain from
+an empty folder to release 1.2 ran in one invocation, 23:39 to 03:29, and repeated all six
+byte for byte. On release 1.2 the deck (835 s and 934 s) found two of the three gates, at the
+same ratios on both revisions: 220.0 at ``A_DIN[0]`` of ``u_survivor_low`` and 208.7 at
+``A_DIN[23]`` of the delay line's macro 0 (18 markers on 4 gate shapes). Bank 7's ``A_MEN`` lies
+on another net there (``net22431``, estimated at 17.5 by the ECO). On release 1.1 (1,012 s and 987 s) it found all three, at the ratios of release 1.0, on
+both revisions (28 markers on 6 gate shapes).
+
+The deck reported 3,553 markers from a ratio of 100 on release 1.0's base revision and 3,503
+on revision B, 3,753 and 3,681 on release 1.1's, and 3,885 and 3,807 on release 1.2's. The highest below the limit lie on standard-cell gates of logic nets (198.5 on
 ``place16375``, a ``sg13g2_buf_2``; 197.5 on ``u_canceller.clean_i[1]``), which
 ``check_antennas`` sees in full. The ECO's estimate, the pin's ``ANTENNAMAXAREACAR`` from the
 SRAM's LEF plus the largest cumulative ratio that ``check_antennas -verbose`` gives at a metal

@@ -22,6 +22,30 @@ etching_acd,setup_slack_ns,0.422124
 etching_acd,synth_cells,116327
 etching_acd,timed_endpoints,36382
 etching_acd,wire_length_um,3.4497e+06
+etching_acd_diodes,bench_canceller_bit_errors,1
+etching_acd_diodes,bench_canceller_off_bit_errors,52
+etching_acd_diodes,bench_desired_mbps,29.207
+etching_acd_diodes,bench_limits_bit_errors,24
+etching_acd_diodes,bench_limits_disabled_bit_errors,24
+etching_acd_diodes,bench_neighbor_arrives_bit_errors,2
+etching_acd_diodes,bench_neighbor_arrives_disabled_bit_errors,12
+etching_acd_diodes,bench_neighbor_leaves_bit_errors,0
+etching_acd_diodes,bench_neighbor_leaves_disabled_bit_errors,0
+etching_acd_diodes,cell_area_um2,1.03256e+06
+etching_acd_diodes,core_area_um2,2.99731e+06
+etching_acd_diodes,die_area_um2,3.07436e+06
+etching_acd_diodes,die_aspect,1.49006
+etching_acd_diodes,diodes_disturbed_pct,0
+etching_acd_diodes,excepted_endpoints,10086
+etching_acd_diodes,exceptions,24
+etching_acd_diodes,hold_slack_ns,0.065692
+etching_acd_diodes,max_delays_ns,28.51
+etching_acd_diodes,period_ns,8.51
+etching_acd_diodes,power_mw,49.8855
+etching_acd_diodes,setup_slack_ns,0.250887
+etching_acd_diodes,synth_cells,115890
+etching_acd_diodes,timed_endpoints,36490
+etching_acd_diodes,wire_length_um,3.5e+06
 etching_acd_replaywords,bench_canceller_bit_errors,1
 etching_acd_replaywords,bench_canceller_off_bit_errors,52
 etching_acd_replaywords,bench_desired_mbps,29.207
@@ -70,6 +94,30 @@ etching_acd_revb,setup_slack_ns,0.286476
 etching_acd_revb,synth_cells,116327
 etching_acd_revb,timed_endpoints,36382
 etching_acd_revb,wire_length_um,3.45327e+06
+etching_acd_revb_diodes,bench_canceller_bit_errors,1
+etching_acd_revb_diodes,bench_canceller_off_bit_errors,52
+etching_acd_revb_diodes,bench_desired_mbps,29.207
+etching_acd_revb_diodes,bench_limits_bit_errors,24
+etching_acd_revb_diodes,bench_limits_disabled_bit_errors,24
+etching_acd_revb_diodes,bench_neighbor_arrives_bit_errors,2
+etching_acd_revb_diodes,bench_neighbor_arrives_disabled_bit_errors,12
+etching_acd_revb_diodes,bench_neighbor_leaves_bit_errors,0
+etching_acd_revb_diodes,bench_neighbor_leaves_disabled_bit_errors,0
+etching_acd_revb_diodes,cell_area_um2,1.03253e+06
+etching_acd_revb_diodes,core_area_um2,2.99731e+06
+etching_acd_revb_diodes,die_area_um2,3.07436e+06
+etching_acd_revb_diodes,die_aspect,1.49006
+etching_acd_revb_diodes,diodes_disturbed_pct,0
+etching_acd_revb_diodes,excepted_endpoints,10086
+etching_acd_revb_diodes,exceptions,24
+etching_acd_revb_diodes,hold_slack_ns,0.065843
+etching_acd_revb_diodes,max_delays_ns,28.51
+etching_acd_revb_diodes,period_ns,8.51
+etching_acd_revb_diodes,power_mw,49.8849
+etching_acd_revb_diodes,setup_slack_ns,0.35205
+etching_acd_revb_diodes,synth_cells,115890
+etching_acd_revb_diodes,timed_endpoints,36490
+etching_acd_revb_diodes,wire_length_um,3.50433e+06
 etching_acd_revb_replaywords,bench_canceller_bit_errors,1
 etching_acd_revb_replaywords,bench_canceller_off_bit_errors,52
 etching_acd_revb_replaywords,bench_desired_mbps,29.207
