@@ -123,3 +123,12 @@ against release 1.2's patched sources, and hold the cells added and moved to 2% 
 and ``make signoff-diodes-revb`` run the sign-off command, then the own checks of release 1.2
 on the new database, and the strict antenna deck on its GDS. ``make signoff`` builds and signs
 off all eight configurations.
+
+Status
+------
+
+Release 1.3 passes sign-off on both revisions, with every own check, the strict antenna deck
+finding no violation in either GDS, and the release bars (run diodes-1). Its ECO added 41 diodes
+on 31 nets of each revision and changed no other cell; sign-off reads setup +0.251 and +0.352 ns
+at slow and hold +0.066 ns at fast, utilization 56.85%. Its hand-off views and port timing have
+not been built.

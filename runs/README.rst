@@ -10,15 +10,17 @@ lines of release 1.0's two configurations by runs signoff-7 and signoff-8 (the s
 runs signoff-9 and signoff-10 compared with and left as they were, and those of release 1.1
 (``etching_acd_wordflags`` and ``etching_acd_revb_wordflags``) by run signoff-10, which replaced
 the base revision's lines that run signoff-9 had written, and those of release 1.2
-(``etching_acd_replaywords`` and ``etching_acd_revb_replaywords``) by run replaywords-4. The
+(``etching_acd_replaywords`` and ``etching_acd_revb_replaywords``) by run replaywords-4, and
+those of release 1.3 (``etching_acd_diodes`` and ``etching_acd_revb_diodes``) by run diodes-1. The
 command's check ``record`` compares later runs with it; run signoff-12 compared all six
-configurations with it and left it as it was.
+configurations of releases 1.0 to 1.2 with it and left it as it was.
 ``pictures/`` holds the layout pictures and routing usage maps that the flow's final stage
 draws; ``wordflags-6.png`` and ``wordflags-7.png`` are those that the release 1.1 ECO's final
 step drew of the base revision and of revision B in run signoff-10, and
 ``replaywords-3-base.png`` and ``replaywords-3-revb.png`` those of release 1.2's ECO in run
 replaywords-3, before its clock gate step, and ``replaywords-4-base.png`` and
-``replaywords-4-revb.png`` those of the signed-off release 1.2 databases.
+``replaywords-4-revb.png`` those of the signed-off release 1.2 databases, and
+``diodes-1-base.png`` and ``diodes-1-revb.png`` those of the signed-off release 1.3 databases.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -725,3 +727,16 @@ replaywords-3, before its clock gate step, and ``replaywords-4-base.png`` and
      - -
      - 1,032,334 and 1,032,310 (56.84%; the same databases)
      - replaywords-5.rst
+   * - diodes-1
+     - 6487980, then 784db64 (the ECO and its sign-off)
+     - the whole chain to release 1.2 built from empty in one invocation, all six GDS as
+       recorded; the strict antenna deck finds 3 SRAM inputs over 200 in releases 1.0 and 1.1
+       and 2 in release 1.2; release 1.3's ECO (41 diodes a revision) signed off on both
+       revisions, with its own checks and release bars
+     - +0.251, +0.352 (sign-off, slow; base, revision B)
+     - 0.000
+     - +0.066, +0.066 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,032,557 and 1,032,533 (56.85%)
+     - diodes-1.rst

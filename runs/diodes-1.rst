@@ -102,3 +102,111 @@ sign-off command on the trial, with release 1.0's database as the ``[frozen]`` s
 placement, outline and pins kept), ``placement``, ``antenna`` and ``routing``, and gave
 ``diodes_disturbed_pct`` 0, since its count leaves diodes and fill out (``goals`` lacked only
 the bench's figure, which that run does not make).
+
+Release 1.3
+-----------
+
+Once the chain had written release 1.2's databases, ``make build/diodes/base/stamps/eco.done``
+and ``make build/diodes/revb/stamps/eco.done`` ran the ECO at 8 threads, from the scripts of
+784db64: 734 s on the base revision (03:22 to 03:34) and 695 s on revision B (03:30 to 03:42).
+On both it selected the 41 SRAM inputs of the trial on 31 nets (the same list of candidates,
+3,013 of them), left ``A_DIN[11]`` of the delay line's macro 0 without a diode for its
+driver's fanout, needed no antenna round, and left no router marker, ``check_antennas``
+violation or slew, capacitance or fanout miss. The final step counted 41 cells added, all
+diodes, and none removed, moved or resized among 69,186.
+
+.. list-table:: The step's own extraction (flow figures, not sign-off's)
+   :header-rows: 1
+
+   * - Figure
+     - Base, release 1.2
+     - Base, release 1.3
+     - Revision B, release 1.2
+     - Revision B, release 1.3
+   * - Setup at slow (ns)
+     - +0.096
+     - +0.095
+     - +0.177
+     - +0.178
+   * - Hold at slow (ns)
+     - +0.122
+     - +0.122
+     - +0.146
+     - +0.149
+   * - Hold at fast (ns)
+     - +0.051
+     - +0.051
+     - +0.050
+     - +0.051
+
+Sign-off
+--------
+
+``make signoff-diodes-base DIODES_SIGNOFF_ARGS=--record`` and ``make signoff-diodes-revb
+DIODES_SIGNOFF_ARGS=--record`` ran side by side, one in each slot:
+
+.. code-block:: text
+
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS etching_acd_diodes: 30 passed; not applicable: rebuilt, levels, faults, record
+   == signoff-diodes-base: sign-off passed in 2040 s
+   signoff-diodes-base: 7 passed, 0 failed
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS etching_acd_revb_diodes: 30 passed; not applicable: rebuilt, levels, faults, record
+   == signoff-diodes-revb: sign-off passed in 2103 s
+   signoff-diodes-revb: 9 passed, 0 failed
+
+``frozen`` kept logic, clock tree, placement, outline and pins (revision B: and the decision
+pins' order) against release 1.2's database (5 of 5, 6 of 6), and the goal
+``diodes_disturbed_pct`` read 0, since the command's count leaves diodes and fill out; the
+ECO's own count is 41 of 69,186 (0.059%). ``equiv`` proved the layout equal to release 1.2's
+synthesis; ``rtl`` leaves 35 (base) and 34 (revision B) of 21,954 compare points on random
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, release 1.2
+     - Base, release 1.3
+     - Revision B, release 1.2
+     - Revision B, release 1.3
+   * - Setup at slow (sign-off)
+     - +0.251 ns
+     - +0.251 ns
+     - +0.325 ns
+     - +0.352 ns
+   * - Hold at fast (sign-off)
+     - +0.066 ns
+     - +0.066 ns
+     - +0.066 ns
+     - +0.066 ns
+   * - Power
+     - 49.89 mW
+     - 49.89 mW
+     - 49.89 mW
+     - 49.88 mW
+   * - Utilization (floorplan check)
+     - 56.84%
+     - 56.85% (1,032,557 um2)
+     - 56.84%
+     - 56.85% (1,032,533 um2)
+   * - CLK insertion and skew at slow (clock report)
+     - 2.671, 0.518 ns
+     - 2.669, 0.516 ns
+     - 2.674, 0.519 ns
+     - 2.668, 0.514 ns
+   * - Strict antenna deck
+     - 2 gates over 200 (220.0, 208.7)
+     - no violation; highest 197.5, 3,494 markers from 100 (1,024 s)
+     - 2 gates over 200 (220.0, 208.7)
+     - no violation; highest 197.5, 3,433 markers from 100 (984 s)
+
+Revision B's worst setup slack rose by 27 ps; release 1.2's sign-off did not run in this build,
+so its worst path was not compared with release 1.3's. Its budgets hold: 33 sample inputs at 4.70 ns, 17 decision
+outputs and ``dec_ready`` at 4.25 ns.
+
+The release bars (``make release-diodes_base``, ``make release-diodes_revb``) then compared
+every figure with the record, one in each slot, beside the own checks: ``SIGNOFF PASS
+etching_acd_diodes: 31 passed`` in 1,027 s and ``SIGNOFF PASS etching_acd_revb_diodes: 31
+passed`` in 1,044 s, ``record`` 26 of 26 on each.
