@@ -3,8 +3,7 @@ Release 1.3
 
 Release 1.3 protects the gates of the SRAMs' nets from antenna damage. It is a layout ECO on
 each revision's release 1.2 final database: it adds antenna diodes (``sg13g2_antennanp``)
-beside SRAM input pins and beside gates that SRAM outputs drive, routes those nets again and
-fills the rows. Logic, clock tree, placement of every released cell, outline and pins stay as
+beside SRAM input pins, routes those nets again and fills the rows. Logic, clock tree, placement of every released cell, outline and pins stay as
 they were, and the RTL, its synthesis, the bench and the ``ID`` register's revision (0x03) are
 release 1.2's. Both revisions are delivered in release 1.3, and releases 1.0, 1.1 and 1.2 of
 both stay buildable as they were handed off.
@@ -71,23 +70,28 @@ of its inputs changes.
 The diodes step estimates the ratio that each gate of the SRAMs' nets sees in the GDS:
 
 * at an SRAM input pin, the largest cumulative ratio that ``check_antennas -verbose`` reports
-  for the pin on the routed wires, plus the SRAM's own ratio that its LEF gives for the pin
-  (``ANTENNAMAXAREACAR``, up to 82 of the 200 on the address inputs of the two-port macros);
-* at a gate that an SRAM output drives, the largest cumulative ratio that ``check_antennas``
+  for the pin on the routed wires at a metal where no diffusion joins it (where the report's
+  limit is the plain 200, not the thousands that a joined diffusion allows), plus the SRAM's
+  own ratio that its LEF gives for the pin (``ANTENNAMAXAREACAR``, up to 82 of the 200 on the
+  address inputs of the two-port macros);
+* at a gate that an SRAM output drives, the largest such ratio that ``check_antennas``
   reports for it.
 
+A diode at every one of the 2,608 SRAM inputs and the 405 gates that SRAM outputs drive would
+take 16,400 um2, where release 1.2 leaves about 2,900 um2 below the floorplan check's 57.0%, so
+the step places diodes where the estimate shows a risk and the strict deck judges the result.
 The estimates were checked against the strict deck on release 1.0's base database, where they
 read 219.7, 208.3 and 205.7 for the three inputs that the deck measures at 220.0, 208.7 and 206.0
 (run diodes-1).
 
-Each SRAM input estimated at or above 100, half the limit, and each gate that an SRAM output
-drives estimated at or above 180 gets a diode in the nearest free place where only fill lies:
-beside the pin for an SRAM input, on the macro's pin edge, and beside the cell for a gate. The
-gates get the higher threshold because ``check_antennas`` sees all of their metal, and the
-SRAM's output joins its diffusion at the pin's own Metal2, as its LEF states. A pin whose diode
-would take its net's driver over the Liberty's fanout limit of 8, or load an SRAM output (whose
-capacitance the release 1.0 ECO keeps within 10% of its limit), is left as it is below 180 and
-stops the step from 180; so does a pin on a clock net, since the clock tree is frozen. The step
+Each SRAM input estimated at or above 100, half the limit, gets a diode in the nearest free
+place where only fill lies, beside the pin on the macro's pin edge, unless the diode would take
+its net's driver over the Liberty's fanout limit of 8 or the net is a clock net (the clock tree
+is frozen). A gate that an SRAM output drives takes no diode, since the diode would load the
+SRAM output, whose capacitance the release 1.0 ECO keeps within 10% of its limit;
+``check_antennas`` sees all of such a gate's metal, and the SRAM's output joins its diffusion at
+the pin's own Metal2, as its LEF states. A pin left without a diode stops the step if it is
+estimated at or above 180, 90% of the limit, and is otherwise left as it is. The step
 lists every candidate with its estimate and what it did in ``reports/diode_candidates.txt``.
 The diodes' nets are routed again (incremental global route, then detailed route), and any gate
 that ``check_antennas`` then names gets a diode too, for up to three rounds, as the release 1.1
@@ -130,5 +134,5 @@ Status
 Release 1.3 passes sign-off on both revisions, with every own check, the strict antenna deck
 finding no violation in either GDS, and the release bars (run diodes-1). Its ECO added 41 diodes
 on 31 nets of each revision and changed no other cell; sign-off reads setup +0.251 and +0.352 ns
-at slow and hold +0.066 ns at fast, utilization 56.85%. Its hand-off views and port timing have
-not been built.
+at slow and hold +0.066 ns at fast, utilization 56.85%. Its port timing and hand-off views
+are built, and the views are read back by a top (run diodes-1).

@@ -210,3 +210,14 @@ The release bars (``make release-diodes_base``, ``make release-diodes_revb``) th
 every figure with the record, one in each slot, beside the own checks: ``SIGNOFF PASS
 etching_acd_diodes: 31 passed`` in 1,027 s and ``SIGNOFF PASS etching_acd_revb_diodes: 31
 passed`` in 1,044 s, ``record`` 26 of 26 on each.
+
+Port timing and views
+---------------------
+
+``make ports RELEASES="diodes_base diodes_revb"`` (sign-off's cell Liberty, one corner a
+session) read the design's worst setup +0.251 and +0.352 ns at slow and hold +0.066 ns at fast
+on the base revision and revision B, as sign-off did, and the sample inputs' hold +0.066 ns at
+fast on both. ``make views REVISIONS="diodes_base diodes_revb"`` wrote both revisions' GDS, LEF,
+Liberty at slow, typical and fast, netlists, SPEF and SDC; ``check_views`` passed on both (118
+clock-to-output arcs in corner order) and failed its bad input, and the read-back by a top
+passed on both, each comparison also failing on its bad input.

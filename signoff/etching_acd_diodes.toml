@@ -108,10 +108,9 @@ stage = "layout"
 reason = "scan flops and the eight chains are inserted and stitched after synthesis"
 
 # The ECO against release 1.2's final database of the base revision. It adds
-# antenna diodes beside the SRAM pins and the gates that SRAM outputs drive,
-# and fill, and nothing else: its logic, clock tree, placement, outline and
-# pins stay as they were. The diodes are named in its report
-# build/diodes/base/reports/eco_changes.txt.
+# antenna diodes beside SRAM input pins, and fill, and nothing else: its
+# logic, clock tree, placement, outline and pins stay as they were. The
+# diodes are named in its report build/diodes/base/reports/eco_changes.txt.
 [frozen]
 start = "$build/replaywords/base/final.odb"
 keep = ["logic", "clock_tree", "placement", "outline", "pins"]

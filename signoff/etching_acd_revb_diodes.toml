@@ -110,11 +110,10 @@ stage = "layout"
 reason = "scan flops and the eight chains are inserted and stitched after synthesis"
 
 # The ECO against release 1.2's final database of revision B. It adds
-# antenna diodes beside the SRAM pins and the gates that SRAM outputs drive,
-# and fill, and nothing else: its logic, clock tree, placement, outline and
-# pins, with the decision pins on the south edge in the
-# frame synchronizer's order, stay as they were. The diodes are named in its report
-# build/diodes/revb/reports/eco_changes.txt.
+# antenna diodes beside SRAM input pins, and fill, and nothing else: its
+# logic, clock tree, placement, outline and pins, with the decision pins
+# on the south edge in the frame synchronizer's order, stay as they were.
+# The diodes are named in its report build/diodes/revb/reports/eco_changes.txt.
 [frozen]
 start = "$build/replaywords/revb/final.odb"
 keep = ["logic", "clock_tree", "placement", "outline", "pins", "pin_order"]
