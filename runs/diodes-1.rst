@@ -18,7 +18,8 @@ The check
 threads, with ``--list-above 100`` (*Release 1.3*, section *The check*). On the three small
 layouts of ``make strict-antenna-test`` it failed the gate that only Metal3 protects (ratio
 400.3 on Ant.b_Metal2 to TopMetal2) and passed the other two, listing the gate at 158.9 when
-asked; CI ran them (23 of 23 steps on a clean clone of a7455dc, 1,550 s, empty HOME).
+asked; CI ran them (23 of 23 steps, empty HOME, on clean clones of a7455dc, 00:22 to 00:48, and of
+4901f3c, whose tested inputs are those of 784db64, 04:33 to 05:01).
 
 Releases 1.0 to 1.2
 -------------------
