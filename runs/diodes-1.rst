@@ -1,5 +1,5 @@
 Run diodes-1: antenna ratios with the SRAMs' own metal, and release 1.3's ECO
-============================================================================
+=============================================================================
 
 Where does the final GDS break the technology LEF's antenna rule once the SRAMs' own metal and
 gates count, and a diffusion protects a gate only from the metal that joins it? And does
